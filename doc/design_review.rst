@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and who were given only the requirements and the plan. Each worked concrete
+cases through it, and each fault below was shown with a failing case. A second
+reading of the plan added cases 11 to 15. The plan was changed for each fault
+that held, and the last column names the bench run or placed-run report that
+covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The array did one operation a cycle in acceptance order, so a
+       conflict-free gather accepted with a fill, drain, load and eviction on
+       other banks reached the banks four cycles late (latency 9, bound 6).
+     - high
+     - The array is scheduled per bank. A request waits only for older
+       requests on its own banks.
+     - ``test=array`` (same-edge gather beside four requests on other banks,
+       latency 5), ``make model``
+   * - 2
+     - Below 8 slots a gather accepted the cycle after an eight-element
+       gather waited for its second pass and took 7 cycles.
+     - high
+     - Below 8 slots ``lsu_gth_ready`` is low for the cycle after a gather with
+       more elements than slots. The spare stage is not used at 8 slots.
+     - ``test=gather`` (back-to-back eight-element gathers), placed timing
+       report of the arbiter-to-macro paths
+   * - 3
+     - The kit's SRAM model ORs write data into the word, so a fill of 0x1 and
+       a drain of 0x2 read back 0x3.
+     - high
+     - Every simulation uses the project's own model of ``fakeram_256x128``,
+       which replaces the word, and the sign-off configuration names it.
+     - ``test=array`` (write, overwrite and read in every bank)
+   * - 4
+     - Loads and evictions had no ready, so loads arriving during a long
+       conflicting gather overflowed any buffer.
+     - high
+     - ``lsu_ld_ready`` and ``lsu_ev_ready`` come from registers, and the
+       interface gives every buffer depth.
+     - ``test=order`` (a load and an eviction every cycle behind eight-set
+       gathers)
+   * - 5
+     - A root gate enabled by a registered busy flag opened one edge late, so
+       the first operation after idle read stale operands.
+     - high
+     - Root gates take the OR of the valid flops of their stages and of the
+       stage feeding them, and every port request register is leaf-gated by
+       its valid and ready.
+     - ``test=order`` (first operation, gather, fill, drain, load and eviction
+       after 40 idle cycles)
+   * - 6
+     - With the same-edge order fill, drain, eviction, a line replacement put
+       the new data into the eviction and the victim's drain overwrote the new
+       line.
+     - medium
+     - The same-edge order is drain, eviction, fill, load, gather.
+     - ``test=array`` (line replacement in one cycle), ``make model``
+   * - 7
+     - Registering ``rst_n`` kept the readys high for two edges after reset
+       was asserted and delayed the first accept after it.
+     - medium
+     - The ready and valid flops take ``rst_n`` directly. A transfer at the
+       first edge with ``rst_n`` low is dropped.
+     - ``test=core_reset``, ``test=apb_reset``
+   * - 8
+     - An APB access waiting on the core hung for as long as the core stayed
+       in reset.
+     - medium
+     - The APB side ends the access with ``apb_pslverr`` once it sees the
+       core unavailable, and the core's acknowledge is held low in reset.
+     - ``test=apb`` (core reset during a counter read, reads just after it)
+   * - 9
+     - With 20 um end strips there was no room for the platform's 10 um halo
+       between the macro pairs.
+     - medium
+     - Backs of neighbouring macros abut, and a 2 um halo lies on pin edges
+       only.
+     - floorplan check in CI, placed congestion map
+   * - 10
+     - Load and eviction data went from the far banks' read registers straight
+       to the east pins and missed the 450 ps output budget.
+     - medium
+     - Load and eviction data are registered again at the east end.
+     - placed timing report of ``lsu_ld_rdata`` and ``lsu_ev_rdata``
+   * - 11
+     - Two loads performed out of order, or together, returned on one data bus
+       with no tag, so one was lost or given to the wrong load.
+     - high
+     - Each port is served from its buffer's oldest entry, one a cycle, and a
+       waiting entry blocks younger requests to its banks, so loads and
+       evictions are each performed and returned in acceptance order.
+     - ``test=order`` (fill and load to bank 0, then a load to bank 1, with and
+       without a drain), ``make model``
+   * - 12
+     - A gate whose enable was only the OR of valid flops never opened in
+       reset, so pointers that powered up non-zero were never reset.
+     - high
+     - Every gate that clocks flops with a reset also takes the registered
+       core reset into its enable.
+     - gate-level simulation from random starts (signoff ``gatesim``)
+   * - 13
+     - A fill accepted at the first reset edge was still written to the array.
+     - medium
+     - No bank is accessed while the registered core reset is low.
+     - ``test=core_reset`` (fill at the first reset edge, load after reset)
+   * - 14
+     - Idle power was planned for a silent block, though scalar code keeps
+       sending loads and drains.
+     - medium
+     - Crossbar and eviction selects stay at zero unless a gather or eviction
+       uses them, and the idle window of the workload keeps a load and a drain
+       every cycle.
+     - ``test=workload`` idle window, idle-to-full-load power script
+   * - 15
+     - A one-cycle core reset let a queued result out after reset and left
+       ``iss_ready`` at a stale value.
+     - medium
+     - Valid flops clear while ``rst_n`` or its registered copy is low, and
+       ready flops load their empty-state value while only the copy is low.
+     - ``test=core_reset`` (one-cycle reset with results queued)

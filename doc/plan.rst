@@ -1,0 +1,210 @@
+Minke-VXU plan
+==============
+
+Minke-VXU is the vector execution unit of one performance core. It executes
+predicated 256-bit integer operations and prefix scans for the issue stage, and
+it holds the core's 32 KB two-way L1 data array, from which it serves gathers,
+loads, evictions, fills and store-buffer drains for the load-store unit. It is
+one flat hard macro in ASAP7, named ``minke_vxu``, closed at 1.0 GHz at the slow
+corner. What is seen at the ports and registers is specified in the Minke-VXU
+interface document. This document gives the implementation: units, pipelines,
+clocks, resets, floorplan and power, with the sizes and margins behind them.
+
+Targets
+-------
+
+=====================================  =============================================
+Item                                   Target
+=====================================  =============================================
+Core clock ``clk``                     1.0 GHz, setup uncertainty 30 ps
+APB clock ``pclk`` (port ``apb_pclk``) 100 MHz, asynchronous, setup uncertainty 300 ps
+Hold uncertainty                       8 ps on both clocks
+Timing corners                         setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
+West edge budgets                      400 ps input, 400 ps output
+East edge budgets                      500 ps input, 450 ps output
+APB budgets                            4.5 ns input and output
+Modes                                  ``func``, and ``shift`` at 100 MHz on both clocks
+Outline                                rectangle, aspect 1.5 to 2, starting utilization 46%
+Routing                                signals on M1 to M7, M8 and M9 for power only
+Static IR drop                         3% per rail, with 3 mW per SRAM macro
+SLVT share                             at most 25% of cells
+Latency                                scan result at most 7 cycles, gather data at most 6
+Idle power                             standard-cell power at most 15% of full load
+=====================================  =============================================
+
+The SRAM has a typical timing view only, so sign-off derates it by 10% instead
+of 5%, and every figure that rests on it is an estimate.
+
+Units
+-----
+
+==========================  =====================================================
+Module                      Function
+==========================  =====================================================
+``vxu_issue``               issue register and predication
+``vxu_alu``                 lane ALU: add, subtract, compare, minimum, maximum, logic, select
+``vxu_scan``                prefix and segmented scan network over 32 byte lanes
+``vxu_result``              result select, 8-entry result queue, issue credits
+``vxu_lsu_ports``           request buffers of the five LSU ports, load and eviction return registers
+``vxu_gather_arb``          array scheduler, gather merge and conflict logic, pass record
+``vxu_bank`` (8)            bank input select, SRAM wrapper, read register
+``vxu_xbar``                read crossbar, one 32-bit word per gather slot
+``vxu_gather_result``       gather assembly register and 7-entry gather result queue
+``vxu_apb``                 APB registers, counters and the clock-domain handshake
+``vxu_sram``                wrapper of one ``fakeram_256x128``
+``vxu_clock_gate``          wrapper of the ICG cell
+``vxu_sync``                two-flop synchronizer
+==========================  =====================================================
+
+``GATHER_SLOTS`` sets how many gather elements the arbiter and the crossbar
+serve in one cycle. It may be 4 to 8. The setting is chosen after the first
+synthesis to bring the cell count nearest 50,000, and runs/ records the count at
+each setting tried.
+
+Pipelines
+---------
+
+Every vector operation has one fixed latency, so results leave in issue order
+and never collide. Edge A is the edge that accepts the request.
+
+=======  =================================================  ==================================================
+Edge     Execution pipeline                                 Gather pipeline
+=======  =================================================  ==================================================
+A        issue register captures the operands               request captured in the gather buffer
+A + 1    predication and ALU operation registered           pass: merge and conflict check, banks capture addresses
+A + 2    scan levels at byte distances 1 and 2              SRAM read, data registered beside the bank
+A + 3    scan levels at byte distances 4 and 8              crossbar, lanes registered in the assembly register
+A + 4    scan level at byte distance 16                     gather result queue entry written
+A + 5    result select and byte enables, queue written      result transfer completes
+A + 6    result transfer completes
+=======  =================================================  ==================================================
+
+The execution latency is 6 against a bound of 7, and the gather latency is 5
+against a bound of 6. The spare gather cycle is kept for the slot setting: below
+8 slots a gather with more elements than slots takes a second pass and a latency
+of 6.
+
+The scan network is a Kogge-Stone tree over 32 byte lanes. A level at byte
+distance d combines lane i with lane i - d, with carries cut at element
+boundaries. A 16-bit element skips distance 1 and a 32-bit element distances 1
+and 2, so one network serves every element size. ALU results ride the same
+stages to keep the latency fixed.
+
+Array scheduler
+---------------
+
+Each of the five LSU ports has a request buffer of two entries. An age matrix
+over the ten entries records which entry is older, with same-edge requests
+ordered drain, eviction, fill, load, gather. In every cycle each buffer's oldest
+entry is performed unless an older entry anywhere needs one of its banks. This
+keeps the order of requests on each bank and lets requests on other banks go
+ahead. It also keeps loads, evictions and gathers each in acceptance order, so
+their return ports need no tag. The ordering rules were model-checked in Murphi
+before the scheduler's RTL was written (``make model``). The section `Model
+check of the array scheduler`_ gives what the models cover.
+
+Clocks
+------
+
+Both clocks enter on the north edge. The tree root for ``clk`` sits near the
+centre of the logic band, and ``pclk`` clocks only the APB block at the middle
+of the north edge.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each stage of both pipelines, the request buffers, the result queues and each
+bank's read register sit behind ``vxu_clock_gate`` instances. A gate near the
+root takes as its enable the OR of the valid flops of the stages it clocks and
+of the stage that feeds them, so its enable comes from registers and it opens at
+the edge after a handshake. Gates that clock flops with a reset also take the
+registered core reset into their enable, so that reset reaches every such flop
+whatever its state at power-up. Every request register at a port is gated at the
+leaf, near its pins, by that port's valid and ready, because no registered
+enable can open at the handshake edge itself. When the block is idle, only the
+valid bits, credit counters, synchronizers and the APB block are clocked.
+
+Loads and drains continue while the vector unit is idle, so the selects of the
+crossbar and of the eviction return path stay at zero unless a gather or an
+eviction uses them. The idle power is measured with a load and a drain every
+cycle.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The APB block runs on ``pclk``. The counters and the control bits that they use
+run on ``clk``. A counter access crosses by a four-phase request and acknowledge
+handshake through ``vxu_sync``, with the address and data held stable while they
+cross. The core's availability crosses back the same way. It is low in reset and
+stays low after reset until the core has seen the request low, so that a request
+raised before or during a core reset is never performed after it, and the APB
+side completes it with an error. Crossing paths are bounded by
+``set_max_delay`` of 1.0 ns with ``set_false_path -hold``.
+
+Resets
+------
+
+Both resets are synchronous and active low. Only control registers take a
+reset. ``rst_n`` is registered once before it fans out. The flops that drive
+valid outputs clear while ``rst_n`` or its registered copy is low, and the flops
+that drive ready outputs clear while ``rst_n`` is low and load their empty-state
+value while only the copy is low. A reset of one cycle therefore clears every
+valid output for two cycles and every queue once, and the ports accept again in
+the first cycle after it. No bank is accessed while the registered copy is low.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after synthesis, and the chains are
+stitched by location after placement. Chains 0 to 15 run on ``clk`` and chain 16
+on ``pclk``, so that no chain crosses a domain. No chain ends on a synchronizer's
+first stage. The ICG test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The macros form one row along the south edge, flush with the core edge. The row
+holds four facing pairs, one per sub-block from west to east. In each pair the
+way 0 macro is mirrored so that its pins face east, the way 1 macro faces west,
+and the 20 um channel between them holds both banks' input selects and read
+registers. Neighbouring pairs abut back to back, since those edges carry no
+pins. A 2 um halo lies on the pin edges only. The macro clock pins are at the
+top of the pin edge, next to the logic.
+
+The row is 4 x (2 x 16.72 + 20) = 213.76 um long. The eight macros take
+8 x 16.72 x 84 = 11,236 um2.
+
+The logic band above the row is arranged by data flow. The issue registers,
+predication, ALU and scan network sit in the north of the west half, beside the
+``iss_`` and ``wb_`` pins. The crossbar sits above the middle pairs and sends its
+lanes west along the south of the band to the gather result queue, in the strip
+west of the row beside the ``gwb_`` pins. The LSU request buffers and the arbiter
+sit at the east end, beside the ``lsu_`` pins. The APB block sits at the middle
+of the north edge.
+
+Timing budgets
+--------------
+
+SRAM read stage. The macro's access is 218 ps, or 240 ps with the 10% derate.
+Data reaches the read register beside the bank, a few micrometres away, so the
+stage has about 700 ps of slack.
+
+Arbiter to macro. The banks capture their address at the end of the pass cycle.
+The macro's setup is 50 ps (55 ps derated), and the clock uncertainty takes
+30 ps, which leaves about 915 ps for the scheduler and the wire along the row.
+
+Load and eviction data. The read registers beside the far banks are up to about
+230 um from the east pins, so load and eviction data are registered again at
+the east end. The 450 ps output budget then covers only a clock-to-output delay
+and a short wire.
+
+Ports. West inputs arrive 400 ps and east inputs 500 ps into the cycle, so every
+input is captured without logic ahead of its register, and the leaf clock gates
+take the port's valid and a registered ready as their enable.
+
+Model check of the array scheduler
+----------------------------------
+
+The ordering and replay rules of the array scheduler are checked by two Murphi
+models at the smallest size at which requests collide. The findings and what
+the models leave out are recorded here once the models have run.
