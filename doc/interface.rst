@@ -335,7 +335,7 @@ completes without an error.
 An access to ``CONFLICTS`` or ``MERGES`` crosses into the core domain through a
 four-phase request and acknowledge handshake, with the address and data held
 stable while they cross, and ``apb_pready`` stays low until it completes. It
-takes about four ``pclk`` cycles. A write loads the counter with
+takes about five ``pclk`` cycles. A write loads the counter with
 ``apb_pwdata``. A read returns the counter's value at the core edge at which the
 access is performed. When a write and a counter increment fall in the same core
 cycle, the write wins and that cycle's increment is lost.
@@ -370,8 +370,10 @@ first edge after it at which ``rst_n`` is sampled high.
   core domain is low (``iss_ready``, ``wb_valid``, ``gwb_valid``,
   ``lsu_*_ready``, ``lsu_ld_rvalid``, ``lsu_ev_rvalid``).
 - Every operation, gather and request in flight is dropped, and both counters
-  clear. The data array keeps its contents: no bank is written or read from R0
-  until R1, and a request dropped at R0 never reaches a bank.
+  clear. The data array keeps its contents: no bank is written or read after
+  edge R0 until edge R1, and a request dropped at R0 never reaches a bank. A
+  request that was performed at R0 itself completes in the array, but its data
+  is not returned.
 - In the cycle after R1 every ready output is high, so a transfer can complete
   at edge R1 + 1. A reset of one cycle (R1 = R0 + 1) behaves the same way.
 
