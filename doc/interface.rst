@@ -208,15 +208,17 @@ at edge P + 4. A conflict-free gather that no older request delays has P = A + 1
 and a latency of 5 cycles. Each further pass adds one cycle. Results wait in a
 gather result queue of 7 entries and leave in acceptance order.
 
-``lsu_gth_ready`` is high in the cycle after an edge exactly when, after that
-edge, the gather request buffer (2 entries) has a free entry and fewer than 7
+A gather holds its entry in the gather request buffer until the edge that ends
+its last pass. ``lsu_gth_ready`` is high in the cycle after an edge exactly
+when, after that edge, the gather request buffer (2 entries) has a free entry and fewer than 7
 gathers are outstanding. A gather is outstanding from the edge that accepts it
 to the edge at which its result transfer completes. When ``GATHER_SLOTS`` is
 below 8, ``lsu_gth_ready`` is also low for the cycle after an edge that accepts
 a gather with more requested elements than ``GATHER_SLOTS``.
 
 While ``gwb_valid`` is low the ``gwb_`` outputs hold the values of the last
-result.
+result. Like the ``wb_`` outputs, they have no defined value after a core reset
+until the next result.
 
 Line ports (east edge)
 ----------------------
@@ -260,7 +262,7 @@ one cycle after edge P + 2, so an undelayed load returns 3 cycles after it is
 accepted. The return ports have no ready and no tag: loads are performed one at
 a time in acceptance order and return in that order, and so are evictions.
 ``lsu_ld_rdata`` and ``lsu_ev_rdata`` hold their last values while their valid
-is low.
+is low, and have no defined value after a core reset until the next return.
 
 Array ordering
 --------------
@@ -352,7 +354,11 @@ Both counters wrap at 2^32 and clear on core reset. In every gather pass:
   because an older request needs their bank. Elements that wait only because of
   the ``GATHER_SLOTS`` limit are not counted.
 
-An element that waits several passes counts once in each.
+An element that waits several passes counts once in each. Below 8 slots, an
+element on a bank that reads another set counts as a conflict even when the
+slot limit would also have held it back, and when the slot limit holds back the
+lowest waiting element of a bank, the bank is not read and its other waiting
+elements count as conflicts.
 
 Resets
 ------

@@ -2250,6 +2250,7 @@ module minke_vxu_tb;
 
     static task test_apb();
       apb_result_t result;
+      real core_period;
       gather_request_t request;
       logic [11:0] unmapped [10];
 
@@ -2331,6 +2332,29 @@ module minke_vxu_tb;
       end
       quiesce();
       check_counters("after reads while gathers run");
+
+      // Slow the core clock below pclk, so that the core's acknowledge is still high when the next access starts
+      note("chained counter accesses with the core clock slower than pclk");
+      core_period = period_ns;
+      period_ns = 25.0;
+      cycles(4);
+      apb_request(1, ADDR_MERGES, 32'h0000_1234);
+      apb_request(0, ADDR_MERGES, '0);
+      apb_request(1, ADDR_CONFLICTS, 32'h0000_5678);
+      apb_request(0, ADDR_CONFLICTS, '0);
+      apb_wait(result);
+      expect_true(!result.error, "slow-clock MERGES write");
+      apb_wait(result);
+      expect_equal("slow-clock MERGES read", 512'(result.data), 512'(32'h0000_1234));
+      apb_wait(result);
+      expect_true(!result.error, "slow-clock CONFLICTS write");
+      apb_wait(result);
+      expect_equal("slow-clock CONFLICTS read", 512'(result.data), 512'(32'h0000_5678));
+      model.merges = 32'h0000_1234;
+      model.conflicts = 32'h0000_5678;
+      period_ns = core_period;
+      cycles(4);
+      check_counters("after slow-clock accesses");
     endtask
 
     //--------------------------------------------------------------------------

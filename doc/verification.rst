@@ -1,0 +1,207 @@
+Verification
+============
+
+The testbench ``minke_vxu_tb`` drives every port of ``minke_vxu`` and checks
+every core output in every clk cycle against a cycle-accurate reference model,
+the class ``vxu_model`` in the package ``vxu_ref_pkg``. Both are written from the interface
+specification alone. The model holds the result queue and its credits, the
+five request buffers, the array with its per-bank ordering, the gather passes
+with merges, conflicts and the ``GATHER_SLOTS`` limit, the load and eviction
+return pipes and both counters. Given the inputs of a cycle, it gives the exact
+value of every ready, valid and data output for the next cycle.
+
+How the bench checks
+--------------------
+
+Inputs change 0.2 clk periods after a rising edge. Much of the test code runs
+inside class methods, and Verilator 5.046 does not always wake the design's
+logic for variables written there (a leaf clock gate then missed a request).
+The bench therefore copies its input variables to the design's pins from
+module code every 50 ps. Late in the cycle the bench
+compares the outputs with the model, and then steps the model over the coming
+edge. It also compares the outputs with their values early in the cycle, so an
+input that reaches an output without a register is seen. Hold values are checked
+too. ``wb_``, ``gwb_``, ``lsu_ld_rdata`` and ``lsu_ev_rdata`` must keep the
+last result or return while their valid is low. Data from sub-blocks that were
+never written is not compared.
+
+``GATHER_SLOTS`` is read from the ``ID`` register at the start of every run, and
+the model and the expected latencies follow it. ``apb_pclk`` runs at 10 ns and
+starts 0.37 ns late, so its edges never meet those of ``clk``. On the APB side
+the bench checks that ``apb_prdata`` is 0 in every pclk cycle except the one in
+which a read completes without an error. It also checks that all three APB
+outputs are 0 while ``apb_presetn`` is sampled low. Counters are compared with
+the model only while no gather is in flight.
+
+The model takes a request at the edge at which the block takes it. A wrong
+ready is therefore reported once, and the checks of later data stay
+meaningful. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog ends a run that hangs. ``+trace`` prints the ports in every cycle, and
+``+max_errors=N`` (default 10) sets how many mismatches end a run.
+
+Runs
+----
+
+=================================  ==================================================================
+Plusargs                           Contents
+=================================  ==================================================================
+``+test=workload``                 One operation (scans included), one conflict-free eight-element
+                                   gather, one load and one drain per cycle for 300 cycles. Then
+                                   80 cycles with loads and drains only. Prints the figures below.
+``+test=ops``                      Every code at every element size, signed and unsigned. Lengths
+                                   0, N, N+1 and 63, masks all zero and all one. Directed results,
+                                   the first operation after 40 idle cycles, withdrawn valids.
+``+test=scan``                     Prefix and segmented scans over masks, lengths and element sizes.
+                                   Directed scans with identities and ignored mask bits.
+``+test=gather``                   Gathers beside a fill, drain, load and eviction on other banks.
+                                   Back-to-back eight-element gathers, merges and repeated
+                                   locations. Two and eight sets on one bank, conflicts on several
+                                   banks. Elements behind older fills, drains and evictions,
+                                   gathers with no element. Counters read after each group.
+``+test=array``                    Write, overwrite and read back in every bank, the first request
+                                   of each kind after 40 idle cycles, a line replacement in one
+                                   cycle, every same-edge outcome, and load and eviction order
+                                   and return times.
+``+test=order``                    A load and an eviction offered every cycle behind eight-set
+                                   gathers on one bank. Every request returns, in order. A
+                                   waiting load blocks a younger fill to its bank.
+``+test=backpressure``             ``wb_ready`` and ``gwb_ready`` held low past the queue depths,
+                                   released, then toggled in several patterns.
+``+test=core_reset``               Core resets alone, in mid-traffic, of 1 to 12 cycles, and an
+                                   access on every port in the first cycle after each. APB
+                                   accesses during and just after a core reset.
+``+test=apb_reset``                APB resets alone, with core traffic running, during ID reads,
+                                   counter reads and counter writes. An access in the first cycle
+                                   after each.
+``+test=apb``                      ID timing, errors for writes to ``ID`` and for unmapped offsets,
+                                   counter writes and reads, back-to-back accesses, wrap at 2^32,
+                                   and chained counter accesses with the core clock at 25 ns,
+                                   slower than pclk.
+``+test=random +seed=1``, ``2``    Random requests on every port with random readies, withdrawn
+                                   valids and one short core reset. Counters checked at the end.
+=================================  ==================================================================
+
+The workload run prints these figures. Throughput counts accepted requests
+over 300 cycles of full load. A latency runs from the edge that accepts a
+request to the edge at which its result transfer completes. The power windows
+are simulation times in ns, and the idle window starts 32 cycles after the
+last operation or gather.
+
+=====================================  ==========================================
+Figure                                 Meaning
+=====================================  ==========================================
+``ops_per_cycle``                      Operations accepted per cycle
+``gathers_per_cycle``                  Gathers accepted per cycle
+``scan_latency_cycles``                Longest scan latency
+``gather_latency_cycles``              Longest conflict-free gather latency
+``full_start_ns``, ``full_end_ns``     Full-load window
+``idle_start_ns``, ``idle_end_ns``     Idle window, 48 cycles long
+=====================================  ==========================================
+
+Design review cases
+-------------------
+
+=====================================================  ==========================================
+Case                                                   Where it is tested
+=====================================================  ==========================================
+Conflict-free gather beside a fill, drain, load and    ``gather``: latency 5, or 6 below 8 slots
+eviction on other banks                                for more elements than slots, all five
+                                                       requests taken at one edge
+Back-to-back eight-element gathers                     ``gather``: accepted every cycle at 8
+                                                       slots, every other cycle below 8, each
+                                                       with latency 5 or 6
+Fill 0x1 then drain 0x2 reads 0x2                      ``array``: every bank, by load, gather
+                                                       and eviction
+Loads and evictions behind conflicting gathers         ``order``
+First request of each kind after 40 idle cycles        ``array`` (all six ports), ``ops``
+Line replacement in one cycle                          ``array``
+Each reset alone in mid-traffic, access in the         ``core_reset``, ``apb_reset``
+first cycle after it
+Core reset during a counter read, reads just           ``core_reset``
+after the reset
+Loads and evictions behind a fill, with and            ``array``: order, data and return times
+without a drain
+Transfer at the first reset edge is dropped            ``core_reset``
+Fill and load performed at the first reset edge        ``core_reset``: the fill completes, the
+                                                       load returns nothing
+One-cycle reset with results waiting                   ``core_reset``
+Merges, conflicts and their counters                   ``gather``, ``apb``, every random run
+=====================================================  ==========================================
+
+Choices where the specification is not explicit
+-----------------------------------------------
+
+The bench takes these readings. Change the model if the specification is
+later made explicit in another way.
+
+- A gather holds its entry in the gather request buffer until the edge that
+  ends its last pass.
+- In a pass below 8 slots, an element that its bank cannot serve because the
+  bank reads another set counts as a conflict even when the slot limit would
+  also have held it back. If the slot limit holds back the lowest element on a
+  bank, so that the bank is not read, the other-set elements on that bank
+  still count as conflicts.
+- After a core reset, the hold values of ``gwb_``, ``lsu_ld_rdata`` and
+  ``lsu_ev_rdata`` are not checked until the next result or return, as for
+  ``wb_``.
+- An offset that is not word-aligned (0x012) is not in the register table, so
+  the access ends with ``apb_pslverr``.
+- A counter access may end with ``apb_pslverr`` after a core reset only when
+  its setup cycle begins at one of the first three pclk edges after R1. A
+  counter read in progress when the core reset starts may end with an error
+  and 0, or with the value before the reset. It must complete while the core
+  is still in reset.
+- An APB reset in the first access cycle of an ``ID`` read abandons it. A
+  counter write cut by an APB reset leaves the old or the new value.
+- Outside the access phase only ``apb_prdata`` is checked, since APB leaves
+  ``apb_pready`` and ``apb_pslverr`` free there.
+
+Not checked
+-----------
+
+- The loss of a counter increment when a write falls in the same core cycle,
+  because the bench cannot place an APB access on a given core edge.
+- ``scan_out``, which the netlist drives from the stitched chains. The
+  four-state check covers it on the RTL.
+
+Four-state check
+----------------
+
+``scripts/check_fourstate.sh`` simulates the RTL with Icarus Verilog, where every
+register starts at x. Both resets are
+held for 30 clk cycles with every input at 0. The script then checks the
+readies, valids, ``lsu_ld_rvalid``, ``lsu_ev_rvalid``, ``apb_pready``,
+``apb_pslverr`` and ``scan_out``, both during reset and for 40 clk cycles after
+release. ``wb_pred_we`` is a result field, which the interface leaves undefined
+before the first result, so it is not checked. The script exits non-zero on an unknown
+output or on any tool error. ``scripts/check_fourstate.sh --bad`` applies a patch
+from ``tests/cases`` to a copy of the RTL, which removes the reset
+of ``apb_pready``. It exits 0 only when the check reports that output as
+unknown.
+
+Mutants
+-------
+
+``signoff run signoff/minke_vxu.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic. The first run caught 48 of the 50. One
+survivor was answered by the
+slow-clock phase of ``+test=apb``: it let a counter access complete on a stale
+acknowledge, which can only be seen when the core clock is slower than pclk.
+The one survivor left, ``~apb_pready`` stuck at 1 in the APB access decode, is
+equivalent. With ``apb_pready`` high the state machine takes its first branch
+whatever the decode gives, and the only other reader, the capture of a counter
+access, then sees the same address and data that it already holds, because APB
+keeps them stable through the completing cycle. No test can see it.
+
+Running the bench locally
+-------------------------
+
+Build with Verilator from the project's root. Take the file list from the
+design description and add the macro and clock-gate models::
+
+    verilator --binary --timing --timescale 1ns/1ps -j 4 --top minke_vxu_tb \
+      <design.json files> sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_L.v \
+      tb/vxu_ref_pkg.sv tb/minke_vxu_tb.sv
+
+Then run ``obj_dir/Vminke_vxu_tb +test=NAME +period_ns=1.0`` for each entry of
+the table above.
