@@ -281,6 +281,11 @@ banks go ahead. A bank is therefore used by at most one request a cycle, and a
 read returns the data of every write accepted before it and of none accepted
 after it.
 
+Each port has its own ready, so requests on different ports are ordered only
+by the edges that accept them. In a line replacement the LSU must not offer the
+fill of a line before the eviction of its victim has been accepted, or the
+eviction returns the new data.
+
 An element of a gather that waits for an older request on its bank counts as a
 bank conflict, as described under `Bank-conflict and merge counters`_.
 

@@ -205,6 +205,43 @@ take the port's valid and a registered ready as their enable.
 Model check of the array scheduler
 ----------------------------------
 
-The ordering and replay rules of the array scheduler are checked by two Murphi
-models at the smallest size at which requests collide. The findings and what
-the models leave out are recorded here once the models have run.
+Two Murphi models check the ordering and replay rules at the smallest size at
+which requests collide: two banks forming one way of two sub-blocks (so an
+eviction needs both), two sets, two-element gathers and buffers of two entries.
+``make model`` builds and runs both with rumur, and ``bash model/run.sh --bad``
+runs each seeded fault, every one of which gives a counterexample.
+
+================  ==========================================================  =============
+Model             Checks                                                      States
+================  ==========================================================  =============
+Messages          data of every return, return order, no unexpected return,   1,733,256
+                  no return after reset, oldest request can always proceed,
+                  deadlock
+Pipeline          one access per bank per cycle, no access while the          1,926,353
+                  registered reset is low, data rule, load and eviction order,
+                  gathers in order, no overflow, readys, bounded wait
+================  ==========================================================  =============
+
+The models found one fault in the rules as first written. If only the output
+valid flops of the return paths take ``rst_n``, and the flops behind them take
+the registered copy, a reset of one cycle lets a load, eviction or gather return
+through for a request that the reset dropped. Every valid output of the core
+domain therefore clears while either ``rst_n`` or its copy is low, and the bench
+has a directed one-cycle reset for each return path.
+
+The models also settled these points, which the interface states:
+
+- A request performed at the first reset edge still completes in the array.
+- Blocking is decided on the state at the start of the cycle, so an element
+  served in a pass still blocks younger requests to its bank in that cycle.
+- A bank is read only when the pass serves an element on it, and the slot limit
+  takes priority over a merge.
+- Each port has its own ready, so a line replacement is ordered only by
+  acceptance. The LSU must not offer the fill of a line before the eviction of
+  its victim has been accepted.
+
+The models leave out more than four requests held at once in the pipeline model
+(three in the message model), two ways with four sub-blocks, the gather credit
+and slot-limit stalls of ``lsu_gth_ready``, result back-pressure, the counters
+and the crossbar. The return pipelines are checked only in a pipeline run with
+at most two requests held.

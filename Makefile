@@ -1,0 +1,90 @@
+# Minke-VXU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := minke_vxu
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR := $(abspath $(BUILD))
+export THREADS
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q
+LOGS := $(BUILD)/logs
+
+RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/lib.tcl
+
+.PHONY: all synth floorplan pdn gpl place cts route finish ci-flow \
+        check-floorplan check-floorplan-bad model clean-flow
+
+all: place
+
+# Physical design stages
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+gpl: $(BUILD)/4_gpl.odb
+place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/8_final.odb
+
+$(BUILD)/1_synth.v: $(RTL) flow/synth.tcl $(FLOW_COMMON)
+	mkdir -p $(LOGS)
+	$(YOSYS) -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/pdn.tcl
+
+$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/4_gpl.log flow/global_place.tcl
+
+$(BUILD)/5_place.odb: $(BUILD)/4_gpl.odb flow/detail_place.tcl flow/report.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/5_place.log flow/detail_place.tcl
+	STAGE=5_place $(OPENROAD) -log $(LOGS)/5_place_report.log flow/report.tcl
+
+# Scan chains are stitched on the placed database, ahead of the clock tree.
+CTS_INPUT := $(BUILD)/5_place.odb
+
+$(BUILD)/6_cts.odb: $(CTS_INPUT) flow/cts.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
+
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
+
+$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/8_final.log flow/finish.tcl
+
+# Continuous integration: through global placement, then the floorplan targets
+ci-flow: $(BUILD)/4_gpl.odb
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/4_gpl.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The bad case must fail, and on each planted fault.
+check-floorplan-bad: $(BUILD)/4_gpl.odb
+	! FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    | tee $(LOGS)/check_floorplan_bad.log
+	grep '^FAIL bank 0 orientation' $(LOGS)/check_floorplan_bad.log
+	grep '^FAIL pin sides' $(LOGS)/check_floorplan_bad.log
+	grep '^FAIL setting routing layers' $(LOGS)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the bad case failed as expected"
+
+# Protocol models
+model:
+	bash model/run.sh
+
+clean-flow:
+	rm -rf $(BUILD)
