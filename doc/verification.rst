@@ -125,6 +125,10 @@ Transfer at the first reset edge is dropped            ``core_reset``
 Fill and load performed at the first reset edge        ``core_reset``: the fill completes, the
                                                        load returns nothing
 One-cycle reset with results waiting                   ``core_reset``
+One-cycle reset with a load, an eviction or a gather   ``core_reset``: the array model's
+return in flight                                       counterexamples, each seen to fail on a
+                                                       copy whose return valid takes only
+                                                       ``rst_n``
 Merges, conflicts and their counters                   ``gather``, ``apb``, every random run
 =====================================================  ==========================================
 

@@ -2042,6 +2042,46 @@ module minke_vxu_tb;
       cycles(20);
       expect_true(seen_results.size() == base, "no result after the reset");
 
+      // One-cycle resets while a return is in flight
+      // These are the counterexamples of the array model: the reset drops the request, so no return may follow.
+      note("one-cycle reset two edges after a load is taken");
+      base = seen_loads.size();
+      offer_load(line(0, 3, 1, '0));
+      cycle();
+      expect_true(acc_ld, "load taken");
+      cycle();
+      rst_n = 1'b0;
+      cycle();
+      rst_n = 1'b1;
+      cycles(8);
+      expect_true(seen_loads.size() == base, "no load return after a one-cycle reset");
+
+      note("one-cycle reset two edges after an eviction is taken");
+      base = seen_evictions.size();
+      offer_evict(1, 3);
+      cycle();
+      expect_true(acc_ev, "eviction taken");
+      cycle();
+      rst_n = 1'b0;
+      cycle();
+      rst_n = 1'b1;
+      cycles(8);
+      expect_true(seen_evictions.size() == base, "no eviction return after a one-cycle reset");
+
+      note("one-cycle reset three edges after a gather is taken");
+      base = seen_gathers.size();
+      request = empty_gather();
+      for (int e = 0; e < 8; e++) request = add_element(request, e, e, 2, e % 4);
+      offer_gather(request);
+      cycle();
+      expect_true(acc_gth, "gather taken");
+      cycles(2);
+      rst_n = 1'b0;
+      cycle();
+      rst_n = 1'b1;
+      cycles(8);
+      expect_true(seen_gathers.size() == base, "no gather result after a one-cycle reset");
+
       // Resets in mid-traffic, with every port used in the first cycle after
       for (int round = 0; round < 5; round++) begin
         note($sformatf("core reset of %0d cycles in mid-traffic", (round == 0) ? 1 : round * 3));
