@@ -1,7 +1,7 @@
 // Minke-VXU top level
 
 module minke_vxu #(
-  parameter int GATHER_SLOTS = 8
+  parameter int GATHER_SLOTS = 4
 ) (
   input  logic           clk,
   input  logic           rst_n,
