@@ -38,44 +38,16 @@ of 5%, and every figure that rests on it is an estimate.
 Units
 -----
 
-==========================  =====================================================
-Module                      Function
-==========================  =====================================================
-``vxu_issue``               issue register and predication
-``vxu_alu``                 lane ALU: add, subtract, compare, minimum, maximum, logic, select
-``vxu_scan``                prefix and segmented scan network over 32 byte lanes
-``vxu_result``              result select, 8-entry result queue, issue credits
-``vxu_lsu_ports``           request buffers of the five LSU ports, load and eviction return registers
-``vxu_gather_arb``          array scheduler, gather merge and conflict logic, pass record
-``vxu_bank`` (8)            bank input select, SRAM wrapper, read register
-``vxu_xbar``                read crossbar, one 32-bit word per gather slot
-``vxu_gather_result``       gather assembly register and 7-entry gather result queue
-``vxu_apb``                 APB registers, counters and the clock-domain handshake
-``vxu_sram``                wrapper of one ``fakeram_256x128``
-``vxu_clock_gate``          wrapper of the ICG cell
-``vxu_sync``                two-flop synchronizer
-==========================  =====================================================
-
-``GATHER_SLOTS`` sets how many gather elements the arbiter and the crossbar
-serve in one cycle. It may be 4 to 8. The setting is chosen after the first
-synthesis to bring the cell count nearest 50,000, and runs/ records the count at
-each setting tried.
-
-Pipelines
----------
-
-Every vector operation has one fixed latency, so results leave in issue order
-and never collide. Edge A is the edge that accepts the request.
-
-=======  =================================================  ==================================================
+==========================  =================================================  ==================================================
 Edge     Execution pipeline                                 Gather pipeline
 =======  =================================================  ==================================================
 A        issue register captures the operands               request captured in the gather buffer
 A + 1    predication and ALU operation registered           pass: merge and conflict check, banks capture addresses
 A + 2    scan levels at byte distances 1 and 2              SRAM read, data registered beside the bank
-A + 3    scan levels at byte distances 4 and 8              crossbar, lanes registered in the assembly register
-A + 4    scan level at byte distance 16                     gather result queue entry written
-A + 5    result select and byte enables, queue written      result transfer completes
+A + 3    scan level at byte distance 4                      crossbar, lanes registered in the assembly register
+A + 4    scan level at byte distance 8                      gather result queue entry written
+A + 5    scan level at byte distance 16, result select,     result transfer completes
+         byte enables, queue written
 A + 6    result transfer completes
 =======  =================================================  ==================================================
 
@@ -89,6 +61,13 @@ distance d combines lane i with lane i - d, with carries cut at element
 boundaries. A 16-bit element skips distance 1 and a 32-bit element distances 1
 and 2, so one network serves every element size. ALU results ride the same
 stages to keep the latency fixed.
+
+The adders of the level at distance 1 are cut at every byte and those at
+distance 2 at every 16 bits, since wider elements skip those levels. The two
+short levels share one stage, and each of the three 32-bit levels has a stage
+of its own. The last one shares its stage with the result select, which is
+only a few gates deep. The first placement, with two 32-bit levels in one
+stage, missed the clock by 250 ps at SS.
 
 Array scheduler
 ---------------

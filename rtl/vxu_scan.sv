@@ -37,7 +37,6 @@ module vxu_scan (
   logic [31:0]  level_4_flags;
   logic [255:0] level_8_data;
   logic [31:0]  level_8_flags;
-  logic [255:0] level_16_data;
   logic         s2_clk;
   logic         s2_valid;
   logic [255:0] s2_data;
@@ -63,6 +62,10 @@ module vxu_scan (
   logic [31:0]  s3_pred;
   logic         s3_pred_we;
   logic         s4_clk;
+  logic [255:0] s4_level_data;
+  logic [31:0]  s4_flags;
+  logic         s4_minmax;
+  logic         s4_max;
 
   // Combine at distances 1 and 2
   vxu_scan_level #(.DISTANCE(1)) u_level_1 (
@@ -106,7 +109,7 @@ module vxu_scan (
     s2_pred_we <= s1_pred_we;
   end
 
-  // Combine at distances 4 and 8
+  // Combine at distance 4
   vxu_scan_level #(.DISTANCE(4)) u_level_4 (
     .data_in   (s2_data),
     .flags_in  (s2_flags),
@@ -115,16 +118,6 @@ module vxu_scan (
     .max       (s2_max),
     .data_out  (level_4_data),
     .flags_out (level_4_flags)
-  );
-
-  vxu_scan_level #(.DISTANCE(8)) u_level_8 (
-    .data_in   (level_4_data),
-    .flags_in  (level_4_flags),
-    .esize     (s2_esize),
-    .minmax    (s2_minmax),
-    .max       (s2_max),
-    .data_out  (level_8_data),
-    .flags_out (level_8_flags)
   );
 
   // Register stage 3
@@ -136,8 +129,8 @@ module vxu_scan (
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_data <= level_8_data;
-    s3_flags <= level_8_flags;
+    s3_data <= level_4_data;
+    s3_flags <= level_4_flags;
     s3_esize <= s2_esize;
     s3_minmax <= s2_minmax;
     s3_max <= s2_max;
@@ -148,16 +141,15 @@ module vxu_scan (
     s3_pred_we <= s2_pred_we;
   end
 
-  // Combine at distance 16
-  // The flags leave no further level, so the last level's flag output is left open.
-  vxu_scan_level #(.DISTANCE(16)) u_level_16 (
+  // Combine at distance 8
+  vxu_scan_level #(.DISTANCE(8)) u_level_8 (
     .data_in   (s3_data),
     .flags_in  (s3_flags),
     .esize     (s3_esize),
     .minmax    (s3_minmax),
     .max       (s3_max),
-    .data_out  (level_16_data),
-    .flags_out ()
+    .data_out  (level_8_data),
+    .flags_out (level_8_flags)
   );
 
   // Register stage 4
@@ -169,14 +161,30 @@ module vxu_scan (
   );
 
   always_ff @(posedge s4_clk) begin
-    s4_data <= level_16_data;
+    s4_level_data <= level_8_data;
+    s4_flags <= level_8_flags;
     s4_esize <= s3_esize;
+    s4_minmax <= s3_minmax;
+    s4_max <= s3_max;
     s4_flip <= s3_flip;
     s4_tag <= s3_tag;
     s4_be <= s3_be;
     s4_pred <= s3_pred;
     s4_pred_we <= s3_pred_we;
   end
+
+  // Combine at distance 16
+  // This level runs in the result stage, which has time to spare, so that each earlier stage holds
+  // at most one full-width level. The last level's flag output is left open.
+  vxu_scan_level #(.DISTANCE(16)) u_level_16 (
+    .data_in   (s4_level_data),
+    .flags_in  (s4_flags),
+    .esize     (s4_esize),
+    .minmax    (s4_minmax),
+    .max       (s4_max),
+    .data_out  (s4_data),
+    .flags_out ()
+  );
 
   // Advance the valid bits
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module vxu_scan_level #(
 );
 
   logic         enabled;
+  logic [1:0]   adder_esize;
   logic [255:0] lower_data;
   logic [31:0]  lower_flags;
   logic [255:0] sum;
@@ -22,12 +23,16 @@ module vxu_scan_level #(
   logic [255:0] combined;
 
   // Enable the level for elements no wider than the distance
+  // The adders of the short levels are cut at 8 or 16 bits, since wider elements never use them.
   if (DISTANCE >= 4) begin : g_all_sizes
     assign enabled = 1'b1;
+    assign adder_esize = esize;
   end else if (DISTANCE == 2) begin : g_up_to_16
     assign enabled = !esize[1];
+    assign adder_esize = {1'b0, esize[0]};
   end else begin : g_8_only
     assign enabled = esize == 2'd0;
+    assign adder_esize = 2'd0;
   end
 
   // Shift the lower element into place
@@ -40,7 +45,7 @@ module vxu_scan_level #(
     vxu_word_adder u_adder (
       .x        (data_in[32*word +: 32]),
       .y        (lower_data[32*word +: 32]),
-      .esize    (esize),
+      .esize    (adder_esize),
       .subtract (minmax),
       .sum      (sum[32*word +: 32]),
       .carry    (upper_ge[4*word +: 4])
