@@ -17,6 +17,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
 
 RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -32,7 +33,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_gpl.odb
-place: $(BUILD)/5_place.odb
+place: $(BUILD)/5_place.odb $(REPORTS)/5_place.timing.txt
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 finish: $(BUILD)/8_final.odb
@@ -50,8 +51,10 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/4_gpl.log flow/global_place.tcl
 
-$(BUILD)/5_place.odb: $(BUILD)/4_gpl.odb flow/detail_place.tcl flow/report.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+$(BUILD)/5_place.odb: $(BUILD)/4_gpl.odb flow/detail_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/5_place.log flow/detail_place.tcl
+
+$(REPORTS)/5_place.timing.txt: $(BUILD)/5_place.odb flow/report.tcl
 	STAGE=5_place $(OPENROAD) -log $(LOGS)/5_place_report.log flow/report.tcl
 
 # Scan chains are stitched on the placed database, ahead of the clock tree.

@@ -69,6 +69,15 @@ of its own. The last one shares its stage with the result select, which is
 only a few gates deep. The first placement, with two 32-bit levels in one
 stage, missed the clock by 250 ps at SS.
 
+Each level has a comparator beside its adder, and a minimum or maximum waits
+for no sum. The lane selects of each level are decoded from the segment flags
+one stage ahead and registered with the data. The operation controls therefore
+load only the select logic and never a 256-bit datapath, and for the same reason
+the issue register holds a decoded copy of the operation for each 32-bit word.
+In the last stage the sign restore and the byte enables are applied to both
+candidate bytes before the compare resolves, and the result goes straight into
+the queue.
+
 Array scheduler
 ---------------
 
@@ -100,8 +109,11 @@ the edge after a handshake. Gates that clock flops with a reset also take the
 registered core reset into their enable, so that reset reaches every such flop
 whatever its state at power-up. Every request register at a port is gated at the
 leaf, near its pins, by that port's valid and ready, because no registered
-enable can open at the handshake edge itself. When the block is idle, only the
-valid bits, credit counters, synchronizers and the APB block are clocked.
+enable can open at the handshake edge itself. The output register of each
+result queue is gated at the leaf in the same way by its port's ready, which
+arrives too late to drive a hold select across the whole register. When the
+block is idle, only the valid bits, credit counters, synchronizers and the APB
+block are clocked.
 
 Loads and drains continue while the vector unit is idle, so the selects of the
 crossbar and of the eviction return path stay at zero unless a gather or an
@@ -152,6 +164,19 @@ top of the pin edge, next to the logic.
 
 The row is 4 x (2 x 16.72 + 20) = 213.76 um long. The eight macros take
 8 x 16.72 x 84 = 11,236 um2.
+
+The core is sized from the synthesized netlist after scan replacement. With
+8,025 um2 of standard cells, 46% utilization gives a core of
+(8,025 + 11,236) / 0.46 = 41,872 um2. At an aspect of 1.7 that is 266.8 um wide
+and 156.9 um tall, so each end strip beside the macro row is
+(266.8 - 213.8) / 2 = 26.5 um wide, above the 20 um minimum, and the logic band
+above the row is 72.9 um tall. The floorplan script recomputes these numbers
+from the netlist on every run.
+
+The west edge carries 1,197 signal pins and the east edge 1,070. Spread over
+the 156.9 um edges, they stand 0.131 um and 0.147 um apart on M4, whose track
+pitch is 0.048 um, so they take 37% and 33% of the edge tracks. The north edge
+carries 120 pins on M5 over the middle 60% of its length.
 
 The logic band above the row is arranged by data flow. The issue registers,
 predication, ALU and scan network sit in the north of the west half, beside the

@@ -1,0 +1,18 @@
+# Floorplan faults for the check
+
+# Turn a way 0 macro so that its pins face away from the channel
+foreach inst [macro_instances] {
+    if {[bank_number $inst] == 0} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Move an issue pin to the east edge
+set die [[ord::get_db_block] getDieArea]
+place_pin -pin_name iss_valid -layer M4 -location [list [expr {[$die xMax] / 1000.0}] 10.0] \
+    -pin_size {0.48 0.024} -force_to_die_boundary
+
+# Let signals onto a power layer
+set signal_layers {M2 M8}
