@@ -7,6 +7,8 @@
     "rtl/vxu_issue.sv",
     "rtl/vxu_alu.sv",
     "rtl/vxu_word_adder.sv",
+    "rtl/vxu_scan_select.sv",
+    "rtl/vxu_word_compare.sv",
     "rtl/vxu_scan_level.sv",
     "rtl/vxu_scan.sv",
     "rtl/vxu_result_queue.sv",

@@ -95,18 +95,30 @@ module minke_vxu #(
 
   logic                      issue_valid;
   logic [4:0]                issue_op;
-  logic [1:0]                issue_esize;
-  logic                      issue_signed;
   logic [255:0]              issue_src_a;
   logic [255:0]              issue_src_b;
   logic [31:0]               issue_active;
   logic [31:0]               issue_lead;
+  logic [15:0]               issue_word_esize;
+  logic [7:0]                issue_subtract;
+  logic [7:0]                issue_flip;
+  logic [7:0]                issue_sum;
+  logic [7:0]                issue_minimum;
+  logic [7:0]                issue_maximum;
+  logic [7:0]                issue_and;
+  logic [7:0]                issue_or;
+  logic [7:0]                issue_xor;
+  logic [7:0]                issue_select;
+  logic [7:0]                issue_prefix;
+  logic [7:0]                issue_identity;
   logic                      s1_valid;
   logic [7:0]                s1_tag;
   logic [1:0]                s1_esize;
   logic [31:0]               s1_be;
   logic                      s1_pred_we;
   logic [31:0]               s1_flags;
+  logic [31:0]               s1_add;
+  logic [31:0]               s1_compare;
   logic                      s1_minmax;
   logic                      s1_max;
   logic                      s1_flip;
@@ -114,8 +126,6 @@ module minke_vxu #(
   logic [31:0]               s1_pred;
   logic                      s4_valid;
   logic [255:0]              s4_data;
-  logic [1:0]                s4_esize;
-  logic                      s4_flip;
   logic [7:0]                s4_tag;
   logic [31:0]               s4_be;
   logic [31:0]               s4_pred;
@@ -124,7 +134,7 @@ module minke_vxu #(
   logic [4:0]                pop;
   logic [7:0]                gather_served;
   logic [4:0]                head_valid;
-  logic [39:0]               head_blocked;
+  logic [31:0]               head_blocked;
   logic [7:0]                drain_set;
   logic [7:0]                drain_bank;
   logic [127:0]              drain_data;
@@ -137,10 +147,16 @@ module minke_vxu #(
   logic [7:0]                load_bank;
   logic [7:0]                gather_tag;
   logic [7:0]                gather_elem_valid;
-  logic [7:0]                gather_waiting;
   logic [23:0]               gather_bank;
   logic [63:0]               gather_set;
   logic [15:0]               gather_word;
+  logic                      drain_first;
+  logic                      gather_head_slot;
+  logic [15:0]               gather_entry_requested;
+  logic [15:0]               gather_entry_served;
+  logic [15:0]               gather_entry_blocked;
+  logic [47:0]               gather_entry_bank;
+  logic [127:0]              gather_entry_set;
   logic [7:0]                load_return;
   logic [1:0]                evict_return;
 
@@ -149,6 +165,7 @@ module minke_vxu #(
   logic [7:0]                fill_grant;
   logic [7:0]                load_grant;
   logic [7:0]                gather_grant;
+  logic [7:0]                drain_data_select;
   logic [63:0]               bank_set;
   logic [1023:0]             bank_rdata;
 
@@ -183,51 +200,73 @@ module minke_vxu #(
 
   // Execution pipeline
   vxu_issue u_issue (
-    .clk          (clk),
-    .rst_n_q      (rst_n_q),
-    .scan_en      (scan_en),
-    .iss_valid    (iss_valid),
-    .iss_ready    (iss_ready),
-    .iss_op       (iss_op),
-    .iss_esize    (iss_esize),
-    .iss_signed   (iss_signed),
-    .iss_tag      (iss_tag),
-    .iss_src_a    (iss_src_a),
-    .iss_src_b    (iss_src_b),
-    .iss_mask     (iss_mask),
-    .iss_vl       (iss_vl),
-    .issue_valid  (issue_valid),
-    .issue_op     (issue_op),
-    .issue_esize  (issue_esize),
-    .issue_signed (issue_signed),
-    .issue_src_a  (issue_src_a),
-    .issue_src_b  (issue_src_b),
-    .issue_active (issue_active),
-    .issue_lead   (issue_lead),
-    .s1_valid     (s1_valid),
-    .s1_tag       (s1_tag),
-    .s1_esize     (s1_esize),
-    .s1_be        (s1_be),
-    .s1_pred_we   (s1_pred_we),
-    .s1_flags     (s1_flags),
-    .s1_minmax    (s1_minmax),
-    .s1_max       (s1_max),
-    .s1_flip      (s1_flip)
+    .clk              (clk),
+    .rst_n_q          (rst_n_q),
+    .scan_en          (scan_en),
+    .iss_valid        (iss_valid),
+    .iss_ready        (iss_ready),
+    .iss_op           (iss_op),
+    .iss_esize        (iss_esize),
+    .iss_signed       (iss_signed),
+    .iss_tag          (iss_tag),
+    .iss_src_a        (iss_src_a),
+    .iss_src_b        (iss_src_b),
+    .iss_mask         (iss_mask),
+    .iss_vl           (iss_vl),
+    .issue_valid      (issue_valid),
+    .issue_op         (issue_op),
+    .issue_src_a      (issue_src_a),
+    .issue_src_b      (issue_src_b),
+    .issue_active     (issue_active),
+    .issue_lead       (issue_lead),
+    .issue_word_esize (issue_word_esize),
+    .issue_subtract   (issue_subtract),
+    .issue_flip       (issue_flip),
+    .issue_sum        (issue_sum),
+    .issue_minimum    (issue_minimum),
+    .issue_maximum    (issue_maximum),
+    .issue_and        (issue_and),
+    .issue_or         (issue_or),
+    .issue_xor        (issue_xor),
+    .issue_select     (issue_select),
+    .issue_prefix     (issue_prefix),
+    .issue_identity   (issue_identity),
+    .s1_valid         (s1_valid),
+    .s1_tag           (s1_tag),
+    .s1_esize         (s1_esize),
+    .s1_be            (s1_be),
+    .s1_pred_we       (s1_pred_we),
+    .s1_flags         (s1_flags),
+    .s1_add           (s1_add),
+    .s1_compare       (s1_compare),
+    .s1_minmax        (s1_minmax),
+    .s1_max           (s1_max),
+    .s1_flip          (s1_flip)
   );
 
   vxu_alu u_alu (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .issue_valid  (issue_valid),
-    .issue_op     (issue_op),
-    .issue_esize  (issue_esize),
-    .issue_signed (issue_signed),
-    .issue_src_a  (issue_src_a),
-    .issue_src_b  (issue_src_b),
-    .issue_active (issue_active),
-    .issue_lead   (issue_lead),
-    .s1_data      (s1_data),
-    .s1_pred      (s1_pred)
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .issue_valid      (issue_valid),
+    .issue_op         (issue_op),
+    .issue_src_a      (issue_src_a),
+    .issue_src_b      (issue_src_b),
+    .issue_active     (issue_active),
+    .issue_lead       (issue_lead),
+    .issue_word_esize (issue_word_esize),
+    .issue_subtract   (issue_subtract),
+    .issue_flip       (issue_flip),
+    .issue_sum        (issue_sum),
+    .issue_minimum    (issue_minimum),
+    .issue_maximum    (issue_maximum),
+    .issue_and        (issue_and),
+    .issue_or         (issue_or),
+    .issue_xor        (issue_xor),
+    .issue_select     (issue_select),
+    .issue_prefix     (issue_prefix),
+    .issue_identity   (issue_identity),
+    .s1_data          (s1_data),
+    .s1_pred          (s1_pred)
   );
 
   vxu_scan u_scan (
@@ -237,6 +276,8 @@ module minke_vxu #(
     .s1_valid   (s1_valid),
     .s1_data    (s1_data),
     .s1_flags   (s1_flags),
+    .s1_add     (s1_add),
+    .s1_compare (s1_compare),
     .s1_esize   (s1_esize),
     .s1_minmax  (s1_minmax),
     .s1_max     (s1_max),
@@ -247,8 +288,6 @@ module minke_vxu #(
     .s1_pred_we (s1_pred_we),
     .s4_valid   (s4_valid),
     .s4_data    (s4_data),
-    .s4_esize   (s4_esize),
-    .s4_flip    (s4_flip),
     .s4_tag     (s4_tag),
     .s4_be      (s4_be),
     .s4_pred    (s4_pred),
@@ -264,8 +303,6 @@ module minke_vxu #(
     .iss_ready  (iss_ready),
     .s4_valid   (s4_valid),
     .s4_data    (s4_data),
-    .s4_esize   (s4_esize),
-    .s4_flip    (s4_flip),
     .s4_tag     (s4_tag),
     .s4_be      (s4_be),
     .s4_pred    (s4_pred),
@@ -281,130 +318,144 @@ module minke_vxu #(
 
   // Request buffers and returns
   vxu_lsu_ports #(.GATHER_SLOTS(GATHER_SLOTS)) u_lsu_ports (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .rst_n_q            (rst_n_q),
-    .scan_en            (scan_en),
-    .lsu_gth_valid      (lsu_gth_valid),
-    .lsu_gth_ready      (lsu_gth_ready),
-    .lsu_gth_tag        (lsu_gth_tag),
-    .lsu_gth_elem_valid (lsu_gth_elem_valid),
-    .lsu_gth_way        (lsu_gth_way),
-    .lsu_gth_set        (lsu_gth_set),
-    .lsu_gth_sub        (lsu_gth_sub),
-    .lsu_gth_word       (lsu_gth_word),
-    .lsu_fill_valid     (lsu_fill_valid),
-    .lsu_fill_ready     (lsu_fill_ready),
-    .lsu_fill_way       (lsu_fill_way),
-    .lsu_fill_set       (lsu_fill_set),
-    .lsu_fill_sub       (lsu_fill_sub),
-    .lsu_fill_data      (lsu_fill_data),
-    .lsu_drn_valid      (lsu_drn_valid),
-    .lsu_drn_ready      (lsu_drn_ready),
-    .lsu_drn_way        (lsu_drn_way),
-    .lsu_drn_set        (lsu_drn_set),
-    .lsu_drn_sub        (lsu_drn_sub),
-    .lsu_drn_data       (lsu_drn_data),
-    .lsu_ld_valid       (lsu_ld_valid),
-    .lsu_ld_ready       (lsu_ld_ready),
-    .lsu_ld_way         (lsu_ld_way),
-    .lsu_ld_set         (lsu_ld_set),
-    .lsu_ld_sub         (lsu_ld_sub),
-    .lsu_ld_rvalid      (lsu_ld_rvalid),
-    .lsu_ld_rdata       (lsu_ld_rdata),
-    .lsu_ev_valid       (lsu_ev_valid),
-    .lsu_ev_ready       (lsu_ev_ready),
-    .lsu_ev_way         (lsu_ev_way),
-    .lsu_ev_set         (lsu_ev_set),
-    .lsu_ev_rvalid      (lsu_ev_rvalid),
-    .lsu_ev_rdata       (lsu_ev_rdata),
-    .gwb_valid          (gwb_valid),
-    .gwb_ready          (gwb_ready),
-    .pop                (pop),
-    .gather_served      (gather_served),
-    .head_valid         (head_valid),
-    .head_blocked       (head_blocked),
-    .drain_set          (drain_set),
-    .drain_bank         (drain_bank),
-    .drain_data         (drain_data),
-    .evict_set          (evict_set),
-    .evict_bank         (evict_bank),
-    .fill_set           (fill_set),
-    .fill_bank          (fill_bank),
-    .fill_data          (fill_data),
-    .load_set           (load_set),
-    .load_bank          (load_bank),
-    .gather_tag         (gather_tag),
-    .gather_elem_valid  (gather_elem_valid),
-    .gather_waiting     (gather_waiting),
-    .gather_bank        (gather_bank),
-    .gather_set         (gather_set),
-    .gather_word        (gather_word),
-    .load_return        (load_return),
-    .evict_return       (evict_return),
-    .bank_rdata         (bank_rdata)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .rst_n_q                (rst_n_q),
+    .scan_en                (scan_en),
+    .lsu_gth_valid          (lsu_gth_valid),
+    .lsu_gth_ready          (lsu_gth_ready),
+    .lsu_gth_tag            (lsu_gth_tag),
+    .lsu_gth_elem_valid     (lsu_gth_elem_valid),
+    .lsu_gth_way            (lsu_gth_way),
+    .lsu_gth_set            (lsu_gth_set),
+    .lsu_gth_sub            (lsu_gth_sub),
+    .lsu_gth_word           (lsu_gth_word),
+    .lsu_fill_valid         (lsu_fill_valid),
+    .lsu_fill_ready         (lsu_fill_ready),
+    .lsu_fill_way           (lsu_fill_way),
+    .lsu_fill_set           (lsu_fill_set),
+    .lsu_fill_sub           (lsu_fill_sub),
+    .lsu_fill_data          (lsu_fill_data),
+    .lsu_drn_valid          (lsu_drn_valid),
+    .lsu_drn_ready          (lsu_drn_ready),
+    .lsu_drn_way            (lsu_drn_way),
+    .lsu_drn_set            (lsu_drn_set),
+    .lsu_drn_sub            (lsu_drn_sub),
+    .lsu_drn_data           (lsu_drn_data),
+    .lsu_ld_valid           (lsu_ld_valid),
+    .lsu_ld_ready           (lsu_ld_ready),
+    .lsu_ld_way             (lsu_ld_way),
+    .lsu_ld_set             (lsu_ld_set),
+    .lsu_ld_sub             (lsu_ld_sub),
+    .lsu_ld_rvalid          (lsu_ld_rvalid),
+    .lsu_ld_rdata           (lsu_ld_rdata),
+    .lsu_ev_valid           (lsu_ev_valid),
+    .lsu_ev_ready           (lsu_ev_ready),
+    .lsu_ev_way             (lsu_ev_way),
+    .lsu_ev_set             (lsu_ev_set),
+    .lsu_ev_rvalid          (lsu_ev_rvalid),
+    .lsu_ev_rdata           (lsu_ev_rdata),
+    .gwb_valid              (gwb_valid),
+    .gwb_ready              (gwb_ready),
+    .pop                    (pop),
+    .gather_served          (gather_served),
+    .head_valid             (head_valid),
+    .head_blocked           (head_blocked),
+    .drain_set              (drain_set),
+    .drain_bank             (drain_bank),
+    .drain_data             (drain_data),
+    .evict_set              (evict_set),
+    .evict_bank             (evict_bank),
+    .fill_set               (fill_set),
+    .fill_bank              (fill_bank),
+    .fill_data              (fill_data),
+    .load_set               (load_set),
+    .load_bank              (load_bank),
+    .gather_tag             (gather_tag),
+    .gather_elem_valid      (gather_elem_valid),
+    .gather_bank            (gather_bank),
+    .gather_set             (gather_set),
+    .gather_word            (gather_word),
+    .drain_first            (drain_first),
+    .gather_head_slot       (gather_head_slot),
+    .gather_entry_requested (gather_entry_requested),
+    .gather_entry_served    (gather_entry_served),
+    .gather_entry_blocked   (gather_entry_blocked),
+    .gather_entry_bank      (gather_entry_bank),
+    .gather_entry_set       (gather_entry_set),
+    .load_return            (load_return),
+    .evict_return           (evict_return),
+    .bank_rdata             (bank_rdata)
   );
 
   // Array scheduler and gather passes
   vxu_gather_arb #(.GATHER_SLOTS(GATHER_SLOTS)) u_gather_arb (
-    .clk               (clk),
-    .rst_n_q           (rst_n_q),
-    .scan_en           (scan_en),
-    .head_valid        (head_valid),
-    .head_blocked      (head_blocked),
-    .drain_bank        (drain_bank),
-    .evict_bank        (evict_bank),
-    .fill_bank         (fill_bank),
-    .load_bank         (load_bank),
-    .gather_tag        (gather_tag),
-    .gather_elem_valid (gather_elem_valid),
-    .gather_waiting    (gather_waiting),
-    .gather_bank       (gather_bank),
-    .gather_set        (gather_set),
-    .gather_word       (gather_word),
-    .pop               (pop),
-    .gather_served     (gather_served),
-    .drain_grant       (drain_grant),
-    .evict_grant       (evict_grant),
-    .fill_grant        (fill_grant),
-    .load_grant        (load_grant),
-    .gather_grant      (gather_grant),
-    .bank_set          (bank_set),
-    .load_return       (load_return),
-    .evict_return      (evict_return),
-    .pass_valid        (pass_valid),
-    .pass_first        (pass_first),
-    .pass_last         (pass_last),
-    .pass_tag          (pass_tag),
-    .pass_elem_valid   (pass_elem_valid),
-    .slot_valid        (slot_valid),
-    .slot_element      (slot_element),
-    .slot_bank         (slot_bank),
-    .slot_word         (slot_word),
-    .count_valid       (count_valid),
-    .conflict_add      (conflict_add),
-    .merge_add         (merge_add)
+    .clk                    (clk),
+    .rst_n_q                (rst_n_q),
+    .scan_en                (scan_en),
+    .head_valid             (head_valid),
+    .head_blocked           (head_blocked),
+    .drain_bank             (drain_bank),
+    .evict_bank             (evict_bank),
+    .fill_bank              (fill_bank),
+    .load_bank              (load_bank),
+    .gather_tag             (gather_tag),
+    .gather_elem_valid      (gather_elem_valid),
+    .gather_bank            (gather_bank),
+    .gather_set             (gather_set),
+    .gather_word            (gather_word),
+    .drain_first            (drain_first),
+    .gather_head_slot       (gather_head_slot),
+    .gather_entry_requested (gather_entry_requested),
+    .gather_entry_served    (gather_entry_served),
+    .gather_entry_blocked   (gather_entry_blocked),
+    .gather_entry_bank      (gather_entry_bank),
+    .gather_entry_set       (gather_entry_set),
+    .pop                    (pop),
+    .gather_served          (gather_served),
+    .drain_grant            (drain_grant),
+    .evict_grant            (evict_grant),
+    .fill_grant             (fill_grant),
+    .load_grant             (load_grant),
+    .gather_grant           (gather_grant),
+    .drain_data_select      (drain_data_select),
+    .bank_set               (bank_set),
+    .load_return            (load_return),
+    .evict_return           (evict_return),
+    .pass_valid             (pass_valid),
+    .pass_first             (pass_first),
+    .pass_last              (pass_last),
+    .pass_tag               (pass_tag),
+    .pass_elem_valid        (pass_elem_valid),
+    .slot_valid             (slot_valid),
+    .slot_element           (slot_element),
+    .slot_bank              (slot_bank),
+    .slot_word              (slot_word),
+    .count_valid            (count_valid),
+    .conflict_add           (conflict_add),
+    .merge_add              (merge_add)
   );
 
   // Array banks
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     vxu_bank u_bank (
-      .clk           (clk),
-      .rst_n_q       (rst_n_q),
-      .scan_en       (scan_en),
-      .drain_select  (drain_grant[bank]),
-      .evict_select  (evict_grant[bank]),
-      .fill_select   (fill_grant[bank]),
-      .load_select   (load_grant[bank]),
-      .gather_select (gather_grant[bank]),
-      .drain_set     (drain_set),
-      .evict_set     (evict_set),
-      .fill_set      (fill_set),
-      .load_set      (load_set),
-      .gather_set    (bank_set[8*bank +: 8]),
-      .drain_data    (drain_data),
-      .fill_data     (fill_data),
-      .bank_rdata    (bank_rdata[128*bank +: 128])
+      .clk               (clk),
+      .rst_n_q           (rst_n_q),
+      .scan_en           (scan_en),
+      .drain_select      (drain_grant[bank]),
+      .evict_select      (evict_grant[bank]),
+      .fill_select       (fill_grant[bank]),
+      .load_select       (load_grant[bank]),
+      .gather_select     (gather_grant[bank]),
+      .drain_data_select (drain_data_select[bank]),
+      .drain_set         (drain_set),
+      .evict_set         (evict_set),
+      .fill_set          (fill_set),
+      .load_set          (load_set),
+      .gather_set        (bank_set[8*bank +: 8]),
+      .drain_data        (drain_data),
+      .fill_data         (fill_data),
+      .bank_rdata        (bank_rdata[128*bank +: 128])
     );
   end
 

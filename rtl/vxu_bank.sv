@@ -11,6 +11,7 @@ module vxu_bank (
   input  logic         fill_select,
   input  logic         load_select,
   input  logic         gather_select,
+  input  logic         drain_data_select,
 
   // Addresses and write data
   input  logic [7:0]   drain_set,
@@ -25,6 +26,7 @@ module vxu_bank (
   output logic [127:0] bank_rdata
 );
 
+  logic         line_select;
   logic         enable;
   logic         write;
   logic [7:0]   address;
@@ -34,10 +36,14 @@ module vxu_bank (
   logic         read_clk;
 
   // Select the bank input
-  assign enable = drain_select | evict_select | fill_select | load_select | gather_select;
-  assign write = drain_select | fill_select;
-  assign address = ({8{drain_select}} & drain_set) | ({8{evict_select}} & evict_set) | ({8{fill_select}} & fill_set) | ({8{load_select}} & load_set) | ({8{gather_select}} & gather_set);
-  assign write_data = ({128{drain_select}} & drain_data) | ({128{fill_select}} & fill_data);
+  // A gather grant settles last, so the gather set is the default address and its grant only reaches the
+  // chip enable. The write data is steered ahead of the grants. The registered reset is applied at the
+  // macro pins, so that no access starts while it is low and the scheduler need not see it.
+  assign line_select = drain_select | evict_select | fill_select | load_select;
+  assign enable = rst_n_q & (line_select | gather_select);
+  assign write = rst_n_q & (drain_select | fill_select);
+  assign address = ({8{drain_select}} & drain_set) | ({8{evict_select}} & evict_set) | ({8{fill_select}} & fill_set) | ({8{load_select}} & load_set) | ({8{~line_select}} & gather_set);
+  assign write_data = drain_data_select ? drain_data : fill_data;
 
   // Macro clocked from the free-running clock
   // Its clock pin is not gated, because the chip enable already stops every access.

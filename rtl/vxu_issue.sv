@@ -20,12 +20,24 @@ module vxu_issue (
   // Issue register to the ALU
   output logic         issue_valid,
   output logic [4:0]   issue_op,
-  output logic [1:0]   issue_esize,
-  output logic         issue_signed,
   output logic [255:0] issue_src_a,
   output logic [255:0] issue_src_b,
   output logic [31:0]  issue_active,
   output logic [31:0]  issue_lead,
+
+  // Decoded operation, one copy per 32-bit word
+  output logic [15:0]  issue_word_esize,
+  output logic [7:0]   issue_subtract,
+  output logic [7:0]   issue_flip,
+  output logic [7:0]   issue_sum,
+  output logic [7:0]   issue_minimum,
+  output logic [7:0]   issue_maximum,
+  output logic [7:0]   issue_and,
+  output logic [7:0]   issue_or,
+  output logic [7:0]   issue_xor,
+  output logic [7:0]   issue_select,
+  output logic [7:0]   issue_prefix,
+  output logic [7:0]   issue_identity,
 
   // Stage 1 control to the scan network
   output logic         s1_valid,
@@ -34,11 +46,20 @@ module vxu_issue (
   output logic [31:0]  s1_be,
   output logic         s1_pred_we,
   output logic [31:0]  s1_flags,
+  output logic [31:0]  s1_add,
+  output logic [31:0]  s1_compare,
   output logic         s1_minmax,
   output logic         s1_max,
   output logic         s1_flip
 );
 
+  localparam logic [4:0] OP_ADD      = 5'd0;
+  localparam logic [4:0] OP_SUB      = 5'd1;
+  localparam logic [4:0] OP_MIN      = 5'd2;
+  localparam logic [4:0] OP_MAX      = 5'd3;
+  localparam logic [4:0] OP_AND      = 5'd4;
+  localparam logic [4:0] OP_OR       = 5'd5;
+  localparam logic [4:0] OP_XOR      = 5'd6;
   localparam logic [4:0] OP_SEL      = 5'd7;
   localparam logic [4:0] OP_CMPEQ    = 5'd8;
   localparam logic [4:0] OP_CMPLE    = 5'd10;
@@ -51,6 +72,8 @@ module vxu_issue (
 
   logic        accept;
   logic        issue_clk;
+  logic [1:0]  issue_esize;
+  logic        issue_signed;
   logic [7:0]  issue_tag;
   logic [31:0] issue_mask;
   logic [5:0]  issue_vl;
@@ -63,6 +86,9 @@ module vxu_issue (
   logic        segmented;
   logic        minmax;
   logic        max;
+  logic [31:0] flags;
+  logic [31:0] level_1_add;
+  logic [31:0] level_1_compare;
   logic        s1_clk;
 
   // Capture the request at the handshake
@@ -86,6 +112,27 @@ module vxu_issue (
     issue_vl <= iss_vl;
   end
 
+  // Decode the operation for each word
+  // Every word keeps its own copy of these flops, and no control net spans the whole ALU.
+  // The keep attribute stops synthesis from merging the copies back into one.
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    (* keep *)
+    always_ff @(posedge issue_clk) begin
+      issue_word_esize[2*word +: 2] <= iss_esize;
+      issue_subtract[word] <= iss_op == OP_SUB;
+      issue_flip[word] <= iss_signed && (iss_op != OP_SCAN_ADD) && (iss_op != OP_SEG_ADD);
+      issue_sum[word] <= (iss_op == OP_ADD) || (iss_op == OP_SUB);
+      issue_minimum[word] <= iss_op == OP_MIN;
+      issue_maximum[word] <= iss_op == OP_MAX;
+      issue_and[word] <= iss_op == OP_AND;
+      issue_or[word] <= iss_op == OP_OR;
+      issue_xor[word] <= iss_op == OP_XOR;
+      issue_select[word] <= iss_op == OP_SEL;
+      issue_prefix[word] <= (iss_op >= OP_SCAN_ADD) && (iss_op <= OP_SCAN_MAX);
+      issue_identity[word] <= iss_op == OP_SCAN_MIN;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       issue_valid <= 1'b0;
@@ -101,8 +148,11 @@ module vxu_issue (
 
   // Find each byte's element
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    assign in_range[lane] = issue_esize[1] ? below_length[lane / 4] : (issue_esize[0] ? below_length[lane / 2] : below_length[lane]);
-    assign issue_lead[lane] = issue_esize[1] ? issue_mask[(lane / 4) * 4] : (issue_esize[0] ? issue_mask[(lane / 2) * 2] : issue_mask[lane]);
+    logic [1:0] size;
+
+    assign size = issue_word_esize[2*(lane / 4) +: 2];
+    assign in_range[lane] = size[1] ? below_length[lane / 4] : (size[0] ? below_length[lane / 2] : below_length[lane]);
+    assign issue_lead[lane] = size[1] ? issue_mask[(lane / 4) * 4] : (size[0] ? issue_mask[(lane / 2) * 2] : issue_mask[lane]);
   end
 
   // Apply the mask and the length
@@ -117,9 +167,29 @@ module vxu_issue (
   assign minmax = (issue_op == OP_SCAN_MIN) || (issue_op == OP_SCAN_MAX) || (issue_op == OP_SEG_MIN) || (issue_op == OP_SEG_MAX);
   assign max = (issue_op == OP_SCAN_MAX) || (issue_op == OP_SEG_MAX);
 
-  // Register the stage 1 control
+  // Set the segment flags
   // Every flag of an operation that is not a scan is set, so its ALU result passes the scan levels unchanged.
   // Element 0 needs no start flag, because no level has an element below it to combine.
+  always_comb begin
+    if (prefix) begin
+      flags = '0;
+    end else if (segmented) begin
+      flags = issue_lead;
+    end else begin
+      flags = '1;
+    end
+  end
+
+  // Decode the selects of distance 1
+  vxu_scan_select #(.DISTANCE(1)) u_select_1 (
+    .flags   (flags),
+    .esize   (issue_esize),
+    .minmax  (minmax),
+    .add     (level_1_add),
+    .compare (level_1_compare)
+  );
+
+  // Register the stage 1 control
   vxu_clock_gate u_s1_gate (
     .clk         (clk),
     .enable      (issue_valid),
@@ -131,6 +201,9 @@ module vxu_issue (
     s1_tag <= issue_tag;
     s1_esize <= issue_esize;
     s1_pred_we <= compare;
+    s1_flags <= flags;
+    s1_add <= level_1_add;
+    s1_compare <= level_1_compare;
     s1_minmax <= minmax;
     s1_max <= max;
     s1_flip <= issue_signed && minmax;
@@ -140,13 +213,6 @@ module vxu_issue (
       s1_be <= in_range;
     end else begin
       s1_be <= '0;
-    end
-    if (prefix) begin
-      s1_flags <= '0;
-    end else if (segmented) begin
-      s1_flags <= issue_lead;
-    end else begin
-      s1_flags <= '1;
     end
   end
 

@@ -13,7 +13,8 @@ module vxu_req_buffer #(
   input  logic               in_valid,
   output logic               in_ready,
   input  logic [WIDTH-1:0]   in_data,
-  input  logic               in_allow,
+  input  logic               allow_idle,
+  input  logic               allow_accept,
 
   // Scheduler side
   input  logic               pop,
@@ -28,6 +29,8 @@ module vxu_req_buffer #(
   logic       write_slot;
   logic [1:0] valid_next;
   logic [1:0] slot_clk;
+  logic       ready_idle;
+  logic       ready_accept;
 
   assign accept = in_valid & in_ready;
   assign alloc[0] = accept & ~write_slot;
@@ -79,6 +82,12 @@ module vxu_req_buffer #(
     end
   end
 
+  // Find ready for either outcome of the handshake
+  // The valid input arrives late in the cycle, so it only picks between the two values at the flop.
+  // A buffer that accepts holds at most one entry, because ready was low when it was full.
+  assign ready_idle = ~(&entry_valid & ~pop) & allow_idle;
+  assign ready_accept = ~(|entry_valid & ~pop) & allow_accept;
+
   // Register ready
   // The raw reset clears ready at once, and the registered reset then sets it so that the first cycle
   // after reset can accept.
@@ -88,7 +97,7 @@ module vxu_req_buffer #(
     end else if (!rst_n_q) begin
       in_ready <= 1'b1;
     end else begin
-      in_ready <= ~&valid_next & in_allow;
+      in_ready <= accept ? ready_accept : ready_idle;
     end
   end
 

@@ -10,11 +10,9 @@ module vxu_result (
   input  logic         iss_valid,
   output logic         iss_ready,
 
-  // Stage 4
+  // Stage 5 result
   input  logic         s4_valid,
   input  logic [255:0] s4_data,
-  input  logic [1:0]   s4_esize,
-  input  logic         s4_flip,
   input  logic [7:0]   s4_tag,
   input  logic [31:0]  s4_be,
   input  logic [31:0]  s4_pred,
@@ -32,25 +30,16 @@ module vxu_result (
 
   localparam int WIDTH = 8 + 256 + 32 + 32 + 1;
 
-  logic [31:0]      element_top;
-  logic [255:0]     flip_bits;
-  logic [255:0]     be_bits;
-  logic [255:0]     data;
   logic [WIDTH-1:0] out_data;
   logic             accept;
   logic             deliver;
   logic [3:0]       outstanding;
+  logic [3:0]       outstanding_up;
+  logic [3:0]       outstanding_down;
   logic [3:0]       outstanding_next;
-
-  // Restore the sign bits of signed scans
-  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    assign element_top[lane] = s4_esize[1] ? lane % 4 == 3 : (s4_esize[0] ? lane % 2 == 1 : 1'b1);
-    assign flip_bits[8*lane +: 8] = {s4_flip && element_top[lane], 7'd0};
-    assign be_bits[8*lane +: 8] = {8{s4_be[lane]}};
-  end
-
-  // Clear the bytes that are not written
-  assign data = (s4_data ^ flip_bits) & be_bits;
+  logic             ready_up;
+  logic             ready_hold;
+  logic             ready_next;
 
   // Queue the results
   vxu_result_queue #(
@@ -62,7 +51,7 @@ module vxu_result (
     .rst_n_q   (rst_n_q),
     .scan_en   (scan_en),
     .push      (s4_valid),
-    .push_data ({s4_tag, data, s4_be, s4_pred, s4_pred_we}),
+    .push_data ({s4_tag, s4_data, s4_be, s4_pred, s4_pred_we}),
     .out_valid (wb_valid),
     .out_ready (wb_ready),
     .out_data  (out_data)
@@ -71,9 +60,22 @@ module vxu_result (
   assign {wb_tag, wb_data, wb_be, wb_pred, wb_pred_we} = out_data;
 
   // Count outstanding operations
+  // Every count and ready that a handshake can lead to is prepared from registers, and the late
+  // handshake inputs only select among them.
   assign accept = iss_valid && iss_ready;
   assign deliver = wb_valid && wb_ready;
-  assign outstanding_next = outstanding + 4'(accept) - 4'(deliver);
+  assign outstanding_up = outstanding + 4'd1;
+  assign outstanding_down = outstanding - 4'd1;
+
+  always_comb begin
+    if (accept && !deliver) begin
+      outstanding_next = outstanding_up;
+    end else if (deliver && !accept) begin
+      outstanding_next = outstanding_down;
+    end else begin
+      outstanding_next = outstanding;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -84,6 +86,20 @@ module vxu_result (
   end
 
   // Grant a credit while fewer than 8 are outstanding
+  // A delivery without an accept always leaves a credit, because no more than 8 are ever outstanding.
+  assign ready_up = outstanding < 4'd7;
+  assign ready_hold = outstanding < 4'd8;
+
+  always_comb begin
+    if (accept && !deliver) begin
+      ready_next = ready_up;
+    end else if (deliver && !accept) begin
+      ready_next = 1'b1;
+    end else begin
+      ready_next = ready_hold;
+    end
+  end
+
   // The ready flop drops with the raw reset and rises as soon as the registered reset is the only one low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,7 +107,7 @@ module vxu_result (
     end else if (!rst_n_q) begin
       iss_ready <= 1'b1;
     end else begin
-      iss_ready <= outstanding_next < 4'd8;
+      iss_ready <= ready_next;
     end
   end
 

@@ -87,17 +87,17 @@ module vxu_result_queue #(
   end
 
   // Load the output register
+  // The late ready joins the leaf gate's enable, as at the request ports, because as a hold select
+  // it would need a buffer tree across the whole register.
   vxu_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (push || stored),
+    .enable      ((push || stored) && out_free),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_free) begin
-      out_data <= stored ? read_data : push_data;
-    end
+    out_data <= stored ? read_data : push_data;
   end
 
   // Drive the output valid

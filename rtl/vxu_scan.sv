@@ -9,6 +9,8 @@ module vxu_scan (
   input  logic         s1_valid,
   input  logic [255:0] s1_data,
   input  logic [31:0]  s1_flags,
+  input  logic [31:0]  s1_add,
+  input  logic [31:0]  s1_compare,
   input  logic [1:0]   s1_esize,
   input  logic         s1_minmax,
   input  logic         s1_max,
@@ -18,11 +20,9 @@ module vxu_scan (
   input  logic [31:0]  s1_pred,
   input  logic         s1_pred_we,
 
-  // Stage 4
+  // Stage 5 result
   output logic         s4_valid,
   output logic [255:0] s4_data,
-  output logic [1:0]   s4_esize,
-  output logic         s4_flip,
   output logic [7:0]   s4_tag,
   output logic [31:0]  s4_be,
   output logic [31:0]  s4_pred,
@@ -31,16 +31,26 @@ module vxu_scan (
 
   logic [255:0] level_1_data;
   logic [31:0]  level_1_flags;
+  logic [31:0]  level_2_add;
+  logic [31:0]  level_2_compare;
   logic [255:0] level_2_data;
   logic [31:0]  level_2_flags;
+  logic [31:0]  level_4_add;
+  logic [31:0]  level_4_compare;
   logic [255:0] level_4_data;
   logic [31:0]  level_4_flags;
+  logic [31:0]  level_8_add;
+  logic [31:0]  level_8_compare;
   logic [255:0] level_8_data;
   logic [31:0]  level_8_flags;
+  logic [31:0]  level_16_add;
+  logic [31:0]  level_16_compare;
   logic         s2_clk;
   logic         s2_valid;
   logic [255:0] s2_data;
   logic [31:0]  s2_flags;
+  logic [31:0]  s2_add;
+  logic [31:0]  s2_compare;
   logic [1:0]   s2_esize;
   logic         s2_minmax;
   logic         s2_max;
@@ -53,6 +63,8 @@ module vxu_scan (
   logic         s3_valid;
   logic [255:0] s3_data;
   logic [31:0]  s3_flags;
+  logic [31:0]  s3_add;
+  logic [31:0]  s3_compare;
   logic [1:0]   s3_esize;
   logic         s3_minmax;
   logic         s3_max;
@@ -63,29 +75,58 @@ module vxu_scan (
   logic         s3_pred_we;
   logic         s4_clk;
   logic [255:0] s4_level_data;
-  logic [31:0]  s4_flags;
-  logic         s4_minmax;
+  logic [31:0]  s4_add;
+  logic [31:0]  s4_compare;
+  logic [1:0]   s4_esize;
   logic         s4_max;
+  logic         s4_flip;
+  logic [31:0]  element_top;
+  logic [255:0] flip_bits;
 
   // Combine at distances 1 and 2
+  // Each level's lane selects are decoded from the flags ahead of the level. The global controls
+  // then load only the select logic and not the datapath.
   vxu_scan_level #(.DISTANCE(1)) u_level_1 (
-    .data_in   (s1_data),
-    .flags_in  (s1_flags),
-    .esize     (s1_esize),
-    .minmax    (s1_minmax),
-    .max       (s1_max),
-    .data_out  (level_1_data),
-    .flags_out (level_1_flags)
+    .data_in     (s1_data),
+    .flags_in    (s1_flags),
+    .esize       (s1_esize),
+    .add         (s1_add),
+    .compare     (s1_compare),
+    .max         (s1_max),
+    .byte_enable ('1),
+    .flip_bits   ('0),
+    .data_out    (level_1_data),
+    .flags_out   (level_1_flags)
+  );
+
+  vxu_scan_select #(.DISTANCE(2)) u_select_2 (
+    .flags   (level_1_flags),
+    .esize   (s1_esize),
+    .minmax  (s1_minmax),
+    .add     (level_2_add),
+    .compare (level_2_compare)
   );
 
   vxu_scan_level #(.DISTANCE(2)) u_level_2 (
-    .data_in   (level_1_data),
-    .flags_in  (level_1_flags),
-    .esize     (s1_esize),
-    .minmax    (s1_minmax),
-    .max       (s1_max),
-    .data_out  (level_2_data),
-    .flags_out (level_2_flags)
+    .data_in     (level_1_data),
+    .flags_in    (level_1_flags),
+    .esize       (s1_esize),
+    .add         (level_2_add),
+    .compare     (level_2_compare),
+    .max         (s1_max),
+    .byte_enable ('1),
+    .flip_bits   ('0),
+    .data_out    (level_2_data),
+    .flags_out   (level_2_flags)
+  );
+
+  // Decode the selects of distance 4
+  vxu_scan_select #(.DISTANCE(4)) u_select_4 (
+    .flags   (level_2_flags),
+    .esize   (s1_esize),
+    .minmax  (s1_minmax),
+    .add     (level_4_add),
+    .compare (level_4_compare)
   );
 
   // Register stage 2
@@ -99,6 +140,8 @@ module vxu_scan (
   always_ff @(posedge s2_clk) begin
     s2_data <= level_2_data;
     s2_flags <= level_2_flags;
+    s2_add <= level_4_add;
+    s2_compare <= level_4_compare;
     s2_esize <= s1_esize;
     s2_minmax <= s1_minmax;
     s2_max <= s1_max;
@@ -111,13 +154,25 @@ module vxu_scan (
 
   // Combine at distance 4
   vxu_scan_level #(.DISTANCE(4)) u_level_4 (
-    .data_in   (s2_data),
-    .flags_in  (s2_flags),
-    .esize     (s2_esize),
-    .minmax    (s2_minmax),
-    .max       (s2_max),
-    .data_out  (level_4_data),
-    .flags_out (level_4_flags)
+    .data_in     (s2_data),
+    .flags_in    (s2_flags),
+    .esize       (s2_esize),
+    .add         (s2_add),
+    .compare     (s2_compare),
+    .max         (s2_max),
+    .byte_enable ('1),
+    .flip_bits   ('0),
+    .data_out    (level_4_data),
+    .flags_out   (level_4_flags)
+  );
+
+  // Decode the selects of distance 8
+  vxu_scan_select #(.DISTANCE(8)) u_select_8 (
+    .flags   (level_4_flags),
+    .esize   (s2_esize),
+    .minmax  (s2_minmax),
+    .add     (level_8_add),
+    .compare (level_8_compare)
   );
 
   // Register stage 3
@@ -131,6 +186,8 @@ module vxu_scan (
   always_ff @(posedge s3_clk) begin
     s3_data <= level_4_data;
     s3_flags <= level_4_flags;
+    s3_add <= level_8_add;
+    s3_compare <= level_8_compare;
     s3_esize <= s2_esize;
     s3_minmax <= s2_minmax;
     s3_max <= s2_max;
@@ -143,16 +200,29 @@ module vxu_scan (
 
   // Combine at distance 8
   vxu_scan_level #(.DISTANCE(8)) u_level_8 (
-    .data_in   (s3_data),
-    .flags_in  (s3_flags),
-    .esize     (s3_esize),
-    .minmax    (s3_minmax),
-    .max       (s3_max),
-    .data_out  (level_8_data),
-    .flags_out (level_8_flags)
+    .data_in     (s3_data),
+    .flags_in    (s3_flags),
+    .esize       (s3_esize),
+    .add         (s3_add),
+    .compare     (s3_compare),
+    .max         (s3_max),
+    .byte_enable ('1),
+    .flip_bits   ('0),
+    .data_out    (level_8_data),
+    .flags_out   (level_8_flags)
+  );
+
+  // Decode the selects of distance 16
+  vxu_scan_select #(.DISTANCE(16)) u_select_16 (
+    .flags   (level_8_flags),
+    .esize   (s3_esize),
+    .minmax  (s3_minmax),
+    .add     (level_16_add),
+    .compare (level_16_compare)
   );
 
   // Register stage 4
+  // The byte enables join the add selects here, because a sum is taken only into written bytes.
   vxu_clock_gate u_s4_gate (
     .clk         (clk),
     .enable      (s3_valid),
@@ -162,9 +232,9 @@ module vxu_scan (
 
   always_ff @(posedge s4_clk) begin
     s4_level_data <= level_8_data;
-    s4_flags <= level_8_flags;
+    s4_add <= level_16_add & s3_be;
+    s4_compare <= level_16_compare;
     s4_esize <= s3_esize;
-    s4_minmax <= s3_minmax;
     s4_max <= s3_max;
     s4_flip <= s3_flip;
     s4_tag <= s3_tag;
@@ -173,17 +243,26 @@ module vxu_scan (
     s4_pred_we <= s3_pred_we;
   end
 
-  // Combine at distance 16
-  // This level runs in the result stage, which has time to spare, so that each earlier stage holds
-  // at most one full-width level. The last level's flag output is left open.
+  // Restore the sign bits of signed scans
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    assign element_top[lane] = s4_esize[1] ? lane % 4 == 3 : (s4_esize[0] ? lane % 2 == 1 : 1'b1);
+    assign flip_bits[8*lane +: 8] = {s4_flip && element_top[lane], 7'd0};
+  end
+
+  // Combine at distance 16 and select the result
+  // The sign restore and the byte enables act on both kept values ahead of the compare, which
+  // leaves the result select only a few gates deep. The last level's flag output is left open.
   vxu_scan_level #(.DISTANCE(16)) u_level_16 (
-    .data_in   (s4_level_data),
-    .flags_in  (s4_flags),
-    .esize     (s4_esize),
-    .minmax    (s4_minmax),
-    .max       (s4_max),
-    .data_out  (s4_data),
-    .flags_out ()
+    .data_in     (s4_level_data),
+    .flags_in    ('1),
+    .esize       (s4_esize),
+    .add         (s4_add),
+    .compare     (s4_compare),
+    .max         (s4_max),
+    .byte_enable (s4_be),
+    .flip_bits   (flip_bits),
+    .data_out    (s4_data),
+    .flags_out   ()
   );
 
   // Advance the valid bits

@@ -6,8 +6,11 @@ module vxu_scan_level #(
   input  logic [255:0] data_in,
   input  logic [31:0]  flags_in,
   input  logic [1:0]   esize,
-  input  logic         minmax,
+  input  logic [31:0]  add,
+  input  logic [31:0]  compare,
   input  logic         max,
+  input  logic [31:0]  byte_enable,
+  input  logic [255:0] flip_bits,
   output logic [255:0] data_out,
   output logic [31:0]  flags_out
 );
@@ -19,8 +22,8 @@ module vxu_scan_level #(
   logic [255:0] sum;
   logic [31:0]  upper_ge;
   logic [31:0]  pick_lower;
-  logic [31:0]  take_upper;
-  logic [255:0] combined;
+  logic [255:0] upper_kept;
+  logic [255:0] lower_kept;
 
   // Enable the level for elements no wider than the distance
   // The adders of the short levels are cut at 8 or 16 bits, since wider elements never use them.
@@ -39,29 +42,34 @@ module vxu_scan_level #(
   assign lower_data = {data_in[255-8*DISTANCE:0], {(8*DISTANCE){1'b0}}};
   assign lower_flags = {flags_in[31-DISTANCE:0], {DISTANCE{1'b0}}};
 
-  // Compare or add per element
-  // For minimum and maximum the adder forms upper - lower, so its carry is upper >= lower.
+  // Add and compare per element
+  // Minimum and maximum take their result from a comparator beside the adder and wait for no sum.
   for (genvar word = 0; word < 8; word++) begin : g_word
     vxu_word_adder u_adder (
       .x        (data_in[32*word +: 32]),
       .y        (lower_data[32*word +: 32]),
       .esize    (adder_esize),
-      .subtract (minmax),
-      .sum      (sum[32*word +: 32]),
-      .carry    (upper_ge[4*word +: 4])
+      .subtract (1'b0),
+      .sum      (sum[32*word +: 32])
+    );
+
+    vxu_word_compare u_compare (
+      .x      (data_in[32*word +: 32]),
+      .y      (lower_data[32*word +: 32]),
+      .esize  (adder_esize),
+      .x_ge_y (upper_ge[4*word +: 4])
     );
   end
 
+  // Prepare both kept values ahead of the compare
+  assign upper_kept = data_in ^ flip_bits;
+  assign lower_kept = lower_data ^ flip_bits;
+
   // Select per byte
+  // The lane selects arrive decoded, and only the last two muxes follow the sum and the compare result.
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    assign pick_lower[lane] = upper_ge[lane] ^ max;
-    assign combined[8*lane +: 8] = !minmax ? sum[8*lane +: 8] : (pick_lower[lane] ? lower_data[8*lane +: 8] : data_in[8*lane +: 8]);
-    if (lane < DISTANCE) begin : g_no_lower
-      assign take_upper[lane] = 1'b1;
-    end else begin : g_lower
-      assign take_upper[lane] = flags_in[lane] || !enabled;
-    end
-    assign data_out[8*lane +: 8] = take_upper[lane] ? data_in[8*lane +: 8] : combined[8*lane +: 8];
+    assign pick_lower[lane] = compare[lane] && (upper_ge[lane] != max);
+    assign data_out[8*lane +: 8] = add[lane] ? sum[8*lane +: 8] : ({8{byte_enable[lane]}} & (pick_lower[lane] ? lower_kept[8*lane +: 8] : upper_kept[8*lane +: 8]));
     assign flags_out[lane] = flags_in[lane] || (enabled && lower_flags[lane]);
   end
 

@@ -5,8 +5,7 @@ module vxu_word_adder (
   input  logic [31:0] y,
   input  logic [1:0]  esize,
   input  logic        subtract,
-  output logic [31:0] sum,
-  output logic [3:0]  carry
+  output logic [31:0] sum
 );
 
   logic [2:0]  boundary;
@@ -15,8 +14,7 @@ module vxu_word_adder (
   logic [31:0] y_operand;
   logic [34:0] x_wide;
   logic [34:0] y_wide;
-  logic [35:0] total;
-  logic [3:0]  byte_carry;
+  logic [34:0] total;
 
   // Mark element boundaries between bytes
   assign boundary[0] = esize == 2'd0;
@@ -33,16 +31,7 @@ module vxu_word_adder (
   assign y_wide = {y_operand[31:24], gap_y[2], y_operand[23:16], gap_y[1], y_operand[15:8], gap_y[0], y_operand[7:0]};
 
   // Add the whole word at once
-  assign total = {1'b0, x_wide} + {1'b0, y_wide} + {35'd0, subtract};
+  assign total = x_wide + y_wide + 35'(subtract);
   assign sum = {total[34:27], total[25:18], total[16:9], total[7:0]};
-
-  // Read each byte carry from the gap above it
-  assign byte_carry = {total[35], total[26], total[17], total[8]};
-
-  // Spread the element carry over its bytes
-  assign carry[0] = esize[1] ? byte_carry[3] : (esize[0] ? byte_carry[1] : byte_carry[0]);
-  assign carry[1] = esize[1] ? byte_carry[3] : byte_carry[1];
-  assign carry[2] = (esize[1] || esize[0]) ? byte_carry[3] : byte_carry[2];
-  assign carry[3] = byte_carry[3];
 
 endmodule
