@@ -91,3 +91,8 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# README picture, scaled from the placement report's image
+runs/placement.png: $(BUILD)/5_place.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(BUILD)/reports/5_place.png -rd target=$@ \
+	    -r scripts/shrink_picture.py

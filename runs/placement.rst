@@ -1,0 +1,82 @@
+Placement at 1.0 GHz
+====================
+
+The first full-size placements missed the clock at SS by about 250 ps. The
+last one, place-4, meets it with 28 ps to spare before any timing repair.
+
+First placements
+----------------
+
+place-1 and place-2 used the first RTL at 8 gather slots. The timer's worst
+paths all ran through the scan network::
+
+    max_delay/setup group clk
+    _114632_/D (SDFHx1_ASAP7_75t_L)       932.98 1182.53 -249.54 (VIOLATED)
+
+Grouped by the clock net of the endpoint register, the misses were:
+
+===================  ==========  ===================
+Stage                Worst (ps)  Failing endpoints
+===================  ==========  ===================
+scan stage 3         -249.5      192
+scan stage 2         -212.5      240
+ALU stage 1          -48.7       93
+scan stage 4         -7.6        7
+===================  ==========  ===================
+
+Two full 32-bit scan levels shared stage 3, each an adder or a comparison
+followed by a select, and one control register (``minmax``) drove several
+hundred loads through a buffer tree of about 230 ps before the first adder
+gate. The flow alone could not recover this: timing repair with LVT cells
+reached -213 ps, and with SLVT allowed -159 ps. place-2 also showed a global
+route overflow of 6,886 in 4,408 gcells, most of it over bank 7 and the east
+strip.
+
+Changes
+-------
+
+place-3 set ``GATHER_SLOTS`` to 4 and moved the scan levels so that each 32-bit
+level has a stage of its own, with the level at distance 16 in the result
+stage. The short levels at distances 1 and 2 were cut to 8- and 16-bit
+adders. This fixed stages 3 and 4, but the slot limit lengthened the
+arbiter-to-macro path (-118 ps at the macro inputs, -211 ps at the pass
+record), and stage 2, the ALU and the result queue still missed.
+
+place-4 took these RTL changes, with behaviour and latencies unchanged:
+
+- A separate segmented comparator for minimum and maximum in each scan level,
+  and per-lane selects decoded a stage earlier, so no control net drives
+  more than a few dozen loads.
+- A decoded copy of the operation per 32-bit word in the issue register.
+- Credit and ready flops that choose between precomputed values with the late
+  input (``iss_valid``, ``wb_ready``, ``lsu_gth_valid``) last.
+- The result queue's ready goes to its output clock gate instead of a hold mux
+  across 329 bits.
+- The scheduler keeps the registered reset out of its cone, and the
+  per-element bank and set relations of the head gather are precomputed.
+
+Result
+------
+
+=========================================  ==========  ==========
+Item                                       place-1     place-4
+=========================================  ==========  ==========
+Worst setup slack                          -249.5 ps   +28.1 ps
+Total negative slack                       -85.7 ns    0
+Failing endpoints                          533         0
+Arbiter to macro (``ce_in``, bank 4)       +13.7 ps    +32.1 ps
+``lsu_ld_rdata`` output                    +369.6 ps   +375.6 ps
+Global route overflow (gcells)             not read    301
+Logic cells at synthesis                   60,076      55,480
+=========================================  ==========  ==========
+
+The worst path of place-4 runs from ``gwb_ready`` (400 ps input delay) to a
+flop of the gather credit logic::
+
+    max_delay/setup group port_in
+    _102790_/D (SDFHx1_ASAP7_75t_L)       942.08  913.97   28.10 (MET)
+
+What was not checked: these are placement figures with ideal clocks and
+estimated wires. No clock tree, routing or extraction has been run on place-4,
+hold was read at SS only, and the shift mode was not timed. The 313 overflows
+must be gone before detailed routing.
