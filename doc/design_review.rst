@@ -24,8 +24,8 @@ covers it. Bench runs are named by their plusargs.
      - high
      - The array is scheduled per bank. A request waits only for older
        requests on its own banks.
-     - ``test=array`` (same-edge gather beside four requests on other banks,
-       latency 5), ``make model``
+     - ``test=gather`` (same-edge gather beside four requests on other banks,
+       latency 5, or 6 at 4 slots for more than four elements), ``make model``
    * - 2
      - Below 8 slots a gather accepted the cycle after an eight-element
        gather waited for its second pass and took 7 cycles.
@@ -33,7 +33,7 @@ covers it. Bench runs are named by their plusargs.
      - Below 8 slots ``lsu_gth_ready`` is low for the cycle after a gather with
        more elements than slots. The spare stage is not used at 8 slots.
      - ``test=gather`` (back-to-back eight-element gathers), placed timing
-       report of the arbiter-to-macro paths
+       report of the arbiter-to-macro paths (run place-4: +32 ps at 4 slots)
    * - 3
      - The kit's SRAM model ORs write data into the word, so a fill of 0x1 and
        a drain of 0x2 read back 0x3.
@@ -56,8 +56,8 @@ covers it. Bench runs are named by their plusargs.
      - Root gates take the OR of the valid flops of their stages and of the
        stage feeding them, and every port request register is leaf-gated by
        its valid and ready.
-     - ``test=order`` (first operation, gather, fill, drain, load and eviction
-       after 40 idle cycles)
+     - ``test=array`` (first operation, gather, fill, drain, load and eviction
+       after 40 idle cycles), ``test=ops``
    * - 6
      - With the same-edge order fill, drain, eviction, a line replacement put
        the new data into the eviction and the victim's drain overwrote the new
@@ -78,20 +78,23 @@ covers it. Bench runs are named by their plusargs.
      - medium
      - The APB side ends the access with ``apb_pslverr`` once it sees the
        core unavailable, and the core's acknowledge is held low in reset.
-     - ``test=apb`` (core reset during a counter read, reads just after it)
+     - ``test=core_reset`` (core reset during a counter read, reads just
+       after it)
    * - 9
      - With 20 um end strips there was no room for the platform's 10 um halo
        between the macro pairs.
      - medium
      - Backs of neighbouring macros abut, and a 2 um halo lies on pin edges
        only.
-     - floorplan check in CI, placed congestion map
+     - floorplan check in CI, placed congestion estimate (run place-4: 313
+       overflows in 301 gcells, not yet routed)
    * - 10
      - Load and eviction data went from the far banks' read registers straight
        to the east pins and missed the 450 ps output budget.
      - medium
      - Load and eviction data are registered again at the east end.
-     - placed timing report of ``lsu_ld_rdata`` and ``lsu_ev_rdata``
+     - placed timing report of ``lsu_ld_rdata`` and ``lsu_ev_rdata`` (run
+       place-4: +376 ps)
    * - 11
      - Two loads performed out of order, or together, returned on one data bus
        with no tag, so one was lost or given to the wrong load.
@@ -99,15 +102,16 @@ covers it. Bench runs are named by their plusargs.
      - Each port is served from its buffer's oldest entry, one a cycle, and a
        waiting entry blocks younger requests to its banks, so loads and
        evictions are each performed and returned in acceptance order.
-     - ``test=order`` (fill and load to bank 0, then a load to bank 1, with and
-       without a drain), ``make model``
+     - ``test=array`` (fill and load to bank 0, then a load to bank 1, with and
+       without a drain, and the same for evictions), ``make model``
    * - 12
      - A gate whose enable was only the OR of valid flops never opened in
        reset, so pointers that powered up non-zero were never reset.
      - high
      - Every gate that clocks flops with a reset also takes the registered
        core reset into its enable.
-     - gate-level simulation from random starts (signoff ``gatesim``)
+     - gate-level simulation from random starts (signoff ``gatesim``), not
+       run yet because no final netlist exists
    * - 13
      - A fill accepted at the first reset edge was still written to the array.
      - medium

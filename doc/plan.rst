@@ -166,16 +166,16 @@ The row is 4 x (2 x 16.72 + 20) = 213.76 um long. The eight macros take
 8 x 16.72 x 84 = 11,236 um2.
 
 The core is sized from the synthesized netlist after scan replacement. With
-8,025 um2 of standard cells, 46% utilization gives a core of
-(8,025 + 11,236) / 0.46 = 41,872 um2. At an aspect of 1.7 that is 266.8 um wide
-and 156.9 um tall, so each end strip beside the macro row is
-(266.8 - 213.8) / 2 = 26.5 um wide, above the 20 um minimum, and the logic band
-above the row is 72.9 um tall. The floorplan script recomputes these numbers
-from the netlist on every run.
+8,311 um2 of standard cells, 46% utilization gives a core of
+(8,311 + 11,236) / 0.46 = 42,493 um2. At an aspect of 1.7 that is 268.8 um wide
+and 158.0 um tall, so each end strip beside the macro row is
+(268.8 - 213.8) / 2 = 27.5 um wide, above the 20 um minimum, and the logic band
+above the row is 74.0 um tall. The floorplan script recomputes these numbers
+from the netlist on every run (run place-4 in runs/).
 
 The west edge carries 1,197 signal pins and the east edge 1,070. Spread over
-the 156.9 um edges, they stand 0.131 um and 0.147 um apart on M4, whose track
-pitch is 0.048 um, so they take 37% and 33% of the edge tracks. The north edge
+the 158.0 um edges, they stand 0.132 um and 0.148 um apart on M4, whose track
+pitch is 0.048 um, so they take 36% and 32% of the edge tracks. The north edge
 carries 120 pins on M5 over the middle 60% of its length.
 
 The logic band above the row is arranged by data flow. The issue registers,

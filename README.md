@@ -7,25 +7,32 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Placed Minke-VXU](runs/placement.png)
 
-The design is **not signed off**. It has been taken through placement only.
-The table gives every target against what has been measured so far, and the
-run that measured it.
+The design is **not signed off**. It has been taken through detailed
+placement, where it meets the 1.0 GHz clock at SS with ideal clocks. No clock
+tree, routing, extraction or sign-off run has been made yet. The table gives
+every target against what has been measured so far, and the run that measured
+it. Figures from commit 333d39c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload` |
-| Throughput, eight-element gathers | 0.5 per cycle at 4 slots | 0.5 | bench `+test=workload` |
+| Throughput, eight-element gathers | one pass per 4 elements at `GATHER_SLOTS` = 4 (at least 0.5 per cycle) | 0.5 | bench `+test=workload` |
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
-| Setup at SS, `func`, 1.0 GHz | slack at least 0 | see runs/ | placement only |
-| Hold at SS and FF | slack at least 0 | not measured | |
-| Port budgets (west 400/400 ps, east 500/450 ps, APB 4.5 ns) | met | constrained, not yet signed | |
-| Outline aspect | 1.5 to 2 | see runs/ | floorplan |
-| Starting utilization | 46% | see runs/ | floorplan |
+| Setup at SS, `func`, 1.0 GHz | slack at least 0 | +28.1 ps after placement, ideal clocks | runs/placement.rst, place-4 |
+| Arbiter to macro inputs | slack at least 0 | +32.1 ps after placement | place-4 |
+| `lsu_ld_rdata`, `lsu_ev_rdata` outputs (450 ps budget) | slack at least 0 | +375.6 ps after placement | place-4 |
+| Hold at SS and FF | slack at least 0 | +19.9 ps at SS, ideal clocks; FF not timed | place-4 |
+| Constraints (`sdc`, `constrained`, `exceptions`) | pass | pass (`signoff --early`) | CI |
+| Outline aspect | 1.5 to 2 | 1.70 (268.8 x 158.0 um core) | place-4 floorplan |
+| Starting utilization | 46% | 46.0% | place-4 floorplan |
+| Routing layers | signals on M1 to M7 | M1 to M7, supply pins on M9 | floorplan check |
 | Static IR drop | at most 3% per rail | not measured | |
-| SLVT share | at most 25% of cells | not measured | |
+| SLVT share | at most 25% of cells | 0% (LVT only so far) | place-4 |
 | Idle power | at most 15% of full load | not measured | |
-| Cells | about 50,000 (at most 100,000) | 57,766 logic cells at synthesis | runs/synthesis_slots.rst |
+| Cells | about 50,000 (limit 100,000) | 55,480 logic cells, 59,362 in all at synthesis | place-4 |
+| Coverage | 90% of lines and branches | passes | CI |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI |
 
 ## Layout of the repository
 
@@ -63,4 +70,12 @@ Build results go to `build/`, which is not committed.
 ## Status
 
 The RTL, testbench and models are complete at full size, with
-`GATHER_SLOTS` = 4. Open items are listed in `signoff/pending`.
+`GATHER_SLOTS` = 4. The RTL is not frozen yet. Open items, with their figures,
+are listed in `signoff/pending`: everything after placement (clock tree,
+routing, GDS, extraction and every sign-off check that needs them) and the
+project's own checks of idle power, SLVT share, scan shift and clock skew.
+
+The Verilator testbench drives the design's pins from module code, because
+Verilator 5.046 did not wake the design for inputs written inside class
+methods. The four-state check does not require `wb_pred_we`, which the
+interface leaves undefined before the first result.
