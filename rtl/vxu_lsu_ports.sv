@@ -125,10 +125,8 @@ module vxu_lsu_ports #(
 
   logic                      gather_accept;
   logic                      gather_done;
-  logic [2:0]                outstanding;
-  logic [2:0]                outstanding_up;
-  logic [2:0]                outstanding_down;
-  logic [2:0]                outstanding_next;
+  logic [6:0]                outstanding;
+  logic [6:0]                outstanding_next;
   logic                      gather_allow_idle;
   logic                      gather_allow_accept;
   logic                      wide_gather;
@@ -242,17 +240,16 @@ module vxu_lsu_ports #(
   );
 
   // Count gathers outstanding
-  // Both handshakes arrive late, from opposite edges of the block, so every next value is formed from the
-  // registered count and the handshakes only select.
+  // Both handshakes arrive late, from opposite edges of the block. The count is a thermometer (bit k set
+  // while more than k gathers are outstanding), so each bit only picks a neighbour and the handshakes
+  // reach the flops through one mux.
   assign gather_accept = lsu_gth_valid & lsu_gth_ready;
   assign gather_done = gwb_valid & gwb_ready;
-  assign outstanding_up = outstanding + 3'd1;
-  assign outstanding_down = outstanding - 3'd1;
 
   always_comb begin
     case ({gather_accept, gather_done})
-      2'b10: outstanding_next = outstanding_up;
-      2'b01: outstanding_next = outstanding_down;
+      2'b10: outstanding_next = {outstanding[5:0], 1'b1};
+      2'b01: outstanding_next = {1'b0, outstanding[6:1]};
       default: outstanding_next = outstanding;
     endcase
   end
@@ -295,8 +292,8 @@ module vxu_lsu_ports #(
 
   // Allow a gather while fewer than 7 are outstanding
   // A result leaving frees a place whatever the count, because it was counted when accepted.
-  assign gather_allow_idle = gather_done | (outstanding != 3'd7);
-  assign gather_allow_accept = (gather_done | (outstanding != 3'd6)) & ~wide_gather;
+  assign gather_allow_idle = gather_done | ~outstanding[6];
+  assign gather_allow_accept = (gather_done | ~outstanding[5] | outstanding[6]) & ~wide_gather;
 
   // Collect entries in acceptance order of one edge
   assign entry_valid = {gather_entry_valid, load_entry_valid, fill_entry_valid, evict_entry_valid, drain_entry_valid};
