@@ -76,6 +76,12 @@ flop of the gather credit logic::
     max_delay/setup group port_in
     _102790_/D (SDFHx1_ASAP7_75t_L)       942.08  913.97   28.10 (MET)
 
+The last RTL change, a thermometer count of outstanding gathers (commit
+d3e0350), was placed only in a separate build that used an earlier copy of the
+flow scripts. It gave a worst slack of +22.4 ps with no failing endpoint, and
+the ``gwb_ready`` path into the count rose from +4 ps to +68 ps. The committed
+figures above are those of place-4.
+
 What was not checked: these are placement figures with ideal clocks and
 estimated wires. No clock tree, routing or extraction has been run on place-4,
 hold was read at SS only, and the shift mode was not timed. The 313 overflows
