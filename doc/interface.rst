@@ -232,7 +232,7 @@ Port                       Dir    Description
 ``lsu_fill_set[7:0]``      in     Set
 ``lsu_fill_sub[1:0]``      in     Sub-block
 ``lsu_fill_data[127:0]``   in     Data written to the whole sub-block
-``lsu_drn_*``              in/out The same fields for a store-buffer drain
+``lsu_drn_*``              both   The same fields for a store-buffer drain
 ``lsu_ld_valid``           in     Load of one sub-block offered
 ``lsu_ld_ready``           out    Load can be accepted
 ``lsu_ld_way``             in     Way

@@ -13,24 +13,24 @@ clocks, resets, floorplan and power, with the sizes and margins behind them.
 Targets
 -------
 
-=====================================  =============================================
-Item                                   Target
-=====================================  =============================================
-Core clock ``clk``                     1.0 GHz, setup uncertainty 30 ps
-APB clock ``pclk`` (port ``apb_pclk``) 100 MHz, asynchronous, setup uncertainty 300 ps
-Hold uncertainty                       8 ps on both clocks
-Timing corners                         setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
-West edge budgets                      400 ps input, 400 ps output
-East edge budgets                      500 ps input, 450 ps output
-APB budgets                            4.5 ns input and output
-Modes                                  ``func``, and ``shift`` at 100 MHz on both clocks
-Outline                                rectangle, aspect 1.5 to 2, starting utilization 46%
-Routing                                signals on M1 to M7, M8 and M9 for power only
-Static IR drop                         3% per rail, with 3 mW per SRAM macro
-SLVT share                             at most 25% of cells
-Latency                                scan result at most 7 cycles, gather data at most 6
-Idle power                             standard-cell power at most 15% of full load
-=====================================  =============================================
+=======================================  =============================================
+Item                                     Target
+=======================================  =============================================
+Core clock ``clk``                       1.0 GHz, setup uncertainty 30 ps
+APB clock ``pclk`` (port ``apb_pclk``)   100 MHz, asynchronous, setup uncertainty 300 ps
+Hold uncertainty                         8 ps on both clocks
+Timing corners                           setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
+West edge budgets                        400 ps input, 400 ps output
+East edge budgets                        500 ps input, 450 ps output
+APB budgets                              4.5 ns input and output
+Modes                                    ``func``, and ``shift`` at 100 MHz on both clocks
+Outline                                  rectangle, aspect 1.5 to 2, starting utilization 46%
+Routing                                  signals on M1 to M7, M8 and M9 for power only
+Static IR drop                           3% per rail, with 3 mW per SRAM macro
+SLVT share                               at most 25% of cells
+Latency                                  scan result at most 7 cycles, gather data at most 6
+Idle power                               standard-cell power at most 15% of full load
+=======================================  =============================================
 
 The SRAM has a typical timing view only, so sign-off derates it by 10% instead
 of 5%, and every figure that rests on it is an estimate.
@@ -38,7 +38,38 @@ of 5%, and every figure that rests on it is an estimate.
 Units
 -----
 
-==========================  =================================================  ==================================================
+==========================  =====================================================
+Module                      Function
+==========================  =====================================================
+``vxu_issue``               issue register and predication
+``vxu_alu``                 lane ALU: add, subtract, compare, minimum, maximum, logic, select
+``vxu_scan``                prefix and segmented scan network over 32 byte lanes
+``vxu_result``              result select, 8-entry result queue, issue credits
+``vxu_lsu_ports``           request buffers of the five LSU ports, load and eviction return registers
+``vxu_gather_arb``          array scheduler, gather merge and conflict logic, pass record
+``vxu_bank`` (8)            bank input select, SRAM wrapper, read register
+``vxu_xbar``                read crossbar, one 32-bit word per gather slot
+``vxu_gather_result``       gather assembly register and 7-entry gather result queue
+``vxu_apb``                 APB registers, counters and the clock-domain handshake
+``vxu_sram``                wrapper of one ``fakeram_256x128``
+``vxu_clock_gate``          wrapper of the ICG cell
+``vxu_sync``                two-flop synchronizer
+==========================  =====================================================
+
+``GATHER_SLOTS`` sets how many gather elements the arbiter and the crossbar
+serve in one cycle. It may be 4 to 8. The setting is chosen after the first
+synthesis to bring the cell count nearest 50,000, and runs/ records the count at
+each setting tried. Trial synthesis gave 60,076 logic cells at 8 slots, 60,234 at
+6 and 57,766 at 4, so the design uses 4. An eight-element gather then takes two
+passes, which gives 0.5 such gathers a cycle and a latency of 6.
+
+Pipelines
+---------
+
+Every vector operation has one fixed latency, so results leave in issue order
+and never collide. Edge A is the edge that accepts the request.
+
+=======  =================================================  ==================================================
 Edge     Execution pipeline                                 Gather pipeline
 =======  =================================================  ==================================================
 A        issue register captures the operands               request captured in the gather buffer
@@ -215,16 +246,16 @@ eviction needs both), two sets, two-element gathers and buffers of two entries.
 ``make model`` builds and runs both with rumur, and ``bash model/run.sh --bad``
 runs each seeded fault, every one of which gives a counterexample.
 
-================  ==========================================================  =============
-Model             Checks                                                      States
-================  ==========================================================  =============
-Messages          data of every return, return order, no unexpected return,   1,733,256
+================  ============================================================  =============
+Model             Checks                                                        States
+================  ============================================================  =============
+Messages          data of every return, return order, no unexpected return,     1,733,256
                   no return after reset, oldest request can always proceed,
                   deadlock
-Pipeline          one access per bank per cycle, no access while the          1,926,353
+Pipeline          one access per bank per cycle, no access while the            1,926,353
                   registered reset is low, data rule, load and eviction order,
                   gathers in order, no overflow, readys, bounded wait
-================  ==========================================================  =============
+================  ============================================================  =============
 
 The models found one fault in the rules as first written. If only the output
 valid flops of the return paths take ``rst_n``, and the flops behind them take
