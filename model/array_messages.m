@@ -91,7 +91,7 @@ var
 
   sending_gather : boolean;
 
--- Helpers
+-- Functions
 
 function port_rank(p : Port) : 0 .. 4;
 begin
