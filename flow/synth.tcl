@@ -39,6 +39,11 @@ hierarchy -check -top $design
 synth -top $design -flatten -noabc -extra-map +/choices/han-carlson.v
 opt_clean -purge
 
+# Name flops
+# Each flop takes the name of the register bit that it drives, so that reports, scan and equivalence can find it.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 # Map flops
 # Flops map to DFFHQN only, since each has an SDFH scan twin for the later swap.
 set liberty_args {}
