@@ -23,7 +23,7 @@ RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan pdn gpl place cts route finish ci-flow \
+.PHONY: all synth floorplan pdn gpl place cts grt route finish views signoff ci-flow \
         check-floorplan check-floorplan-bad model clean-flow
 
 all: place
@@ -35,6 +35,7 @@ pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb $(REPORTS)/5_place.timing.txt
 cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/7_route.odb
 finish: $(BUILD)/8_final.odb
 
@@ -48,7 +49,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/pdn.tcl
 
-$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+$(BUILD)/4_gpl.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/4_gpl.log flow/global_place.tcl
 
 $(BUILD)/5_place.odb: $(BUILD)/4_gpl.odb flow/detail_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
@@ -63,11 +64,37 @@ CTS_INPUT := $(BUILD)/5_place.odb
 $(BUILD)/6_cts.odb: $(CTS_INPUT) flow/cts.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/7_grt.log flow/global_route.tcl
+
+$(BUILD)/7_route.odb: $(BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/7_route.log flow/detail_route.tcl
 
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/8_final.log flow/finish.tcl
+
+# Hand-off views
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/8_final.odb
+	mkdir -p $(BUILD)/views
+	cp $(BUILD)/8_final.gds $(BUILD)/8_final.lef $(BUILD)/8_final.v $(BUILD)/8_final.spef $(BUILD)/views/
+	cp constraints/*.sdc constraints/*.tcl $(BUILD)/views/
+	@echo "views: $(BUILD)/views"
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/8_final.odb flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(BUILD)/views
+	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+# Whole sign-off: the command, then the project's own checks of the targets that it does not measure
+signoff: views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	bash scripts/check_scan_shift.sh || status=1; \
+	bash scripts/check_power_ratio.sh || status=1; \
+	$(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
+	$(OPENROAD) scripts/check_cells.tcl || status=1; \
+	bash scripts/check_fourstate.sh || status=1; \
+	exit $$status
 
 # Continuous integration: through global placement, then the floorplan targets
 ci-flow: $(BUILD)/4_gpl.odb
@@ -83,6 +110,7 @@ check-floorplan-bad: $(BUILD)/4_gpl.odb
 	grep '^FAIL bank 0 orientation' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL pin sides' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL setting routing layers' $(LOGS)/check_floorplan_bad.log
+	grep '^FAIL scan chain 5' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case failed as expected"
 
 # Protocol models

@@ -1,6 +1,7 @@
 # Minke-VXU floorplan check
 
 source [file join [file dirname [info script]] .. flow lib.tcl]
+source [file join [file dirname [info script]] .. flow scan.tcl]
 
 # Floorplan targets
 set target(utilization) 0.46
@@ -251,6 +252,102 @@ foreach net [$block getNets] {
     }
 }
 verdict "power-only layers" [expr {$high_signals == 0}] "$high_signals signal shapes above $target(top_signal_layer)"
+
+# Scan chains
+# Each chain is traced from its scan input through SI and QN to its scan output, across buffers.
+proc scan_loads {net chain} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            lappend loads [list out ""]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads [list flop $inst]
+        } elseif {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend loads {*}[scan_loads $output $chain]
+            }
+        }
+    }
+    return $loads
+}
+
+proc next_scan_stage {net chain} {
+    set loads [scan_loads $net $chain]
+    if {[llength $loads] != 1} {
+        return [list error "[llength $loads] scan loads behind [$net getName]"]
+    }
+    return [lindex $loads 0]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set enable_net [[$block findBTerm scan_en] getNet]
+set chained {}
+set core_lengths {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    set clock [expr {$chain < 16 ? "clk" : "apb_pclk"}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set length 0
+    set problem ""
+    set last ""
+    while {$problem eq ""} {
+        if {$net eq "NULL"} {
+            set problem "the chain is open"
+            break
+        }
+        lassign [next_scan_stage $net $chain] kind inst
+        if {$kind eq "out"} break
+        if {$kind eq "error"} {
+            set problem $inst
+            break
+        }
+        if {[dict exists $chained [$inst getName]]} {
+            set problem "[$inst getName] is on two chains"
+            break
+        }
+        dict set chained [$inst getName] $chain
+        if {[clock_source [$inst findITerm CLK]] ne $clock} {
+            set problem "[$inst getName] is not clocked by $clock"
+        }
+        if {[[$inst findITerm SE] getNet] ne $enable_net} {
+            set problem "[$inst getName] has SE off scan_en"
+        }
+        set last [$inst getName]
+        incr length
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {$problem eq "" && [string match *_sync.meta* $last]} {
+        set problem "it ends on the synchronizer stage $last"
+    }
+    verdict "scan chain $chain" [expr {$problem eq "" && $length > 0}] \
+        [expr {$problem eq "" ? "$length flops on $clock, ends on $last" : "$problem after $length flops"}]
+    if {$chain < 16} {
+        lappend core_lengths $length
+    }
+}
+set core_lengths [lsort -integer $core_lengths]
+verdict "scan chain balance" [expr {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1}] \
+    "core chains hold [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
+verdict "scan coverage" [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] \
+    "[dict size $chained] of $scan_flops scan flops on a chain"
+set free_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $enable_net} {
+        incr free_gates
+    }
+}
+verdict "clock gate test enable" [expr {$free_gates == 0}] "$free_gates clock gates with SE off scan_en"
 
 puts "floorplan check: [expr {$failures ? "$failures failed" : "all passed"}]"
 if {$failures} {

@@ -16,3 +16,17 @@ place_pin -pin_name iss_valid -layer M4 -location [list [expr {[$die xMax] / 100
 
 # Let signals onto a power layer
 set signal_layers {M2 M8}
+
+# Cut scan chain 5 after its first flop
+set cut_net [[[ord::get_db_block] findBTerm "scan_in\[5\]"] getNet]
+foreach iterm [$cut_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        set cut_flop [$iterm getInst]
+    }
+}
+foreach iterm [[[$cut_flop findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        set cut_load $iterm
+    }
+}
+$cut_load disconnect
