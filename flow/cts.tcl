@@ -7,10 +7,103 @@ set_parasitics
 set_routing
 set_cell_usage
 
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# Find the centre of the logic band
+set band_bottom [$core yMin]
+foreach macro [macro_instances] {
+    set band_bottom [expr {max($band_bottom, [[$macro getBBox] yMax])}]
+}
+set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {($band_bottom + [$core yMax]) / 2}]
+puts [format "clock: root at (%.2f, %.2f) um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# Take the macros off the clock net
+# The tree builder gives macros a tree of their own, which clocks them well before their banks' registers.
+# They join the register tree after it is built, at the clock pin of their bank's read register gate.
+set clock_net [[$block findBTerm clk] getNet]
+foreach macro [macro_instances] {
+    [$macro findITerm clk] disconnect
+}
+
+# Insert the root buffer
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set root [odb::dbInst_create $block [$db findMaster $clock_buffer] clock_root_buffer]
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+
+# Registered enable test: no input port in the fan-in of a clock gate's enable, up to the registers
+proc enable_from_registers {gate} {
+    set pending [list [[$gate findITerm ENA] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] || [string match TIE* $master]} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# Move the stage gates to the root
+# Gates with registered enables and large fanout sit beside the root buffer, so that the long branches
+# to their registers are gated too. Gates whose enable comes from a port stay beside their registers.
+set placed_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ne $root_net} continue
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$sinks < 64 || ![enable_from_registers $inst]} continue
+    set column [expr {$placed_gates % 4}]
+    set row [expr {$placed_gates / 4}]
+    set x [expr {$root_x + round((($column - 1.5) * 3.0) * $dbu)}]
+    set y [expr {$root_y + round((($row % 2 ? 1 : -1) * (1 + $row / 2) * 0.27 * 2) * $dbu)}]
+    $inst setLocation $x $y
+    puts "clock: [$inst getName] placed at the root, $sinks sinks"
+    incr placed_gates
+}
+puts "clock: $placed_gates gates at the root"
+detailed_placement
+
 # Build the tree
 # The clock wires are estimated on M5, and a single strong buffer keeps insertion delay low.
-set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+    -repair_clock_nets -apply_ndr none
+
+# Hang the macros on the tree
+foreach macro [macro_instances] {
+    set bank [bank_number $macro]
+    set gate [$block findInst "g_bank\[$bank\].u_bank.u_read_gate.u_cell"]
+    if {$gate eq "NULL"} {
+        error "clock: no read register gate for bank $bank"
+    }
+    [$macro findITerm clk] connect [[$gate findITerm CLK] getNet]
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -19,6 +112,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+report_clock_skew
 
 # Add SLVT for repair
 # It joins only after the tree, so that the clock buffers stay LVT.
@@ -34,3 +128,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 save_stage 6_cts
+
+# Report
+report_worst_slack -max
+report_tns
+report_worst_slack -min

@@ -5,17 +5,19 @@ open_stage 7_route
 set ::clock_tree_built 1
 read_constraints func
 set_parasitics
+file mkdir $report_dir
 
 # Write the layout views
+# The database and DEF are written ahead of extraction, which drops the router's patches.
 write_def $build_dir/8_final.def
-write_verilog $build_dir/8_final.v
 save_stage 8_final
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/8_final.v
+write_abstract_lef -bloat_occupied_layers $build_dir/8_final.lef
 
 # Extract and time
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_final.spef
-file mkdir $report_dir
 utl::teeFileBegin $report_dir/8_final.timing.txt
 report_worst_slack -max
 report_tns
@@ -25,11 +27,15 @@ utl::teeFileEnd
 
 # Stream out
 # The run-time layer file names the LEFs from this folder, since klayout finds them relative to the DEF.
+set layouts [concat $cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_${repair_flavor}_1x_220121a.lef $macro_lef]]
 set layer_file $build_dir/klayout.lyt
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
-    --output $layer_file --lef-files $tech_lef {*}$cell_lefs $macro_lef --reference-dir $build_dir
-exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/8_final.def \
-    -rd in_files=[join [lmap flavor $vt_flavors {string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds}] " "] \
+    --output $layer_file --lef-files $tech_lef {*}$layouts --reference-dir $build_dir
+set cell_gds {}
+foreach flavor [concat $vt_flavors [list $repair_flavor]] {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/8_final.def -rd in_files=[join $cell_gds " "] \
     -rd seal_file= -rd allow_empty=fakeram.* -rd out_file=$build_dir/8_final.gds -rd tech_file=$layer_file \
     -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "finish: wrote $build_dir/8_final.gds"

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/minke_vxu/1_synth.v"
-odb = "build/minke_vxu/6_final.odb"
-gds = "build/minke_vxu/6_final.gds"
+odb = "build/minke_vxu/8_final.odb"
+gds = "build/minke_vxu/8_final.gds"
 
 # Data array macro, with the project's model, since the kit's ORs write data into the word
 [[macro]]
@@ -29,6 +29,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_idle_reg"]
+reason = "APB request, kept inverted, into the core through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_reg", "u_apb.core_available_reg"]
+reason = "core acknowledge and core availability into the APB domain through u_ack_sync and u_available_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_merges_reg", "u_apb.hold_write_reg", "u_apb.hold_wdata*"]
+reason = "held while the request is raised; the core reads them only when the synchronized request allows perform"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata*"]
+reason = "held from perform until the APB side sees the synchronized acknowledge and loads apb_prdata"
 
 # Power of the full-load window of the workload run
 [power]

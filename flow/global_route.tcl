@@ -1,0 +1,56 @@
+# Minke-VXU global routing
+
+source [file join [file dirname [info script]] lib.tcl]
+open_stage 6_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics
+set_routing
+set_cell_usage
+file mkdir $report_dir
+
+# Route globally
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/7_grt.congestion.rpt
+
+# Count overflow
+set congestion [open $report_dir/7_grt.congestion.rpt]
+set overflow 0
+set gcells 0
+foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
+    incr overflow $value
+    incr gcells
+}
+close $congestion
+puts "congestion: overflow $overflow in $gcells gcells"
+
+# Draw the congestion map
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $report_dir/7_grt.congestion.png
+
+# Stop on overflow
+# Detailed routing of an overflowed design does not converge, so the stage keeps its database under another name.
+if {$overflow > 0} {
+    save_stage 7_grt_overflow
+    error "global route: overflow $overflow in $gcells gcells"
+}
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+save_stage 7_grt
+
+# Report
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
