@@ -165,8 +165,12 @@ proc stitch_scan_chains {core_chains} {
     set ordered {}
     foreach flops $chains {
         set last [expr {[llength $flops] - 1}]
-        while {[string match *_sync.meta* [[lindex $flops $last 0] getName]]} {
-            set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
+        set end $last
+        while {$end > 0 && [string match *_sync.meta* [[lindex $flops $end 0] getName]]} {
+            incr end -1
+        }
+        if {$end < $last} {
+            set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
         }
         lappend ordered $flops
     }
