@@ -24,6 +24,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
 .PHONY: all synth floorplan pdn gpl place cts grt route finish views signoff ci-flow \
+        check-scan-shift check-scan-shift-bad check-power-ratio check-power-ratio-bad \
+        check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-floorplan check-floorplan-bad model clean-flow
 
 all: place
@@ -58,11 +60,13 @@ $(BUILD)/5_place.odb: $(BUILD)/4_gpl.odb flow/detail_place.tcl $(CONSTRAINTS) $(
 $(REPORTS)/5_place.timing.txt: $(BUILD)/5_place.odb flow/report.tcl
 	STAGE=5_place $(OPENROAD) -log $(LOGS)/5_place_report.log flow/report.tcl
 
-# Scan chains are stitched on the placed database, ahead of the clock tree.
 CTS_INPUT := $(BUILD)/5_place.odb
 
-$(BUILD)/6_cts.odb: $(CTS_INPUT) flow/cts.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
+$(BUILD)/6_tree.odb: $(CTS_INPUT) flow/cts.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/6_tree.log flow/cts.tcl
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb flow/cts_repair.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts_repair.tcl
 
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/7_grt.log flow/global_route.tcl
@@ -85,14 +89,43 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/8_final.odb flow/views.tcl $(CONSTRAINT
 	mkdir -p $(BUILD)/views
 	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
 
-# Whole sign-off: the command, then the project's own checks of the targets that it does not measure
+# Own checks of the targets that sign-off does not measure
+# Each has a bad case that must fail.
+check-scan-shift:
+	bash scripts/check_scan_shift.sh
+
+check-scan-shift-bad:
+	bash scripts/check_scan_shift.sh --bad
+
+check-power-ratio:
+	bash scripts/check_power_ratio.sh
+
+check-power-ratio-bad:
+	bash scripts/check_power_ratio.sh --bad
+
+check-clock-tree:
+	$(OPENROAD) scripts/check_clock_tree.tcl
+
+check-clock-tree-bad:
+	mkdir -p $(LOGS)
+	! CLOCK_TREE_CASE=tests/cases/clock_tree_bad.tcl $(OPENROAD) scripts/check_clock_tree.tcl \
+	    | tee $(LOGS)/check_clock_tree_bad.log
+	grep '^FAIL slow clk port registers' $(LOGS)/check_clock_tree_bad.log
+
+check-cells:
+	$(OPENROAD) scripts/check_cells.tcl
+
+check-cells-bad:
+	mkdir -p $(LOGS)
+	! CELLS_CASE=tests/cases/cells_bad.tcl $(OPENROAD) scripts/check_cells.tcl | tee $(LOGS)/check_cells_bad.log
+	grep '^FAIL SLVT share' $(LOGS)/check_cells_bad.log
+
+# Whole sign-off: the command, then the own checks
+OWN_CHECKS := check-scan-shift check-power-ratio check-clock-tree check-cells
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	bash scripts/check_scan_shift.sh || status=1; \
-	bash scripts/check_power_ratio.sh || status=1; \
-	$(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
-	$(OPENROAD) scripts/check_cells.tcl || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	bash scripts/check_fourstate.sh || status=1; \
 	exit $$status
 

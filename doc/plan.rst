@@ -125,9 +125,27 @@ check of the array scheduler`_ gives what the models cover.
 Clocks
 ------
 
-Both clocks enter on the north edge. The tree root for ``clk`` sits near the
-centre of the logic band, and ``pclk`` clocks only the APB block at the middle
-of the north edge.
+Both clocks enter on the north edge. The tree root for ``clk`` is a BUFx12
+buffer at the centre of the logic band, and ``pclk`` clocks only the APB block
+at the middle of the north edge.
+
+The clock tree is built in three steps (``flow/cts.tcl``):
+
+1. The gates whose enable comes from registers and that clock at least 64
+   registers are placed beside the root buffer, so that the long branches to
+   their registers are gated. Gates whose enable comes from a port stay beside
+   their registers, and so do the bank read gates.
+2. The tree builder builds the root net over these gates and the ungated
+   registers, and a tree below each gate, with delay buffers that balance the
+   gated and ungated branches. Clock wires are estimated on M5.
+3. Each macro clock pin is then connected to the clock of its bank's read gate
+   through a chain of BUFx4 cells beside the pin, one cell at a time until the
+   macro's clock arrival reaches the mean of the registers'. Without the chain
+   the macros are clocked about 250 ps before the registers that drive their
+   inputs, and the arbiter-to-macro paths miss.
+
+Register arrival spreads over about 90 ps at SS with placement parasitics.
+Run cts-1 in runs/ gives the figures.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -177,10 +195,26 @@ the first cycle after it. No bank is accessed while the registered copy is low.
 Scan
 ----
 
-Every flop is replaced by a scan flop after synthesis, and the chains are
-stitched by location after placement. Chains 0 to 15 run on ``clk`` and chain 16
-on ``pclk``, so that no chain crosses a domain. No chain ends on a synchronizer's
-first stage. The ICG test enable is ``scan_en``.
+Every flop is replaced by a scan flop (SDFHx1 to SDFHx3) after synthesis, and the
+chains are stitched by location after global placement. Chains 0 to 15 run on
+``clk`` and chain 16 on ``pclk``, so that no chain crosses a domain. No chain ends
+on a synchronizer's first stage. The ICG test enable is ``scan_en``.
+
+The ``clk`` flops are split into 16 columns of equal count from west to east.
+Each column is a loop that runs down its west half from the north edge and back
+up its east half, so that both ends sit near the scan pins. Chain 16 follows
+the nearest neighbour from its scan input. The scan flop has only an inverting
+output, so the value at ``scan_out`` is inverted once for each flop in the
+chain.
+
+=======  ===========  =======
+Chain    Clock        Flops
+=======  ===========  =======
+0 to 9   ``clk``      627
+10 to 15 ``clk``      626
+16       ``pclk``     73
+=======  ===========  =======
+
 
 Floorplan
 ---------

@@ -23,8 +23,8 @@ set root_y [expr {($band_bottom + [$core yMax]) / 2}]
 puts [format "clock: root at (%.2f, %.2f) um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 
 # Take the macros off the clock net
-# The tree builder gives macros a tree of their own, which clocks them well before their banks' registers.
-# They join the register tree after it is built, at the clock pin of their bank's read register gate.
+# The tree builder gives macros a tree of their own, which clocks them well before the registers that drive them.
+# They join the register tree after it is built, on the clock net of their bank's ungated registers.
 set clock_net [[$block findBTerm clk] getNet]
 foreach macro [macro_instances] {
     [$macro findITerm clk] disconnect
@@ -72,11 +72,13 @@ proc enable_from_registers {gate} {
 
 # Move the stage gates to the root
 # Gates with registered enables and large fanout sit beside the root buffer, so that the long branches
-# to their registers are gated too. Gates whose enable comes from a port stay beside their registers.
+# to their registers are gated too. Gates whose enable comes from a port stay beside their registers,
+# and so do the bank read gates, whose clock pin also clocks the bank's macro.
 set placed_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[[$inst findITerm CLK] getNet] ne $root_net} continue
+    if {[string match *u_read_gate* [$inst getName]]} continue
     set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
     if {$sinks < 64 || ![enable_from_registers $inst]} continue
     set column [expr {$placed_gates % 4}]
@@ -93,43 +95,81 @@ detailed_placement
 # Build the tree
 # The clock wires are estimated on M5, and a single strong buffer keeps insertion delay low.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none -balance_levels
 
 # Hang the macros on the tree
+# Each macro takes the clock of its bank's read register gate, beside it, through a chain of buffers
+# that brings its clock arrival to the registers' mean. The registers that drive the macro inputs then
+# meet it at the same edge, instead of about 250 ps after it.
+set read_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_read_gate* [$inst getName]]} {
+        dict set read_gates [bank_number $inst] $inst
+    }
+}
+set delay_buffer BUFx4_ASAP7_75t_L
+set macro_pins {}
 foreach macro [macro_instances] {
     set bank [bank_number $macro]
-    set gate [$block findInst "g_bank\[$bank\].u_bank.u_read_gate.u_cell"]
-    if {$gate eq "NULL"} {
+    if {![dict exists $read_gates $bank]} {
         error "clock: no read register gate for bank $bank"
     }
-    [$macro findITerm clk] connect [[$gate findITerm CLK] getNet]
+    [$macro findITerm clk] connect [[[dict get $read_gates $bank] findITerm CLK] getNet]
+    lappend macro_pins [$macro findITerm clk]
 }
 set_propagated_clock [all_clocks]
-detailed_placement
-
-# Constrain again with the tree built
-# Port budgets then count from the registers' mean clock arrival, which needs the tree.
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
-report_clock_skew
 
-# Add SLVT for repair
-# It joins only after the tree, so that the clock buffers stay LVT.
-add_repair_flavor {slow fast}
+proc clock_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
 
-# Repair setup, then hold at both corners
-# Hold is repaired with scan enable free, so that the shift paths from QN to SI are covered too.
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+# Mean clock arrival at the clk registers
+set arrivals {}
+foreach pin [get_pins */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+        set time [get_property $pin arrival_max_rise]
+        if {$time > 200} {
+            lappend arrivals $time
+        }
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "clock: register mean arrival %.1f ps over %d registers" $target [llength $arrivals]]
+
+# Add buffers in front of each macro clock pin until it reaches the mean
+foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    set bank [bank_number $macro]
+    set pin_box [$iterm getBBox]
+    set pin_name "[$macro getName]/clk"
+    set stages 0
+    while {1} {
+        set arrival [clock_arrival $pin_name]
+        if {$arrival >= $target - 12 || $stages >= 16} break
+        set net [odb::dbNet_create $block "bank_${bank}_macro_clk_$stages"]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] "bank_${bank}_macro_clock_delay_$stages"]
+        [$buffer findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 270 * $stages}]
+        $buffer setPlacementStatus PLACED
+        incr stages
+        estimate_parasitics -placement
+    }
+    puts [format "clock: bank %d macro at %.1f ps after %d delay buffers" $bank $arrival $stages]
+}
 detailed_placement
+
 check_placement -verbose
 global_connect
-save_stage 6_cts
+save_stage 6_tree
 
-# Report
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+# Report the tree
+estimate_parasitics -placement
+report_clock_skew

@@ -10,17 +10,21 @@ set_cell_usage
 file mkdir $report_dir
 
 # Route globally
+file delete $report_dir/7_grt.congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/7_grt.congestion.rpt
 
 # Count overflow
-set congestion [open $report_dir/7_grt.congestion.rpt]
+# The router writes the report only when some gcell overflows.
 set overflow 0
 set gcells 0
-foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
-    incr overflow $value
-    incr gcells
+if {[file exists $report_dir/7_grt.congestion.rpt]} {
+    set congestion [open $report_dir/7_grt.congestion.rpt]
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
+        incr overflow $value
+        incr gcells
+    }
+    close $congestion
 }
-close $congestion
 puts "congestion: overflow $overflow in $gcells gcells"
 
 # Draw the congestion map

@@ -4,10 +4,14 @@ include = "signoff/minke_vxu.limits.toml"
 design = "design.json"
 patience = 4
 
+# Stage of the layout to judge (8_final unless a stage is judged early)
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/minke_vxu/1_synth.v"
-odb = "build/minke_vxu/8_final.odb"
-gds = "build/minke_vxu/8_final.gds"
+odb = "build/minke_vxu/$stage.odb"
+gds = "build/minke_vxu/$stage.gds"
 
 # Data array macro, with the project's model, since the kit's ORs write data into the word
 [[macro]]

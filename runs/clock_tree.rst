@@ -1,0 +1,76 @@
+Clock tree
+==========
+
+The tree for ``clk`` was built three times on the placement of commit 3da5800
+(run cts-1). Each time the tree itself was balanced to within about 90 ps over
+10,026 registers, and what decided the run was where the eight macro clock
+pins joined it.
+
+Structure
+---------
+
+A root buffer (``clock_root_buffer``, BUFx12) sits at the centre of the logic
+band, at (136.5, 123.1) um. Clock gates whose enable comes from registers and
+that clock at least 64 registers are placed beside it: 22 gates in all, for the
+ALU, scan and issue stages, the crossbar record, the two result queues and the
+load and eviction data. Gates whose enable comes from a port (the issue and
+LSU request registers) and the eight bank read gates stay beside their
+registers. The tree builder then treats the gates as sinks of the root net and
+builds a tree below each gate, with delay buffers that balance the gated and
+ungated branches.
+
+=====================================  ========================  ========================
+Placement of stage gates               registers (SS, ps)        macros (SS, ps)
+=====================================  ========================  ========================
+beside their registers                 440 to 543                255 to 350
+beside the root buffer                 471 to 561                266 to 370
+=====================================  ========================  ========================
+
+(Placement parasitics, clock wires estimated on M5, arrival of the rising edge.)
+Both trees give about the same spread, so the gates stay at the root, where
+the long branches to their registers are gated too.
+
+Macro clocks
+------------
+
+The tree builder gives macros a tree of their own, and on the first trial the
+macros were clocked about 200 ps before the registers that drive their inputs.
+The arbiter-to-macro paths then missed by 260 ps::
+
+    0* | ... | -260.704 | -35452.7 | -24854.1 | 507 | g_bank\[1\].u_bank.u_sram.u_macro/ce_in
+
+Hanging each macro on the leaf net of its bank's ungated register put seven
+macros on one leaf net that spans the whole row, because those registers were
+placed together near the middle. Bank 0 then arrived at 655 ps with a slew of
+197 ps at its buffer, and the hold window at 1,100 macro inputs would have
+grown by 150 ps.
+
+The macros now take the clock of their bank's read gate, which sits in the
+bank's channel, through a chain of BUFx4 cells placed beside the clock pin.
+``flow/cts.tcl`` adds one cell at a time until the macro's arrival reaches the
+registers' mean less 12 ps:
+
+====  ==============  ===============
+Bank  Delay buffers   Arrival (ps)
+====  ==============  ===============
+0     8               494.9
+1     9               493.9
+2     4               494.8
+3     7               506.9
+4     8               495.8
+5     6               492.9
+6     5               492.5
+7     7               491.1
+====  ==============  ===============
+
+Register mean 502.6 ps. Timing repair after the tree then started at -69.5 ps
+(50 endpoints, all at macro inputs) and ended at +0.25 ps, with 146 cells
+resized (136 of them to SLVT) and 6 buffers.
+
+Hold
+----
+
+Repair with ``scan_en`` free found 7,507 hold misses, almost all at SI pins:
+the chains follow location, so neighbours on a chain often sit on different
+gated branches. It inserted 8,186 hold buffers (+5.4% area) and left the
+worst at -29.7 ps (TNS -362 ps) on ``u_result.u_queue.entry_valid[6]_reg/SI``.
