@@ -37,7 +37,7 @@ pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb $(REPORTS)/5_place.timing.txt
 cts: $(BUILD)/6_cts.odb
-grt: $(BUILD)/7_grt.odb
+grt: $(BUILD)/7_grt.odb $(REPORTS)/7_grt.congestion.png
 route: $(BUILD)/7_route.odb
 finish: $(BUILD)/8_final.odb
 
@@ -70,6 +70,12 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb flow/cts_repair.tcl $(CONSTRAINTS) $(FLO
 
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/7_grt.log flow/global_route.tcl
+
+# Congestion map from the global route guides
+$(REPORTS)/7_grt.congestion.png: $(BUILD)/7_grt.odb flow/congestion_map.tcl scripts/draw_congestion.py
+	STAGE=7_grt $(OPENROAD) -log $(LOGS)/7_grt_congestion.log flow/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(REPORTS)/7_grt.congestion.csv -rd target=$@ \
+	    -r scripts/draw_congestion.py
 
 $(BUILD)/7_route.odb: $(BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/detail_route.tcl

@@ -6,8 +6,14 @@ set_routing
 file mkdir $report_dir
 
 # Fill and decap ahead of detailed routing, so that the router sees them
-filler_placement [list DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# Each flavor needs its own fill, so that the implant next to an SLVT cell continues.
+set fill_cells {}
+foreach flavor [concat $vt_flavors [list $repair_flavor]] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fill_cells
 global_connect
 
 # Route in detail

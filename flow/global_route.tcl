@@ -27,10 +27,6 @@ if {[file exists $report_dir/7_grt.congestion.rpt]} {
 }
 puts "congestion: overflow $overflow in $gcells gcells"
 
-# Draw the congestion map
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Routing Congestion} true} $report_dir/7_grt.congestion.png
-
 # Stop on overflow
 # Detailed routing of an overflowed design does not converge, so the stage keeps its database under another name.
 if {$overflow > 0} {
@@ -38,18 +34,10 @@ if {$overflow > 0} {
     error "global route: overflow $overflow in $gcells gcells"
 }
 
-# Repair on global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental
+# Save the routed guides
+# Repair is left to the clock tree stage before and the ECO after. Run inside incremental routing,
+# repair_design rerouted the whole design for each repeater and did not finish in 15 minutes.
 check_placement -verbose
-global_connect
 save_stage 7_grt
 
 # Report
