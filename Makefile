@@ -23,7 +23,7 @@ RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan pdn gpl place cts grt route finish views signoff ci-flow \
+.PHONY: all synth floorplan pdn gpl place cts grt route finish eco views signoff ci-flow \
         check-scan-shift check-scan-shift-bad check-power-ratio check-power-ratio-bad \
         check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-floorplan check-floorplan-bad model clean-flow
@@ -82,6 +82,15 @@ $(BUILD)/7_route.odb: $(BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/8_final.log flow/finish.tcl
+
+# Timing ECO on the routed database, then its final views
+eco: $(BUILD)/9_final.odb
+
+$(BUILD)/9_eco.odb: $(BUILD)/8_final.odb flow/eco.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(OPENROAD) -log $(LOGS)/9_eco.log flow/eco.tcl
+
+$(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
+	FINISH_INPUT=9_eco FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
 
 # Hand-off views
 VIEW_CORNERS := slow typical fast
@@ -159,7 +168,16 @@ model:
 clean-flow:
 	rm -rf $(BUILD)
 
-# README picture, scaled from the placement report's image
+# Pictures for runs/, scaled from the stage images
 runs/placement.png: $(BUILD)/5_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(BUILD)/reports/5_place.png -rd target=$@ \
 	    -r scripts/shrink_picture.py
+
+$(REPORTS)/8_final.png: $(BUILD)/8_final.odb flow/picture.tcl
+	STAGE=8_final $(OPENROAD) -log $(LOGS)/8_final_picture.log flow/picture.tcl
+
+runs/layout.png: $(REPORTS)/8_final.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -r scripts/shrink_picture.py
+
+runs/congestion.png: $(REPORTS)/7_grt.congestion.png
+	cp $< $@

@@ -63,6 +63,15 @@ each setting tried. Trial synthesis gave 60,076 logic cells at 8 slots, 60,234 a
 6 and 57,766 at 4, so the design uses 4. An eight-element gather then takes two
 passes, which gives 0.5 such gathers a cycle and a latency of 6.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d3e0350, with ``GATHER_SLOTS`` = 4. Synthesis gives
+55,294 logic cells and 59,118 cells with buffers, ties and the eight macros.
+The die is 273.08 um by 162.27 um (core 268.76 um by 157.95 um). From here on,
+every RTL change needs a reason from a report, a review or a failing test, and
+its commit states it.
+
 Pipelines
 ---------
 

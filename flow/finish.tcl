@@ -1,7 +1,9 @@
 # Minke-VXU final views
 
 source [file join [file dirname [info script]] lib.tcl]
-open_stage 7_route
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "7_route"}]
+set final [expr {[info exists ::env(FINISH_OUTPUT)] ? $::env(FINISH_OUTPUT) : "8_final"}]
+open_stage $finish_input
 set ::clock_tree_built 1
 read_constraints func
 set_parasitics
@@ -9,16 +11,20 @@ file mkdir $report_dir
 
 # Write the layout views
 # The database and DEF are written ahead of extraction, which drops the router's patches.
-write_def $build_dir/8_final.def
-save_stage 8_final
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/8_final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/8_final.lef
+write_def $build_dir/$final.def
+save_stage $final
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/$final.v
+write_abstract_lef -bloat_occupied_layers $build_dir/$final.lef
 
 # Extract and time
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
-utl::teeFileBegin $report_dir/8_final.timing.txt
+write_spef $build_dir/$final.spef
+
+# Time with the extracted parasitics
+# Extraction alone leaves the timer on ideal wires, so the SPEF is read back.
+read_spef $build_dir/$final.spef
+utl::teeFileBegin $report_dir/$final.timing.txt
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -35,7 +41,9 @@ set cell_gds {}
 foreach flavor [concat $vt_flavors [list $repair_flavor]] {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
-exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/8_final.def -rd in_files=[join $cell_gds " "] \
-    -rd seal_file= -rd allow_empty=fakeram.* -rd out_file=$build_dir/8_final.gds -rd tech_file=$layer_file \
+# The SRAM has no GDS of its own, so its cell is allowed to stay empty.
+set ::env(GDS_ALLOW_EMPTY) fakeram.*
+exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/$final.def -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= -rd out_file=$build_dir/$final.gds -rd tech_file=$layer_file \
     -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-puts "finish: wrote $build_dir/8_final.gds"
+puts "finish: wrote $build_dir/$final.gds"

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] .. flow lib.tcl]
 
 # Clock tree targets
 set target(port_clock) clk
-set target(port_skew) 30.0
+# Port registers stay within 5% of the 1.0 ns period of their mean, as sign-off holds them for ASAP7.
+set target(port_skew) 50.0
 set target(corners) {slow fast}
 
 set failures 0

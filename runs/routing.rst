@@ -1,0 +1,77 @@
+First route
+===========
+
+Run route-1 took the clock tree database of run cts-1 (commit d848777) through
+global and detailed routing. It is the first routed Minke-VXU, and it is far
+from closed.
+
+Global route
+------------
+
+Global routing with 50 rounds of congestion repair ended with no overflow, so
+the router wrote no congestion report. The congestion map
+(``runs/route-1_congestion.png``) is drawn by ``flow/congestion_map.tcl`` from the
+saved guides: guide length per 4 um tile against the tracks that the macros leave
+free. Guides cover whole gcells, so the figure reads high, and a tile above 1.0
+is drawn white. The busiest tiles lie along the top of the macro row and in the
+channels of pairs 2 and 3, with the worst above bank 7.
+
+The routes are long. With global-route parasitics the design misses the clock by
+651 ps::
+
+    worst slack max -651.46
+    tns max -153278.47
+    worst slack min -215.61
+    place17311/A                          320.00 1256.16 -936.16 (VIOLATED)
+
+6,663 pins break the 320 ps slew limit. Of the 1,410 nets behind them, 1,330 have
+guides more than twice as long as their bounding box, and most of them run east
+and west inside the macro row (y below 86 um) between the channels and the east
+strip. Over a macro only M6 runs east to west, so these nets climb into the
+logic band and come down again. The worst, ``_016524_``, joins an inverter in
+the channel of pair 2 to loads in the channel of pair 3 and in the east strip,
+about 90 um apart, with 74 fF of wire.
+
+Timing repair on these parasitics was tried and stopped. Inside incremental
+routing, ``repair_design`` rerouted the design for each repeater and had not
+finished its first pass after 15 minutes. On a copy without incremental routing
+it was no faster.
+
+Detailed route
+--------------
+
+Fill and decap of both flavors went in ahead of detailed routing. The router
+converged in five rounds and 31 minutes on 8 threads:
+
+=====  ==========
+Round  Violations
+=====  ==========
+0      30,937
+1      6,400
+2      5,489
+3      254
+4      9
+final  0
+=====  ==========
+
+It laid 1.10 m of wire (M3 266 mm, M4 209 mm, M5 190 mm, M2 186 mm, M6 167 mm,
+M7 81 mm, nothing above M7) and 952,734 vias, and ``check_antennas`` found
+nothing (the kit has no antenna rules). The final stage wrote the DEF, the
+database, the netlist, an abstract LEF, the extracted SPEF and the GDS, with the
+SRAM cell left empty because the kit has no GDS for it.
+
+The final stage's own timing report gave +101 ps of setup slack: it timed ideal
+wires, since ``extract_parasitics`` does not annotate the timer by itself. It now
+reads its SPEF back. Sign-off's extraction gives -780 ps (run signoff-1), close
+to the global-route estimate.
+
+What follows
+------------
+
+The placement parasitics that guided the repair before the tree do not see the
+macros, so nets between channels looked short and went unbuffered. A timing ECO
+on the routed database with the extracted parasitics (``flow/eco.tcl``) buffers
+them and sizes the clock gates up. The next placement must keep the east-west
+buses of the array (fill and drain data, load and eviction data) in the logic
+band, where M2, M4 and M6 all run east to west, and drop into the channels from
+there.

@@ -1,0 +1,84 @@
+First whole sign-off run
+========================
+
+Run signoff-1 was ``signoff run signoff/minke_vxu.toml -j 8`` on the routed
+database and GDS of run route-1 (``8_final``), both modes and the SS, TT and FF
+corners. It took 17 minutes and ended::
+
+    SIGNOFF FAIL minke_vxu (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+    structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+    corners, parasitics; open: slack, clocks, electrical, record
+
+Sixteen of the failed checks failed only on their pending rows: every item of
+gatesim, equiv, rtl, structure, crossings (with the four ``[[crossing]]`` entries
+of the APB handshake), placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners and parasitics passed, and signoff/pending now drops those rows. What
+is left is timing, the clock tree and the slews.
+
+What failed
+-----------
+
+::
+
+    fail setup/func/SS: -0.78047 ns (at least 0), bank_rdata[73]_reg/QN to u_gather_result.assembly[73]_reg/D;
+         1162 of 21359 endpoints miss, by 216.3 ns in all
+    fail hold/func/SS: -0.2622 ns (at least 0), bank_rdata[343]_reg/QN to bank_rdata[80]_reg/SI;
+         655 of 21359 endpoints miss, by 30.53 ns in all
+    fail slew/func/SS: 7739 pins over; worst place17311/A 1.345 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.051999 ns (at most 0.05), s1_data[21]_reg/CLK at 0.4685, mean 0.5205;
+         6 of 2880 port registers over
+
+The worst setup path has two causes. The launching read register sits behind
+the bank 0 read gate, an ICGx1 whose output drives 36 fF with 465 ps of slew,
+so the register is clocked 230 ps after the gather assembly register that it
+feeds. The data then crosses the macro row on nets that the router took over
+the logic band: an INVx1 driving a 6.6 fF load with 310 ps of slew takes 534 ps.
+Placement estimated these nets as straight and short, so they were never
+buffered. The hold misses are the same clock skew seen from the other side, on
+the scan paths between read registers of different banks.
+
+Figures
+-------
+
+==========================  ===================  ====================================
+Figure                      signoff-1            Limit
+==========================  ===================  ====================================
+Setup slack, SS / TT / FF   -780 / -520 / -379   at least 0 ps
+Hold slack, SS / TT / FF    -262 / -223 / -208   at least 0 ps
+Setup slack, ``shift`` SS   +490 ps              at least 0 ps
+Clock latency (SS)          520 ps mean
+Clock skew (SS)             324 ps
+Port-register skew (SS)     52 ps                50 ps
+Clock slew                  348 ps               60 ps at TT
+Power at TT                 91.9 mW (47.1 mW     estimate: the macros' 3 mW each
+                            in macros)           are added
+Static IR drop              1.29% (9.0 mV)       3%, fed over the M9 pins
+Router violations, DRC      0, 0                 0
+Placed cells                79,337
+Wire length                 1.10 m, 952,734 vias
+Coverage, mutants           100% / 100%, 95%     90%; 26 of 30 and 14 of 20
+==========================  ===================  ====================================
+
+The project's own checks on the same netlist and database:
+
+======================  ==========================================================  ======
+Check                   Result                                                      Verdict
+======================  ==========================================================  ======
+Scan shift              17 chains, lengths 627, 626 and 73 as stitched, every       pass
+                        flop in order
+Cell mix and outline    SLVT 134 of 79,337 cells (0.2%), aspect 1.70, starting      pass
+                        utilization 46.0%, final 50.5%
+Clock tree              registers 467 to 791 ps at SS, port registers up to         fail
+                        51.4 ps from their mean at FF
+Idle power              8.93 mW idle against 44.63 mW full load, 20.0%              fail
+Four-state reset        no control output unknown after reset                       pass
+======================  ==========================================================  ======
+
+Not checked
+-----------
+
+IR drop was read with the supply fed over all 14 M9 pin shapes, which reads low.
+The DRC deck ran on 96 of the die's 476 windows (the tool's draw); 48,143 markers
+in 17 rules that stock blocks also break were not judged. The SRAM has no GDS, so
+LVS took its LEF pins, and every figure through the macros is an estimate. The
+run was not recorded in runs/signoff.csv.

@@ -5,34 +5,47 @@ core, with a prefix and segmented scan network, a gather arbiter and the core's
 32 KB two-way L1 data array in eight 256x128 SRAM macros. It is built as one
 flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
-![Placed Minke-VXU](runs/placement.png)
+![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. It has been taken through detailed
-placement, where it meets the 1.0 GHz clock at SS with ideal clocks. No clock
-tree, routing, extraction or sign-off run has been made yet. The table gives
-every target against what has been measured so far, and the run that measured
-it. Figures from commit 333d39c.
+The design is **not signed off**. It has been routed to GDS (run route-1) and
+taken through one whole sign-off run in both modes at every corner (run
+signoff-1). Every check passed except setup and hold timing, slew and
+capacitance, the clock tree and the record of the run, and the project's own
+checks of idle power and clock skew also fail. Each miss stands in
+`signoff/pending` with its figure and cause. Figures are from run signoff-1
+(`runs/signoff.rst`) unless the table says otherwise, and figures through the SRAM
+macros are estimates, because the macro has a typical timing view and no power
+view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload` |
-| Throughput, eight-element gathers | one pass per 4 elements at `GATHER_SLOTS` = 4 (at least 0.5 per cycle) | 0.5 | bench `+test=workload` |
+| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload` |
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
-| Setup at SS, `func`, 1.0 GHz | slack at least 0 | +28.1 ps after placement, ideal clocks | runs/placement.rst, place-4 |
-| Arbiter to macro inputs | slack at least 0 | +32.1 ps after placement | place-4 |
-| `lsu_ld_rdata`, `lsu_ev_rdata` outputs (450 ps budget) | slack at least 0 | +375.6 ps after placement | place-4 |
-| Hold at SS and FF | slack at least 0 | +19.9 ps at SS, ideal clocks; FF not timed | place-4 |
-| Constraints (`sdc`, `constrained`, `exceptions`) | pass | pass (`signoff --early`) | CI |
-| Outline aspect | 1.5 to 2 | 1.70 (268.8 x 158.0 um core) | place-4 floorplan |
-| Starting utilization | 46% | 46.0% | place-4 floorplan |
-| Routing layers | signals on M1 to M7 | M1 to M7, supply pins on M9 | floorplan check |
-| Static IR drop | at most 3% per rail | not measured | |
-| SLVT share | at most 25% of cells | 0% (LVT only so far) | place-4 |
-| Idle power | at most 15% of full load | not measured | |
-| Cells | about 50,000 (limit 100,000) | 55,480 logic cells, 59,362 in all at synthesis | place-4 |
-| Coverage | 90% of lines and branches | passes | CI |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI |
+| Setup, `func`, SS / TT / FF | slack at least 0 | -780 / -520 / -379 ps | signoff-1 |
+| Hold, SS / TT / FF | slack at least 0 | -262 / -223 / -208 ps | signoff-1 |
+| Setup, `shift`, SS | slack at least 0 | +490 ps | signoff-1 |
+| Slew and capacitance | Liberty and SDC limits | 7,739 pins over 320 ps, 98 over capacitance | signoff-1 |
+| Port-register skew | at most 50 ps | 52 ps | signoff-1 |
+| Constraints, crossings, equivalence | pass | pass | signoff-1 |
+| Outline aspect | 1.5 to 2 | 1.70 (268.76 x 157.95 um core) | signoff-1 |
+| Starting utilization | 46% | 46.0% (50.9% placed) | signoff-1 |
+| Routing | signals on M1 to M7, no violations | M2 to M7, 0 router violations, 0 DRC | signoff-1 |
+| Static IR drop | at most 3% per rail | 1.29% (estimate, fed over the M9 pins) | signoff-1 |
+| SLVT share | at most 25% of cells | 0.2% | `scripts/check_cells.tcl`, signoff-1 |
+| Idle power | at most 15% of full load | 20.0% (8.93 of 44.63 mW) | `scripts/check_power_ratio.sh`, signoff-1 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, signoff-1 |
+| Cells | about 50,000 (limit 100,000) | 55,294 logic cells, 79,337 placed | signoff-1 |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-1 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI, signoff-1 |
+
+## RTL freeze
+
+The RTL is frozen at commit d3e0350, with `GATHER_SLOTS` = 4. The frozen design
+has 55,294 logic cells at synthesis (59,118 with buffers, ties and the eight
+macros) on a die of 273.08 x 162.27 um. Every later RTL change needs a reason
+from a report, a review or a failing test, stated in its commit.
 
 ## Layout of the repository
 
@@ -59,21 +72,29 @@ needs Debian's `rumur`. Only `signoff`'s SIGNOFF PASS counts as sign-off.
 ## Use
 
     .ci/run                                   # the CI test command
-    signoff run signoff/minke_vxu.toml --only lock,design,bench,mutants
-    make place                                # synthesis to detailed placement
-    make check-floorplan                      # placed design against floorplan targets
+    make finish                               # synthesis to the routed GDS (build/minke_vxu/8_final.*)
+    make eco                                  # timing ECO on the routed database (9_final.*)
+    make views                                # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+    make signoff                              # views, the whole sign-off run and the own checks
+    make check-floorplan                      # placed design against floorplan and scan targets
+    make check-scan-shift check-power-ratio check-clock-tree check-cells
     make model                                # Murphi model check (outside CI)
     bash scripts/check_fourstate.sh           # four-state reset check (Icarus)
 
-Build results go to `build/`, which is not committed.
+Each own check has a `-bad` target (or `--bad` option) that must fail on a
+broken input. Build results go to `build/`, which is not committed.
 
 ## Status
 
-The RTL, testbench and models are complete at full size, with
-`GATHER_SLOTS` = 4. The RTL is not frozen yet. Open items, with their figures,
-are listed in `signoff/pending`: everything after placement (clock tree,
-routing, GDS, extraction and every sign-off check that needs them) and the
-project's own checks of idle power, SLVT share, scan shift and clock skew.
+The flow runs from synthesis to GDS, and the first routed design misses timing.
+Placement estimated the nets that cross the macro row between the bank channels
+and the east strip as short, and routing took them over the logic band, so they
+were never buffered. The ICGx1 clock gates also drive their gated nets with up
+to 465 ps of slew. `runs/` records each run, and `signoff/pending` lists every
+open item. The signoff command's own figures are the sign-off; the project's
+scripts measure only the idle-power ratio, the SLVT share and outline, scan
+shift, the four-state reset and clock insertion and skew across every register
+and macro.
 
 The Verilator testbench drives the design's pins from module code, because
 Verilator 5.046 did not wake the design for inputs written inside class

@@ -3,8 +3,10 @@
 Every run of the flow that decided something. Slack is in ps at the SS
 corner in `func` mode, with placement parasitics and ideal clocks unless the
 stage says otherwise. Hold is the worst hold slack of the same session.
-Overflow is the global-route estimate after ten rounds. Area is the design
-area that OpenROAD reports, macros included.
+Overflow is the global-route estimate after ten rounds up to place-4, and the
+global route itself from route-1 on. Area is the design area that OpenROAD
+reports, macros included. From signoff-1 on the figures are sign-off's, with
+extracted parasitics.
 
 | Run | RTL commit | Stage reached | WNS | TNS (ns) | Hold | Overflow | DRC | Area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|
@@ -12,6 +14,10 @@ area that OpenROAD reports, macros included.
 | place-2 | first RTL, 8 slots, final flow scripts | detailed placement | -253.2 | -81.0 | +11.6 | 6,886 in 4,408 gcells | not routed | not read | [placement.rst](placement.rst) |
 | place-3 | b6617db, 4 slots, scan stages split | detailed placement | -210.6 | -82.2 | +11.8 | not read | not routed | 20,678 | [placement.rst](placement.rst) |
 | place-4 | 333d39c, 4 slots, paths shortened | detailed placement | +28.1 | 0.0 | +19.9 | 313 in 301 gcells | not routed | 20,521 | [placement.rst](placement.rst) |
+| cts-1 | d3e0350, scan stitched, tree with delay-matched macro clocks | clock tree and repair | +0.25 | 0.0 | -29.7 | not read | not routed | 21,615 | [clock_tree.rst](clock_tree.rst) |
+| route-1 | d3e0350, route of cts-1 | detailed route and GDS | -651 (global-route parasitics) | -153.3 | -215.6 | 0 after 50 rounds | 0 | 21,615 | [routing.rst](routing.rst) |
+| signoff-1 | d3e0350, final database of route-1 | whole sign-off run | -780 (extracted, SS) | -216.3 | -262.2 | 0 | 0 | 21,440 cells and macros | [signoff.rst](signoff.rst) |
 
 Trial synthesis at each slot setting is recorded in
-[synthesis_slots.rst](synthesis_slots.rst).
+[synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
+[congestion.png](congestion.png) and its routed layout [layout.png](layout.png).
