@@ -167,7 +167,7 @@ fi
 verilator_options=(--binary --timing --timescale 1ns/1ps
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP)
-model_sources=("$views/cells.v" sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.sv)
+model_sources=("$views/cells.v" sim/ICGx*_ASAP7_75t_L.v sim/fakeram_256x128.sv)
 mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 [ ${#bench_files[@]} -gt 0 ] || fail "no bench files in design.json"
 bench_model=(minke_vxu_tb "" "${model_sources[@]}" "$netlist" "${bench_files[@]}" "$views/record.sv")

@@ -88,7 +88,7 @@ if [ "$mode" = bad ]; then
   break_options=(--break-case "$bad_case" --broken-netlist "$work/broken.v")
 fi
 python3 scripts/scan_shift_bench.py --netlist "$netlist" --report "$report" \
-  --models "$work/cells.v" sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.sv \
+  --models "$work/cells.v" sim/ICGx*_ASAP7_75t_L.v sim/fakeram_256x128.sv \
   --bench "$work/scan_shift_chains.svh" --stubs "$work/stubs.v" "${break_options[@]}" \
   | tee "$work/bench.log"
 bench_status=${PIPESTATUS[0]}
@@ -106,7 +106,7 @@ chains=$(sed -n 's/^localparam int CHAINS = \([0-9]*\);$/\1/p' "$work/scan_shift
 # Compile with Icarus
 echo "scan shift: compiling with iverilog"
 if ! timeout 600 iverilog -g2012 -o "$work/scan_shift.vvp" -I "$work" -s scan_shift_tb tb/scan_shift_tb.sv \
-     "$netlist" "$work/cells.v" "$work/stubs.v" sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.sv \
+     "$netlist" "$work/cells.v" "$work/stubs.v" sim/ICGx*_ASAP7_75t_L.v sim/fakeram_256x128.sv \
      > "$work/compile.log" 2>&1; then
   tail -n 30 "$work/compile.log"
   fail "iverilog could not compile the netlist with the bench"
