@@ -216,13 +216,13 @@ the nearest neighbour from its scan input. The scan flop has only an inverting
 output, so the value at ``scan_out`` is inverted once for each flop in the
 chain.
 
-=======  ===========  =======
-Chain    Clock        Flops
-=======  ===========  =======
-0 to 9   ``clk``      627
-10 to 15 ``clk``      626
-16       ``pclk``     73
-=======  ===========  =======
+========  ==========  =====
+Chain     Clock       Flops
+========  ==========  =====
+0 to 9    ``clk``     627
+10 to 15  ``clk``     626
+16        ``pclk``    73
+========  ==========  =====
 
 
 Floorplan

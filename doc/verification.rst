@@ -166,7 +166,8 @@ Not checked
 - The loss of a counter increment when a write falls in the same core cycle,
   because the bench cannot place an APB access on a given core edge.
 - ``scan_out``, which the netlist drives from the stitched chains. The
-  four-state check covers it on the RTL.
+  four-state check covers it on the RTL, and the scan shift check on the
+  netlist.
 
 Four-state check
 ----------------
@@ -182,6 +183,43 @@ output or on any tool error. ``scripts/check_fourstate.sh --bad`` applies a patc
 from ``tests/cases`` to a copy of the RTL, which removes the reset
 of ``apb_pready``. It exits 0 only when the check reports that output as
 unknown.
+
+Gate-level checks of the project
+--------------------------------
+
+Four scripts measure the targets that the sign-off command does not. Each reads
+the final netlist or database by default, reports its progress, and fails when
+it cannot run. Each also has a bad case that must fail.
+
+==================================  =========================================  ==============================
+Script                              What it checks                             Bad case
+==================================  =========================================  ==============================
+``scripts/check_scan_shift.sh``     flushes a pattern through all 17 chains    two SI connections swapped
+                                    in Icarus, and checks each chain's         in chain 6
+                                    length, polarity and flop order against
+                                    the chain report of the flow
+``scripts/check_power_ratio.sh``    runs the workload on the netlist, takes    every clock gate's SE tied
+                                    the activity of the full-load and idle     to 1
+                                    windows, and holds idle standard-cell
+                                    power at TT to 15% of full load
+``scripts/check_clock_tree.tcl``    insertion delay and skew over every        eight buffers in front of one
+                                    register and macro at SS and FF, macros    port register's clock pin
+                                    against their read registers, and port
+                                    registers within 50 ps of their mean
+``scripts/check_cells.tcl``         SLVT share at most 25% of the standard     every third cell swapped to
+                                    cells, aspect 1.5 to 2, starting           SLVT
+                                    utilization 46%
+==================================  =========================================  ==============================
+
+The power check cannot trace the testbench itself, because Verilator 5.046
+stops with an internal error whenever tracing is on. The workload therefore runs
+untraced and records every port change, and a small replay bench drives the
+same netlist with tracing on. The replay's outputs must match the testbench's
+in every cycle. Glitch power is left out, since the simulation has no delays.
+
+The scan shift check probes every flop by name. Two flops listed in each
+other's place would go unnoticed with a chance of about 2^-32, and a flop on
+the wrong clock with about 2^-16.
 
 Mutants
 -------

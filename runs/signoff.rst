@@ -40,24 +40,24 @@ the scan paths between read registers of different banks.
 Figures
 -------
 
-==========================  ===================  ====================================
-Figure                      signoff-1            Limit
-==========================  ===================  ====================================
-Setup slack, SS / TT / FF   -780 / -520 / -379   at least 0 ps
-Hold slack, SS / TT / FF    -262 / -223 / -208   at least 0 ps
-Setup slack, ``shift`` SS   +490 ps              at least 0 ps
+==========================  ============================  ====================================
+Figure                      signoff-1                     Limit
+==========================  ============================  ====================================
+Setup slack, SS / TT / FF   -780 / -520 / -379 ps         at least 0 ps
+Hold slack, SS / TT / FF    -262 / -223 / -208 ps         at least 0 ps
+Setup slack, ``shift`` SS   +490 ps                       at least 0 ps
 Clock latency (SS)          520 ps mean
 Clock skew (SS)             324 ps
-Port-register skew (SS)     52 ps                50 ps
-Clock slew                  348 ps               60 ps at TT
-Power at TT                 91.9 mW (47.1 mW     estimate: the macros' 3 mW each
-                            in macros)           are added
-Static IR drop              1.29% (9.0 mV)       3%, fed over the M9 pins
-Router violations, DRC      0, 0                 0
+Port-register skew (SS)     52 ps                         50 ps
+Clock slew                  348 ps                        60 ps at TT
+Power at TT                 91.9 mW, 47.1 mW in macros    estimate, with 3 mW for each macro
+Static IR drop              1.29% (9.0 mV)                3%, fed over the M9 pins
+Router violations, DRC      0, 0                          0
 Placed cells                79,337
 Wire length                 1.10 m, 952,734 vias
-Coverage, mutants           100% / 100%, 95%     90%; 26 of 30 and 14 of 20
-==========================  ===================  ====================================
+Coverage                    100% of lines and branches    90%
+Mutants                     100%, and 95% in control      26 of 30 and 14 of 20
+==========================  ============================  ====================================
 
 The project's own checks on the same netlist and database:
 
