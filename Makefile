@@ -28,7 +28,7 @@ FLOW_COMMON := flow/setup.tcl flow/lib.tcl
         check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-floorplan check-floorplan-bad model clean-flow
 
-all: place
+all: views
 
 # Physical design stages
 synth: $(BUILD)/1_synth.v
@@ -92,54 +92,56 @@ $(BUILD)/9_eco.odb: $(BUILD)/8_final.odb flow/eco.tcl $(CONSTRAINTS) $(FLOW_COMM
 $(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	FINISH_INPUT=9_eco FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
 
-# Hand-off views
+# Hand-off views of the final database
+FINAL := 8_final
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/8_final.odb
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/$(FINAL).odb
 	mkdir -p $(BUILD)/views
-	cp $(BUILD)/8_final.gds $(BUILD)/8_final.lef $(BUILD)/8_final.v $(BUILD)/8_final.spef $(BUILD)/views/
+	for view in gds lef v spef; do cp $(BUILD)/$(FINAL).$$view $(BUILD)/views/$(DESIGN).$$view; done
 	cp constraints/*.sdc constraints/*.tcl $(BUILD)/views/
 	@echo "views: $(BUILD)/views"
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/8_final.odb flow/views.tcl $(CONSTRAINTS)
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/$(FINAL).odb flow/views.tcl $(CONSTRAINTS)
 	mkdir -p $(BUILD)/views
-	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+	CORNER=$* FINAL=$(FINAL) $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
 
 # Own checks of the targets that sign-off does not measure
 # Each has a bad case that must fail.
 check-scan-shift:
-	bash scripts/check_scan_shift.sh
+	bash scripts/check_scan_shift.sh $(BUILD)/$(FINAL).v
 
 check-scan-shift-bad:
-	bash scripts/check_scan_shift.sh --bad
+	bash scripts/check_scan_shift.sh --bad $(BUILD)/$(FINAL).v
 
 check-power-ratio:
-	bash scripts/check_power_ratio.sh
+	bash scripts/check_power_ratio.sh --netlist $(BUILD)/$(FINAL).v --spef $(BUILD)/$(FINAL).spef
 
 check-power-ratio-bad:
-	bash scripts/check_power_ratio.sh --bad
+	bash scripts/check_power_ratio.sh --bad --netlist $(BUILD)/$(FINAL).v --spef $(BUILD)/$(FINAL).spef
 
 check-clock-tree:
-	$(OPENROAD) scripts/check_clock_tree.tcl
+	CLOCK_TREE_DB=$(BUILD)/$(FINAL).odb $(OPENROAD) scripts/check_clock_tree.tcl
 
 check-clock-tree-bad:
 	mkdir -p $(LOGS)
-	! CLOCK_TREE_CASE=tests/cases/clock_tree_bad.tcl $(OPENROAD) scripts/check_clock_tree.tcl \
+	! CLOCK_TREE_DB=$(BUILD)/$(FINAL).odb CLOCK_TREE_CASE=tests/cases/clock_tree_bad.tcl \
+	    $(OPENROAD) scripts/check_clock_tree.tcl \
 	    | tee $(LOGS)/check_clock_tree_bad.log
 	grep '^FAIL slow clk port registers' $(LOGS)/check_clock_tree_bad.log
 
 check-cells:
-	$(OPENROAD) scripts/check_cells.tcl
+	CELLS_DB=$(BUILD)/$(FINAL).odb $(OPENROAD) scripts/check_cells.tcl
 
 check-cells-bad:
 	mkdir -p $(LOGS)
-	! CELLS_CASE=tests/cases/cells_bad.tcl $(OPENROAD) scripts/check_cells.tcl | tee $(LOGS)/check_cells_bad.log
+	! CELLS_DB=$(BUILD)/$(FINAL).odb CELLS_CASE=tests/cases/cells_bad.tcl $(OPENROAD) scripts/check_cells.tcl | tee $(LOGS)/check_cells_bad.log
 	grep '^FAIL SLVT share' $(LOGS)/check_cells_bad.log
 
 # Whole sign-off: the command, then the own checks
 OWN_CHECKS := check-scan-shift check-power-ratio check-clock-tree check-cells
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	bash scripts/check_fourstate.sh || status=1; \
 	exit $$status
@@ -173,10 +175,10 @@ runs/placement.png: $(BUILD)/5_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(BUILD)/reports/5_place.png -rd target=$@ \
 	    -r scripts/shrink_picture.py
 
-$(REPORTS)/8_final.png: $(BUILD)/8_final.odb flow/picture.tcl
-	STAGE=8_final $(OPENROAD) -log $(LOGS)/8_final_picture.log flow/picture.tcl
+$(REPORTS)/$(FINAL).png: $(BUILD)/$(FINAL).odb flow/picture.tcl
+	STAGE=$(FINAL) $(OPENROAD) -log $(LOGS)/$(FINAL)_picture.log flow/picture.tcl
 
-runs/layout.png: $(REPORTS)/8_final.png
+runs/layout.png: $(REPORTS)/$(FINAL).png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -r scripts/shrink_picture.py
 
 runs/congestion.png: $(REPORTS)/7_grt.congestion.png

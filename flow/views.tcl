@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 set_thread_count $threads
 read_libraries $corner
 add_repair_flavor $corner
-read_db $build_dir/8_final.odb
+read_db $build_dir/$::env(FINAL).odb
 set ::clock_tree_built 1
 read_constraints func
 
