@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] lib.tcl]
 set corner $::env(CORNER)
 set_thread_count $threads
 read_libraries $corner
-add_repair_flavor $corner
 read_db $build_dir/$::env(FINAL).odb
+add_repair_flavor $corner
 set ::clock_tree_built 1
 read_constraints func
 
