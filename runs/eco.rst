@@ -1,0 +1,53 @@
+First timing ECO
+================
+
+Run eco-1 ran ``flow/eco.tcl`` (``make eco``) on the final database of route-1,
+with its extracted parasitics read for both corners. It was stopped after 70
+minutes, in the incremental global route, and left no database.
+
+What it did
+-----------
+
+The session started from sign-off's figures::
+
+    worst slack max -780.47
+    worst slack min -262.20
+
+It then made these changes, with the timer on the extracted parasitics and, for
+new and changed nets, on wire load estimates (EST-0027):
+
+======================================  ==========================================
+Step                                    Result
+======================================  ==========================================
+Clock gates ICGx1 to ICGx4              59 gates
+``repair_design``                       1,666 slew and 71 capacitance misses,
+                                        651 buffers in 1,668 nets, 306 resized
+``repair_timing -setup``                -565.7 ps to -85.7 ps, 17 endpoints left
+                                        (``u_gather_result.assembly[170]_reg``),
+                                        2,783 cells resized
+``repair_timing -hold``                 3,373 endpoints, 5,673 hold buffers,
+                                        +1.9% area, worst +10.0 ps
+Legalization of new and resized cells   largest move 19.6 um, HPWL +1%
+Nets unrouted for rerouting             15,020
+======================================  ==========================================
+
+The incremental global route of the 15,020 nets (``global_route
+-end_incremental``) was still in maze routing after 52 minutes, so the run was
+stopped before detailed routing.
+
+Diagnosis
+---------
+
+Most of the changed nets are hold buffers on the scan paths, which the tree's
+skew calls for, and the new buffers on the nets that cross the macro row. They
+all land in the congested tiles along the top of the row (``runs/congestion.png``),
+where the router has no spare tracks to give them. The figures above are
+estimates: the new nets were timed on wire load, not on routes.
+
+What follows
+------------
+
+The ECO does not fit this layout. The fixes belong before routing: gate sizes
+and the clock skew that drives the hold buffers in the tree stage, buffering of
+the nets that cross the macro row before global routing, and a placement that
+keeps the east-west array buses in the logic band.

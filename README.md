@@ -73,7 +73,7 @@ needs Debian's `rumur`. Only `signoff`'s SIGNOFF PASS counts as sign-off.
 
     .ci/run                                   # the CI test command
     make finish                               # synthesis to the routed GDS (build/minke_vxu/8_final.*)
-    make eco                                  # timing ECO on the routed database (9_final.*)
+    make eco                                  # timing ECO on the routed database (9_final.*), not yet finished
     make views                                # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
     make signoff                              # views, the whole sign-off run and the own checks
     make check-floorplan                      # placed design against floorplan and scan targets
@@ -90,7 +90,10 @@ The flow runs from synthesis to GDS, and the first routed design misses timing.
 Placement estimated the nets that cross the macro row between the bank channels
 and the east strip as short, and routing took them over the logic band, so they
 were never buffered. The ICGx1 clock gates also drive their gated nets with up
-to 465 ps of slew. `runs/` records each run, and `signoff/pending` lists every
+to 465 ps of slew. A timing ECO on the routed database (run eco-1) repaired
+these on estimates but could not reroute its 15,020 changed nets through the
+congested macro row in 52 minutes, so the fixes move ahead of routing.
+`runs/` records each run, and `signoff/pending` lists every
 open item. The signoff command's own figures are the sign-off; the project's
 scripts measure only the idle-power ratio, the SLVT share and outline, scan
 shift, the four-state reset and clock insertion and skew across every register

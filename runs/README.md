@@ -17,6 +17,7 @@ extracted parasitics.
 | cts-1 | d3e0350, scan stitched, tree with delay-matched macro clocks | clock tree and repair | +0.25 | 0.0 | -29.7 | not read | not routed | 21,615 | [clock_tree.rst](clock_tree.rst) |
 | route-1 | d3e0350, route of cts-1 | detailed route and GDS | -651 (global-route parasitics) | -153.3 | -215.6 | 0 after 50 rounds | 0 | 21,615 | [routing.rst](routing.rst) |
 | signoff-1 | d3e0350, final database of route-1 | whole sign-off run | -780 (extracted, SS) | -216.3 | -262.2 | 0 | 0 | 21,440 cells and macros | [signoff.rst](signoff.rst) |
+| eco-1 | d3e0350, timing ECO on signoff-1 | stopped in incremental global route | -85.7 (estimate) | -1.5 | +10.0 (estimate) | not finished | not routed | +2.3% | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
