@@ -8,17 +8,22 @@ place it, connect it and time it.
 Views
 -----
 
-=====================  ===========================================  ==================
-View                   File                                         Made by
-=====================  ===========================================  ==================
-Layout                 ``build/minke_vxu/6_final.gds``              ``make gds``
-Abstract               ``build/minke_vxu/minke_vxu.lef``            ``make views``
-Timing                 ``build/minke_vxu/minke_vxu_<corner>.lib``   ``make views``
-Netlist                ``build/minke_vxu/6_final.v``                ``make views``
-Parasitics             ``build/minke_vxu/6_final.spef``             ``make views``
-Constraints            ``constraints/minke_vxu_func.sdc``,          committed
-                       ``constraints/minke_vxu_shift.sdc``
-=====================  ===========================================  ==================
+============  ==================================================  ======================
+View          File                                                Made by
+============  ==================================================  ======================
+Layout        ``build/minke_vxu/views/minke_vxu.gds``             ``make views``
+Abstract      ``build/minke_vxu/views/minke_vxu.lef``             ``make views``
+Timing        ``build/minke_vxu/views/minke_vxu_<corner>.lib``    ``make views``
+Netlist       ``build/minke_vxu/views/minke_vxu.v``               ``make views``
+Parasitics    ``build/minke_vxu/views/minke_vxu.spef``            ``make views``
+Constraints   ``constraints/minke_vxu_func.sdc``,                 committed, and copied
+              ``constraints/minke_vxu_shift.sdc``                 by ``make views``
+============  ==================================================  ======================
+
+The timing views are written for the slow, typical and fast corners, each in a
+session of its own and with the clock ports' driving cells removed, so that a
+view carries neither another corner's delays nor the driver's delay in its
+arcs. ``FINAL`` in the Makefile names the database that the views come from.
 
 The views are rebuilt from the committed sources by ``make``. None of them is
 committed.
@@ -40,6 +45,10 @@ relation. The port budgets in the constraints are the ones the core must meet:
 400 ps on the west edge, 500 ps in and 450 ps out on the east edge, and 4.5 ns
 on APB, all counted from the mean clock arrival at the block's port registers.
 In scan shift both clocks run at 100 MHz and every port has 2.0 ns.
+
+The first routed design (run signoff-1) has a mean insertion delay of 520 ps on
+``clk`` at SS and 306 ps at FF, and 83 ps and 50 ps on ``pclk``. It does not
+meet timing yet, so these figures will move.
 
 Resets
 ------
