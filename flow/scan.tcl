@@ -176,6 +176,7 @@ proc stitch_scan_chains {core_chains} {
     }
 
     # Connect each chain from scan_in through SI and QN to scan_out
+    file mkdir $report_dir
     set report [open $report_dir/scan_chains.tsv w]
     puts $report "chain\tclock\tposition\tinstance"
     set chain 0
