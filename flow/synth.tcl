@@ -59,12 +59,14 @@ opt_clean
 
 # Map logic for delay
 # The short script below also buffers and sizes. The stock -D script took 19 minutes on this design
-# and left its high-fanout nets unbuffered.
+# and left its high-fanout nets unbuffered. ABC puts the -D target where the script says {D}, and the
+# last stime logs the delay that it reached.
 set constraints [open $build_dir/abc.constr w]
 puts $constraints "set_driving_cell $small_buffer"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c} -D 1000 \
+set delay_target 600
+abc -script {+strash;dch;map,-B,0.9,{D};topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D};stime,-c} -D $delay_target \
     -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
