@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it
 and who were given only the requirements and the plan. Each worked concrete
 cases through it, and each fault below was shown with a failing case. A second
-reading of the plan added cases 11 to 15. The plan was changed for each fault
+reading of the plan added cases 11 to 15. The floorplan change that took the
+cells out of the end strips beside the macro row, split the east pins and
+sized the clock gates had a reading of its own, which added cases 16 to 18. The plan was changed for each fault
 that held, and the last column names the bench run or placed-run report that
 covers it. Bench runs are named by their plusargs.
 
@@ -132,3 +134,29 @@ covers it. Bench runs are named by their plusargs.
      - Valid flops clear while ``rst_n`` or its registered copy is low, and
        ready flops load their empty-state value while only the copy is low.
      - ``test=core_reset`` (one-cycle reset with results queued)
+   * - 16
+     - With the end strips empty beside the row, the five ``lsu_*_ready``
+       outputs placed among the request pins were driven from the band down
+       an 84 um corridor, about 160 ps at SS, which passes the 450 ps output
+       budget only with a clock latency below 335 ps.
+     - medium
+     - The ready pins sit with the load and eviction data on the part of the
+       east edge beside the band.
+     - floorplan check in CI (pin sides), sign-off port budgets at SS
+   * - 17
+     - The plan did not say when the clock gates are sized. Sized after the
+       tree was balanced, an ICGx4 would reach its registers up to 155 ps
+       earlier than the ICGx1 it replaced, and the macro delay chains would
+       be tuned to a stale register mean.
+     - low
+     - Every gate is sized to ICGx4 before the tree builder runs, and the
+       macro chains are tuned after it.
+     - clock tree stage log and the own clock-tree check
+   * - 18
+     - The plan gave no power grid or IR budget, though the limit of 3% per
+       rail counts 3 mW for each macro, which draws it through its own M4
+       supply bars.
+     - medium
+     - The plan gives the grid (layers, widths, pitches, the macro
+       connections) and the static IR limit of 3% per rail at TT.
+     - sign-off ``grid`` and ``ir`` with 3 mW per macro

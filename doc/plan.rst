@@ -144,9 +144,12 @@ The clock tree is built in three steps (``flow/cts.tcl``):
    registers are placed beside the root buffer, so that the long branches to
    their registers are gated. Gates whose enable comes from a port stay beside
    their registers, and so do the bank read gates.
-2. The tree builder builds the root net over these gates and the ungated
-   registers, and a tree below each gate, with delay buffers that balance the
-   gated and ungated branches. Clock wires are estimated on M5.
+2. Every clock gate is sized from the wrapper's ICGx1 to an ICGx4, whose clock
+   pin has the same capacitance. An ICGx1 drove gated nets of up to 36 fF with
+   465 ps of slew in run route-1. The tree builder then builds the root net
+   over the gates and the ungated registers, and a tree below each gate, with
+   delay buffers that balance the gated and ungated branches. Clock wires are
+   estimated on M5.
 3. Each macro clock pin is then connected to the clock of its bank's read gate
    through a chain of BUFx4 cells beside the pin, one cell at a time until the
    macro's clock arrival reaches the mean of the registers'. Without the chain
@@ -209,12 +212,17 @@ chains are stitched by location after global placement. Chains 0 to 15 run on
 ``clk`` and chain 16 on ``pclk``, so that no chain crosses a domain. No chain ends
 on a synchronizer's first stage. The ICG test enable is ``scan_en``.
 
-The ``clk`` flops are split into 16 columns of equal count from west to east.
-Each column is a loop that runs down its west half from the north edge and back
-up its east half, so that both ends sit near the scan pins. Chain 16 follows
-the nearest neighbour from its scan input. The scan flop has only an inverting
-output, so the value at ``scan_out`` is inverted once for each flop in the
-chain.
+The ``clk`` flops are grouped by clock branch, the net that clocks them, which
+is the output of one clock gate or the ungated root. Branches are taken from
+west to east by the mean position of their flops, each as a serpentine over
+columns of its own flops, and the sequence is cut into 16 chains of equal count.
+A chain therefore crosses from one branch to another only where one branch
+ends, and a flop's SI is launched on the same gated net as the flop itself
+nearly everywhere. Chains that follow location alone crossed branches at most
+links, which put about 7,500 hold misses on SI pins (run cts-1 in runs/).
+Chain 16 follows the nearest neighbour from its scan input. The scan flop has
+only an inverting output, so the value at ``scan_out`` is inverted once for
+each flop in the chain.
 
 ========  ==========  =====
 Chain     Clock       Flops
@@ -239,26 +247,53 @@ top of the pin edge, next to the logic.
 The row is 4 x (2 x 16.72 + 20) = 213.76 um long. The eight macros take
 8 x 16.72 x 84 = 11,236 um2.
 
-The core is sized from the synthesized netlist after scan replacement. With
-8,311 um2 of standard cells, 46% utilization gives a core of
-(8,311 + 11,236) / 0.46 = 42,493 um2. At an aspect of 1.7 that is 268.8 um wide
-and 158.0 um tall, so each end strip beside the macro row is
-(268.8 - 213.8) / 2 = 27.5 um wide, above the 20 um minimum, and the logic band
-above the row is 74.0 um tall. The floorplan script recomputes these numbers
-from the netlist on every run (run place-4 in runs/).
+The core was sized at RTL freeze from the synthesized netlist after scan
+replacement. With 8,302 um2 of standard cells, 46% utilization gives a core of
+(8,302 + 11,236) / 0.46 = 42,474 um2. At an aspect of 1.7 that is 4,977 sites by
+585 rows, or 268.76 um by 157.95 um, and ``frozen_core`` in the flow settings
+keeps that outline while the design is closed. Each end strip beside the macro
+row is (268.76 - 213.76) / 2 = 27.5 um wide, above the 20 um minimum, and the
+logic band above the row is 73.95 um tall.
 
-The west edge carries 1,197 signal pins and the east edge 1,070. Spread over
-the 158.0 um edges, they stand 0.132 um and 0.148 um apart on M4, whose track
-pitch is 0.048 um, so they take 36% and 32% of the edge tracks. The north edge
-carries 120 pins on M5 over the middle 60% of its length.
+The end strips hold no rows beside the macro row. Cells below the band sit only
+in the four channels, so every bus that runs east to west (fill and drain data,
+load and eviction data, the crossbar inputs) runs in the band and drops into the
+channels from there. Over the macros only M6 runs east to west, and in the first
+routed run (route-1 in runs/) nets from the channels to cells in the east strip
+were detoured over the band without buffers. The strips are routing corridors
+for the pins beside the row. The band and channels give
+19,875 + 5,376 = 25,251 um2 of rows, so the cells start at 33% of them.
+
+The west edge carries 1,197 signal pins at 0.132 um. The east edge puts the load
+and eviction data (642 pins) beside the band at 0.115 um, since their registers
+sit at the east end of the band, and the 428 request pins below them at
+0.196 um. M4, which carries these pins, has a track pitch of 0.048 um. The north
+edge carries 120 pins on M5 over the middle 60% of its length.
 
 The logic band above the row is arranged by data flow. The issue registers,
 predication, ALU and scan network sit in the north of the west half, beside the
 ``iss_`` and ``wb_`` pins. The crossbar sits above the middle pairs and sends its
-lanes west along the south of the band to the gather result queue, in the strip
-west of the row beside the ``gwb_`` pins. The LSU request buffers and the arbiter
-sit at the east end, beside the ``lsu_`` pins. The APB block sits at the middle
-of the north edge.
+lanes west along the south of the band to the gather result queue at the west
+end of the band, whose ``gwb_`` pins lie below it beside the macro row. The LSU
+request buffers, the load and eviction return registers and the arbiter sit at
+the east end, beside the ``lsu_`` pins. The APB block sits at the middle of the
+north edge.
+
+Power grid
+----------
+
+The block takes VDD and VSS on M9 straps, 1.6 um wide at a 20 um pitch, which
+are also its supply pins. M8 straps of the same size run under them, and M7
+straps 0.544 um wide, one under each M9 strap, carry the current between M8 and
+M6, since both run east to west. M6 (0.288 um) and M5 (0.12 um) straps stand
+5.4 um apart over the whole core, and the cell rails on M1 and M2 follow the
+rows. Each macro has 110 M4 bars per supply running across its width, and the
+three M5 straps that cross it drop vias onto every bar.
+
+Static drop is limited to 3% per rail at TT, with the workload's power and
+3 mW per macro added. The block is one flat level, so the limit is not shared
+out further inside it. Run signoff-1 measured 1.29%, with current entering at
+all 14 M9 pin shapes.
 
 Timing budgets
 --------------
@@ -275,6 +310,14 @@ Load and eviction data. The read registers beside the far banks are up to about
 230 um from the east pins, so load and eviction data are registered again at
 the east end. The 450 ps output budget then covers only a clock-to-output delay
 and a short wire.
+
+Logic depth. Synthesis maps for a delay target of 600 ps on each path between
+registers. From the 1,000 ps cycle, the uncertainty takes 30 ps, 5% OCV about
+50 ps, the flop's clock-to-output and setup about 90 ps at SS, and about 230 ps
+is kept for wires, which cross up to 270 um of the block. ABC reaches 621 ps in
+its own delay model, so it sizes for delay on every path. A target of 700 ps
+let it downsize to 699 ps for 0.2% less cell area, which the wires cannot
+afford.
 
 Ports. West inputs arrive 400 ps and east inputs 500 ps into the cycle, so every
 input is captured without logic ahead of its register, and the leaf clock gates

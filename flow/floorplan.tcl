@@ -22,18 +22,16 @@ set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set cell_area [std_cell_area]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set pair_width [expr {2 * $macro_width + $macro_channel}]
 set macro_row_length [expr {[llength $macros] / 2 * $pair_width}]
 
 set site_width [expr {[[find_site $site] getWidth] / double($dbu)}]
 set row_height [expr {[[find_site $site] getHeight] / double($dbu)}]
-set core_width [expr {max(sqrt($core_area * $aspect_ratio), $macro_row_length + 2 * $end_strip_min)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width [expr {[lindex $frozen_core 0] * $site_width}]
+set core_height [expr {[lindex $frozen_core 1] * $row_height}]
 set aspect [expr {$core_width / $core_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.2f" \
-    $cell_area $macro_area $core_width $core_height $aspect]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.2f, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $aspect [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 if {$aspect < [lindex $aspect_limits 0] || $aspect > [lindex $aspect_limits 1]} {
     error "floorplan: aspect $aspect outside $aspect_limits"
 }
@@ -100,12 +98,23 @@ foreach inst $macros {
     }
 }
 
+# Clear the end strips beside the macro row
+# The strips beside the row hold no cells. Pins there run north to the logic band, and the array buses
+# run in the band and drop into the channels, because over the macros only M6 runs east to west.
+set row_top [expr {$core_bottom + $macro_height}]
+set row_top_dbu [expr {round($row_top * $dbu)}]
+set row_west_dbu [expr {round(($core_left + $end_strip) * $dbu)}]
+set row_east_dbu [expr {round(($core_left + $end_strip + $macro_row_length) * $dbu)}]
+cut_rows_across [expr {round($core_left * $dbu)}] $row_west_dbu [expr {round($core_bottom * $dbu)}] $row_top_dbu
+cut_rows_across $row_east_dbu [expr {round($core_right * $dbu)}] [expr {round($core_bottom * $dbu)}] $row_top_dbu
+
 # Cut rows and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x 0 -halo_width_y 0
 
 # Place pins
 # Each edge takes its ports bus by bus, bits in order, evenly spread and snapped to the pin layer's tracks.
+set placed_ports {}
 proc ordered_ports {patterns} {
     set ports {}
     foreach pattern $patterns {
@@ -121,7 +130,7 @@ proc ordered_ports {patterns} {
         }
         dict for {bus bits} $buses {
             foreach bit [lsort -integer -index 0 $bits] {
-                if {[lindex $bit 1] ni $ports} {
+                if {[lindex $bit 1] ni $ports && [lindex $bit 1] ni $::placed_ports} {
                     lappend ports [lindex $bit 1]
                 }
             }
@@ -155,6 +164,7 @@ proc place_edge {side patterns from to} {
             north { set location [list $along [expr {[$die yMax] / double($dbu)}]]; set size [list $width $length] }
         }
         place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+        lappend ::placed_ports $port
         incr index
     }
     puts [format "pins: %d on the %s edge at %.3f um" [llength $ports] $side [expr {abs($pitch)}]]
@@ -162,7 +172,10 @@ proc place_edge {side patterns from to} {
 
 # West runs north to south (issue, result, gather write-back), so the gather pins sit beside the west strip.
 place_edge west [dict get $pin_sides west] $core_top $core_bottom
-place_edge east [dict get $pin_sides east] $core_top $core_bottom
+# The east edge puts the load and eviction data beside the band, where their registers sit, and the
+# requests below them.
+place_edge east [dict get $pin_sides east_band] $core_top $row_top
+place_edge east [dict get $pin_sides east] $row_top $core_bottom
 set north_from [expr {$core_left + 0.2 * $core_width}]
 set north_to [expr {$core_left + 0.8 * $core_width}]
 place_edge north [dict get $pin_sides north] $north_from $north_to

@@ -37,7 +37,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # Check every supply
+# Cells are not placed yet, and they wait at the core origin, where the end strip now has no rows.
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    check_power_grid -net $net -floorplanning
 }
 save_stage 3_pdn

@@ -61,6 +61,8 @@ set sdc(shift) $root/constraints/minke_vxu_shift.sdc
 # Floorplan
 set utilization 0.46
 set aspect_ratio 1.7
+# Core outline frozen at RTL freeze, where 46% starting utilization gave 4977 sites by 585 rows.
+set frozen_core {4977 585}
 set aspect_limits {1.5 2.0}
 # The core margin is a whole number of rows and of M4 tracks, so that the macro pins land on track.
 set core_margin 2.16
@@ -69,6 +71,7 @@ set macro_halo 2.0
 set end_strip_min 20.0
 set pin_sides {
     west  {iss_* wb_* gwb_*}
+    east_band {lsu_*_ready lsu_ld_rvalid lsu_ld_rdata* lsu_ev_rvalid lsu_ev_rdata*}
     east  {lsu_gth_* lsu_fill_* lsu_drn_* lsu_ld_* lsu_ev_*}
     north {scan_in* rst_n scan_en apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*
            clk apb_prdata* apb_pready apb_pslverr scan_out*}

@@ -33,7 +33,7 @@ proc close_to {a b {tolerance 0.0015}} {
 }
 
 # Read the placed database
-set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/4_gpl.odb"}]
+set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/5_place.odb"}]
 read_db $database
 puts "floorplan check: $database"
 if {[info exists ::env(FLOORPLAN_CASE)]} {
@@ -136,7 +136,7 @@ set east_strip [expr {([$core xMax] - [[[lindex $macros 7 1] getBBox] xMax]) / $
 verdict "end strips" [expr {$west_strip >= $target(end_strip) && $east_strip >= $target(end_strip)}] \
     [format "west %.2f um, east %.2f um" $west_strip $east_strip]
 
-# Keep-outs: rows stop the halo short of every pin edge and run up to the outer back edges
+# Keep-outs: rows stop the halo short of every pin edge
 set halo [expr {round($target(halo) * $dbu)}]
 foreach entry $macros {
     lassign $entry bank inst
@@ -154,21 +154,43 @@ foreach entry $macros {
     verdict "bank $bank pin-edge halo" [expr {$nearest ne "" && $nearest >= $halo && $nearest < $halo + 2 * [[find_site $site] getWidth]}] \
         [expr {$nearest eq "" ? "no rows beside the pins" : [format "rows start %.3f um from the pins" [expr {$nearest / $dbu}]]}]
 }
+# End strips beside the row: no rows, so the pin nets there run north to the band
 foreach {bank side} {0 west 7 east} {
     set box [[lindex $macros $bank 1] getBBox]
-    set edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
-    set nearest ""
+    set strip_rows 0
     foreach row [$block getRows] {
         set row_box [$row getBBox]
         if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
-        set gap [expr {$side eq "west" ? $edge - [$row_box xMax] : [$row_box xMin] - $edge}]
-        if {$gap >= 0 && ($nearest eq "" || $gap < $nearest)} {
-            set nearest $gap
+        if {$side eq "west" ? [$row_box xMin] < [$box xMin] : [$row_box xMax] > [$box xMax]} {
+            incr strip_rows
         }
     }
-    verdict "bank $bank back edge" [expr {$nearest ne "" && $nearest < $halo}] \
-        [expr {$nearest eq "" ? "no rows in the $side strip" : [format "rows end %.3f um from the macro" [expr {$nearest / $dbu}]]}]
+    verdict "$side strip beside the row" [expr {$strip_rows == 0}] "$strip_rows rows beside bank $bank"
 }
+
+# Array buses: below the band, cells sit only in the channels
+set row_top [[[lindex $macros 0 1] getBBox] yMax]
+set channels {}
+foreach sub_block {0 1 2 3} {
+    lappend channels [list [[[lindex $macros $sub_block 1] getBBox] xMax] [[[lindex $macros [expr {$sub_block + 4}] 1] getBBox] xMin]]
+}
+set outside {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] >= $row_top} continue
+    set inside 0
+    foreach channel $channels {
+        if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        lappend outside [$inst getName]
+    }
+}
+verdict "cells beside the macros" [expr {![llength $outside]}] \
+    [expr {[llength $outside] ? "[llength $outside] outside the channels: [lrange $outside 0 2]" : "every cell below the band is in a channel"}]
 
 # Pin sides, layers and bus order
 set edge_pins {west {} east {} north {} south {}}
@@ -291,7 +313,21 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
-set enable_net [[$block findBTerm scan_en] getNet]
+# Scan enable and the nets that buffers drive from it
+proc buffered_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets {*}[buffered_nets $output]
+            }
+        }
+    }
+    return $nets
+}
+set enable_nets [buffered_nets [[$block findBTerm scan_en] getNet]]
 set chained {}
 set core_lengths {}
 for {set chain 0} {$chain < 17} {incr chain} {
@@ -320,7 +356,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
         if {[clock_source [$inst findITerm CLK]] ne $clock} {
             set problem "[$inst getName] is not clocked by $clock"
         }
-        if {[[$inst findITerm SE] getNet] ne $enable_net} {
+        if {[[$inst findITerm SE] getNet] ni $enable_nets} {
             set problem "[$inst getName] has SE off scan_en"
         }
         set last [$inst getName]
@@ -343,7 +379,7 @@ verdict "scan coverage" [expr {[dict size $chained] == $scan_flops && $scan_flop
     "[dict size $chained] of $scan_flops scan flops on a chain"
 set free_gates 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $enable_net} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ni $enable_nets} {
         incr free_gates
     }
 }
