@@ -71,13 +71,21 @@ proc instance_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order a core column as a loop: down its west half from the north edge, then up its east half.
-proc column_order {flops} {
+# Order the flops of one clock branch as a serpentine over columns of their bounding box
+proc branch_order {flops} {
     set flops [lsort -integer -index 1 $flops]
-    set half [expr {[llength $flops] / 2}]
-    set west [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
-    set east [lsort -integer -index 2 [lrange $flops $half end]]
-    return [concat $west $east]
+    set columns [expr {max(1, round(sqrt([llength $flops]) / 4.0))}]
+    set per_column [expr {int(ceil([llength $flops] / double($columns)))}]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set members [lrange $flops [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+        if {$column % 2} {
+            lappend order {*}[lsort -integer -index 2 $members]
+        } else {
+            lappend order {*}[lsort -integer -decreasing -index 2 $members]
+        }
+    }
+    return $order
 }
 
 # Order a chain by nearest neighbour from a start point
@@ -125,8 +133,8 @@ proc remove_idle_ties {} {
     return $removed
 }
 
-# Stitch the scan chains by location
-# Chains 0 to 15 take the clk flops in equal columns from west to east, chain 16 the pclk flops.
+# Stitch the scan chains by clock branch and location
+# Chains 0 to 15 take the clk flops branch by branch from west to east, chain 16 the pclk flops.
 # A chain never ends on a synchronizer's first stage, since its output would then leave the block unsynchronized.
 proc stitch_scan_chains {core_chains} {
     global small_buffer report_dir
@@ -146,14 +154,34 @@ proc stitch_scan_chains {core_chains} {
         }
     }
 
-    # Split the core flops into columns of equal count
+    # Group the core flops by clock branch
+    # Flops of one gated net follow one another, so that a chain crosses from one branch to another only a
+    # few times, and the skew between branches puts few hold misses on the SI pins.
+    set branches {}
+    foreach flop $core_flops {
+        dict lappend branches [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    set branch_list {}
+    dict for {net flops} $branches {
+        set x_sum 0
+        foreach flop $flops {
+            incr x_sum [lindex $flop 1]
+        }
+        lappend branch_list [list [expr {$x_sum / [llength $flops]}] [branch_order $flops]]
+    }
+    set sequence {}
+    foreach branch [lsort -integer -index 0 $branch_list] {
+        lappend sequence {*}[lindex $branch 1]
+    }
+    puts "scan: [dict size $branches] clock branches on clk"
+
+    # Cut the sequence into chains of equal count, branches ordered from west to east
     set chains {}
-    set core_flops [lsort -integer -index 1 $core_flops]
-    set count [llength $core_flops]
+    set count [llength $sequence]
     set start 0
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set length [expr {$count / $core_chains + ($chain < $count % $core_chains ? 1 : 0)}]
-        lappend chains [column_order [lrange $core_flops $start [expr {$start + $length - 1}]]]
+        lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
         incr start $length
     }
 
