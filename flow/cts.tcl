@@ -43,6 +43,19 @@ set root [odb::dbInst_create $block [$db findMaster $clock_buffer] clock_root_bu
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
 
+# Size the clock gates
+# Every gate becomes an ICGx4. Its clock pin has the same capacitance as the ICGx1 of the wrapper, and it
+# drives a gated net of up to 36 fF, where the ICGx1 gave 465 ps of slew in the routed design.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set sized_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+        incr sized_gates
+    }
+}
+puts "clock: $sized_gates gates sized to ICGx4"
+
 # Registered enable test: no input port in the fan-in of a clock gate's enable, up to the registers
 proc enable_from_registers {gate} {
     set pending [list [[$gate findITerm ENA] getNet]]

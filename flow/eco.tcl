@@ -9,7 +9,6 @@ set_parasitics
 set_routing
 set_cell_usage
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Read the extracted parasitics for each corner
 # The kit has one set of extraction rules, so both corners take the final stage's extraction.
@@ -27,19 +26,6 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
-
-# Size up the clock gates
-# An ICGx1 drives its gated net with up to 470 ps of slew at SS, which delays the bank read registers
-# by about 230 ps against the registers they feed.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-set gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-        $inst swapMaster $gate_master
-        incr gates
-    }
-}
-puts "eco: $gates clock gates sized to ICGx4"
 
 # Repair slew, capacitance, setup and hold
 remove_fillers
