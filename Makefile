@@ -37,7 +37,7 @@ pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb $(REPORTS)/5_place.timing.txt
 cts: $(BUILD)/6_cts.odb
-grt: $(BUILD)/7_grt.odb $(REPORTS)/7_grt.congestion.png
+grt: $(BUILD)/7_repair.odb $(REPORTS)/7_repair.congestion.png
 route: $(BUILD)/7_route.odb
 finish: $(BUILD)/8_final.odb
 
@@ -68,16 +68,17 @@ $(BUILD)/6_tree.odb: $(CTS_INPUT) flow/cts.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 $(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb flow/cts_repair.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts_repair.tcl
 
-$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+# Global route, repair on its parasitics, and global route again
+$(BUILD)/7_grt.odb $(BUILD)/7_repair.odb &: $(BUILD)/6_cts.odb flow/global_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/7_grt.log flow/global_route.tcl
 
 # Congestion map from the global route guides
-$(REPORTS)/7_grt.congestion.png: $(BUILD)/7_grt.odb flow/congestion_map.tcl scripts/draw_congestion.py
-	STAGE=7_grt $(OPENROAD) -log $(LOGS)/7_grt_congestion.log flow/congestion_map.tcl
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(REPORTS)/7_grt.congestion.csv -rd target=$@ \
+$(REPORTS)/%.congestion.png: $(BUILD)/%.odb flow/congestion_map.tcl scripts/draw_congestion.py
+	STAGE=$* $(OPENROAD) -log $(LOGS)/$*_congestion.log flow/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(REPORTS)/$*.congestion.csv -rd target=$@ \
 	    -r scripts/draw_congestion.py
 
-$(BUILD)/7_route.odb: $(BUILD)/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/7_route.odb: $(BUILD)/7_repair.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/detail_route.tcl
 
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
@@ -146,21 +147,23 @@ signoff: views
 	bash scripts/check_fourstate.sh || status=1; \
 	exit $$status
 
-# Continuous integration: through global placement, then the floorplan targets
-ci-flow: $(BUILD)/4_gpl.odb
+# Continuous integration: through legal placement, then the floorplan targets
+ci-flow: $(BUILD)/5_place.odb
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/4_gpl.odb
+check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The bad case must fail, and on each planted fault.
-check-floorplan-bad: $(BUILD)/4_gpl.odb
+check-floorplan-bad: $(BUILD)/5_place.odb
 	! FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    | tee $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL bank 0 orientation' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL pin sides' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL setting routing layers' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL scan chain 5' $(LOGS)/check_floorplan_bad.log
+	grep '^FAIL east strip beside the row' $(LOGS)/check_floorplan_bad.log
+	grep '^FAIL cells beside the macros' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case failed as expected"
 
 # Protocol models
@@ -181,5 +184,5 @@ $(REPORTS)/$(FINAL).png: $(BUILD)/$(FINAL).odb flow/picture.tcl
 runs/layout.png: $(REPORTS)/$(FINAL).png
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -r scripts/shrink_picture.py
 
-runs/congestion.png: $(REPORTS)/7_grt.congestion.png
+runs/congestion.png: $(REPORTS)/7_repair.congestion.png
 	cp $< $@

@@ -1,7 +1,7 @@
 # Minke-VXU detailed routing
 
 source [file join [file dirname [info script]] lib.tcl]
-open_stage 7_grt
+open_stage 7_repair
 set_routing
 file mkdir $report_dir
 

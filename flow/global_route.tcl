@@ -1,4 +1,4 @@
-# Minke-VXU global routing
+# Minke-VXU global routing and repair
 
 source [file join [file dirname [info script]] lib.tcl]
 open_stage 6_cts {slow fast}
@@ -9,40 +9,77 @@ set_routing
 set_cell_usage
 file mkdir $report_dir
 
-# Route globally
-file delete $report_dir/7_grt.congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/7_grt.congestion.rpt
-
-# Count overflow
-# The router writes the report only when some gcell overflows.
-set overflow 0
-set gcells 0
-if {[file exists $report_dir/7_grt.congestion.rpt]} {
-    set congestion [open $report_dir/7_grt.congestion.rpt]
-    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
-        incr overflow $value
-        incr gcells
+# Route globally and count overflow
+# The router writes its congestion report only when some gcell overflows.
+proc route_globally {stage} {
+    global report_dir
+    file delete $report_dir/$stage.congestion.rpt
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt
+    set overflow 0
+    set gcells 0
+    if {[file exists $report_dir/$stage.congestion.rpt]} {
+        set congestion [open $report_dir/$stage.congestion.rpt]
+        foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
+            incr overflow $value
+            incr gcells
+        }
+        close $congestion
     }
-    close $congestion
-}
-puts "congestion: overflow $overflow in $gcells gcells"
+    puts "congestion: $stage overflow $overflow in $gcells gcells"
 
-# Stop on overflow
-# Detailed routing of an overflowed design does not converge, so the stage keeps its database under another name.
-if {$overflow > 0} {
-    save_stage 7_grt_overflow
-    error "global route: overflow $overflow in $gcells gcells"
+    # Detailed routing of an overflowed design does not converge, so the stage keeps its database under another name.
+    if {$overflow > 0} {
+        save_stage ${stage}_overflow
+        error "global route: overflow $overflow in $gcells gcells"
+    }
 }
 
-# Save the routed guides
-# Repair is left to the clock tree stage before and the ECO after. Run inside incremental routing,
-# repair_design rerouted the whole design for each repeater and did not finish in 15 minutes.
+proc report_routed_timing {stage} {
+    global report_dir
+    estimate_parasitics -global_routing
+    utl::teeFileBegin $report_dir/$stage.timing.txt
+    puts "$stage: func, global-route parasitics, propagated clocks"
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    puts "setup violations: [sta::endpoint_violation_count max]"
+    report_check_types -max_slew -max_capacitance -max_fanout
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_design_area
+    utl::teeFileEnd
+}
+
+route_globally 7_grt
 check_placement -verbose
 save_stage 7_grt
+report_routed_timing 7_grt
 
-# Report
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+# Repair on the global-route parasitics
+# Nets that the router takes around the macros are longer than placement estimates them, so slew,
+# capacitance and setup are repaired here, where the routes are known, before detailed routing.
+# Scan enable is free for the design repair and for hold, as in placement and after the tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Route globally afresh on the repaired placement
+route_globally 7_repair
+save_stage 7_repair
+report_routed_timing 7_repair
+
+# Start detailed routing only with setup within the uncertainty at SS
+set worst [sta::worst_slack -max]
+set limit -30.0
+set gate [open $report_dir/7_repair.gate.txt w]
+puts $gate [format "worst setup slack %.1f ps, limit %.1f ps" $worst $limit]
+close $gate
+if {$worst < $limit} {
+    error [format "global route: setup %.1f ps after repair, more than the uncertainty" $worst]
+}
