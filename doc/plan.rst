@@ -156,8 +156,19 @@ The clock tree is built in three steps (``flow/cts.tcl``):
    the macros are clocked about 250 ps before the registers that drive their
    inputs, and the arbiter-to-macro paths miss.
 
-Register arrival spreads over about 90 ps at SS with placement parasitics.
-Run cts-1 in runs/ gives the figures.
+The tree has three targets at SS, each from a budget:
+
+- Port registers within 50 ps of the mean arrival of all ``clk`` registers at
+  every corner. Port budgets count from that mean, and sign-off holds the port
+  registers to 5% of the period.
+- Insertion delay at most 400 ps. The 5% OCV derate applies to each side of a
+  path, so a hold check from an input port sees about 10% of the insertion
+  delay as lost margin (40 ps at 400 ps) on top of the 8 ps uncertainty.
+- Register arrival spread at most 100 ps. The crossbar stage from the bank read
+  registers to the assembly register keeps about 90 ps for skew, and the SRAM
+  read and arbiter stages keep more.
+
+Run cts-2 in runs/ gives the figures against these targets.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -178,8 +189,33 @@ block are clocked.
 
 Loads and drains continue while the vector unit is idle, so the selects of the
 crossbar and of the eviction return path stay at zero unless a gather or an
-eviction uses them. The idle power is measured with a load and a drain every
-cycle.
+eviction uses them.
+
+Power windows
+~~~~~~~~~~~~~
+
+Idle power is measured in the ``+test=workload`` run of the testbench on the gate-level netlist
+with its parasitics. ``clk`` runs at 1.0 GHz and ``apb_pclk`` at 100 MHz with no APB transfer.
+The testbench holds ``wb_ready`` and ``gwb_ready`` high and leaves the fill and eviction ports idle.
+
+Full-load window
+   300 ``clk`` cycles, starting 40 cycles into the loaded phase. A new operation, gather, load and
+   drain are offered on their ports each time the previous one is accepted. Operations are accepted
+   in every cycle, and gathers in every cycle at 8 gather slots or in every second cycle below 8.
+   The 8 elements of each gather are spread over the 6 banks that the load and drain do not use.
+   The load and drain banks move every 32 cycles, with the next gather offered.
+
+Idle window
+   48 ``clk`` cycles. ``iss_valid`` and ``lsu_gth_valid`` are lowered just after the edge that
+   closes the full-load window, and no operation or gather is offered after it. One load and one
+   drain are still offered per cycle, to banks ``n mod 8`` and ``(n + 3) mod 8`` in cycle ``n``.
+   The window opens 32 cycles after the full-load window closes.
+
+Standard-cell power is the total less the SRAM macros, and it contains the clock tree and clock
+gates. Idle standard-cell power must be at most 15% of full-load standard-cell power at SS
+(0.63 V, 100 C). The ratio at TT (0.7 V, 25 C) is reported beside it and does not decide the
+result. Both corners use the same parasitics and the single SRAM view. You can run
+``scripts/check_power_ratio.sh`` to report both ratios with a breakdown by group, unit and clock gate.
 
 Clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~

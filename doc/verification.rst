@@ -200,8 +200,10 @@ Script                              What it checks                             B
                                     the chain report of the flow
 ``scripts/check_power_ratio.sh``    runs the workload on the netlist, takes    every clock gate's SE tied
                                     the activity of the full-load and idle     to 1
-                                    windows, and holds idle standard-cell
-                                    power at TT to 15% of full load
+                                    windows, holds idle standard-cell
+                                    power at SS to 15% of full load, and
+                                    reports TT and a breakdown by group,
+                                    unit and clock gate beside it
 ``scripts/check_clock_tree.tcl``    insertion delay and skew over every        eight buffers in front of one
                                     register and macro at SS and FF, macros    port register's clock pin
                                     against their read registers, and port

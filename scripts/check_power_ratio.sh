@@ -8,6 +8,9 @@ cd "$root" || exit 1
 started=$SECONDS
 
 limit=0.15
+# The limit applies at SS, and TT is reported beside it.
+corners=(SS TT)
+binding=SS
 period_ns=1.0
 unannotated_limit=0.05
 jobs=4
@@ -21,7 +24,9 @@ usage() {
   echo "           then the sign-off SPEF under build/signoff/minke_vxu)"
   echo "--db       database to write the netlist from (\$POWER_DB); without --spef, the wires"
   echo "           are estimated from its placement"
-  echo "--bad      tie every clock gate open in a copy of the netlist; passes only when the ratio then fails"
+  echo "--bad      tie every clock gate open in a copy of the netlist; passes only when the ratio at $binding then fails"
+  echo "The ratio is reported at ${corners[*]}; the limit applies at $binding. The breakdown by group, unit and"
+  echo "clock gate goes to build/power_ratio/<normal|bad>/breakdown.txt."
 }
 
 note() {
@@ -67,7 +72,7 @@ views=$work/views
 run=$work/$mode
 mkdir -p "$views" "$work/bench" "$run" || fail "cannot create $work"
 rm -f "$views"/* "$work/bench"/*.txt "$work/bench/sim.log" "$run"/*.vcd "$run"/*.txt "$run"/*.json "$run"/*.power.log \
-  "$run/sim.log" "$run/netlist.v"
+  "$run"/*.tsv "$run/sim.log" "$run/netlist.v"
 
 # Take a snapshot of the views, so that a flow stage writing them meanwhile cannot mix two versions
 if [ -n "$database" ]; then
@@ -102,15 +107,20 @@ else
   fi
 fi
 [ -n "$spef" ] && [ -f "$spef" ] || fail "no parasitics (SPEF) for the netlist"
+case $spef in
+  /*) spef_path=$spef ;;
+  *) spef_path=$root/$spef ;;
+esac
 netlist=$views/netlist.v
 [ -s "$netlist" ] || fail "the netlist is empty"
 note "design $source_view, parasitics $spef, $mode run"
 
 # Find the threshold-voltage flavors in use
+# The SRAM has one Liberty view, which is read at both corners.
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 flavors=$(grep -oE '_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u | sed 's/_ASAP7_75t_//')
 [ -n "$flavors" ] || fail "no ASAP7 cells in the netlist"
-liberty=()
+declare -A liberty condition
 lefs=("$platform/lef/asap7_tech_1x_201209.lef")
 for flavor in $flavors; do
   case $flavor in
@@ -119,10 +129,12 @@ for flavor in $flavors; do
     R) vt=RVT ;;
     *) fail "no Liberty for the cell flavor $flavor" ;;
   esac
-  for group in AO INVBUF OA SIMPLE SEQ; do
-    found=("$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*)
-    [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "expected one $group $vt TT library"
-    liberty+=("${found[0]}")
+  for corner in "${corners[@]}"; do
+    for group in AO INVBUF OA SIMPLE SEQ; do
+      found=("$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*)
+      [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "expected one $group $vt $corner library"
+      liberty[$corner]+="${found[0]} "
+    done
   done
   found=("$platform"/lef/asap7sc7p5t_28_${flavor}_1x_*.lef)
   [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "expected one $flavor cell LEF"
@@ -132,12 +144,22 @@ for view in lib/NLDM/fakeram_256x128.lib lef/fakeram_256x128.lef; do
   [ -f "$platform/$view" ] || fail "$platform/$view not found"
 done
 lefs+=("$platform/lef/fakeram_256x128.lef")
-note "cell flavors $(echo $flavors), ${#liberty[@]} TT Liberty files"
+sram_liberty=$platform/lib/NLDM/fakeram_256x128.lib
+# Name the corners
+for corner in "${corners[@]}"; do
+  seq_lib=$(echo ${liberty[$corner]} | tr ' ' '\n' | grep -m 1 '_SEQ_')
+  volts=$(sed -n 's/^[[:space:]]*nom_voltage[[:space:]]*:[[:space:]]*\([0-9.]*\);.*/\1/p' "$seq_lib" | head -n 1)
+  degrees=$(sed -n 's/^[[:space:]]*nom_temperature[[:space:]]*:[[:space:]]*\([0-9.-]*\);.*/\1/p' "$seq_lib" | head -n 1)
+  [ -n "$volts" ] && [ -n "$degrees" ] || fail "no nominal voltage and temperature in $seq_lib"
+  condition[$corner]="$volts V, $degrees C"
+  note "$corner at ${condition[$corner]}, $(echo ${liberty[$corner]} | wc -w) cell Liberty files and the SRAM view"
+done
+note "cell flavors $(echo $flavors)"
 
 # Build the cell models
 # Yosys skips the clock gate, whose statetable it cannot read, so sim/ holds its model.
 reads=()
-for lib in "${liberty[@]}"; do
+for lib in ${liberty[TT]}; do
   reads+=("read_liberty -ignore_miss_func $lib;")
 done
 if ! timeout 600 yosys -q -l "$views/cells.log" -p "${reads[*]} write_verilog -noattr $views/cells_raw.v" > /dev/null 2>&1; then
@@ -263,40 +285,74 @@ python3 scripts/power_ratio_window.py "$run/run.vcd" --scope "$scope" \
   --window "idle,${figure[idle_start_ns]},${figure[idle_end_ns]},$run/idle.vcd" \
   || fail "cannot cut the windows from the VCD"
 
-# Report the power of each window
-note "reporting power at TT with OpenROAD"
+# Report the power of each window at each corner
+# Each pair of window and corner takes its own OpenROAD session, and the sessions at the binding corner
+# also write the cell tables for the breakdown.
+note "reporting power at $(echo ${corners[*]} | sed 's/ / and /') with OpenROAD"
 declare -A report_pid
-for window in full idle; do
-  env POWER_LEF="${lefs[*]}" POWER_LIBERTY="${liberty[*]} $platform/lib/NLDM/fakeram_256x128.lib" \
-    POWER_NETLIST="$root/$replay_netlist" POWER_SPEF="$root/$spef" POWER_SCOPE="${scope//./\/}" \
-    POWER_VCD="$root/$run/$window.vcd" POWER_JSON="$root/$run/$window.power.json" \
-    POWER_ANNOTATION="$root/$run/$window.annotation.txt" \
-    timeout 900 openroad -no_init -no_splash -exit scripts/power_ratio_report.tcl > "$run/$window.power.log" 2>&1 &
-  report_pid[$window]=$!
+sessions=()
+for corner in "${corners[@]}"; do
+  for window in full idle; do
+    session=$corner.$window
+    sessions+=("$session")
+    cell_table=()
+    [ "$corner" = "$binding" ] && cell_table=(POWER_CELLS="$root/$run/$window.cells.tsv")
+    env POWER_CORNER="$corner" POWER_LEF="${lefs[*]}" POWER_LIBERTY="${liberty[$corner]} $sram_liberty" \
+      POWER_NETLIST="$root/$replay_netlist" POWER_SPEF="$spef_path" POWER_SCOPE="${scope//./\/}" \
+      POWER_VCD="$root/$run/$window.vcd" POWER_JSON="$root/$run/$session.power.json" \
+      POWER_INSTANCES="$root/$run/$session.instances.json" POWER_ANNOTATION="$root/$run/$session.annotation.txt" \
+      "${cell_table[@]}" \
+      timeout 1500 openroad -no_init -no_splash -exit scripts/power_ratio_report.tcl > "$run/$session.power.log" 2>&1 &
+    report_pid[$session]=$!
+  done
 done
 declare -A report_status
-for window in full idle; do
-  wait "${report_pid[$window]}"
-  report_status[$window]=$?
+for session in "${sessions[@]}"; do
+  wait "${report_pid[$session]}"
+  report_status[$session]=$?
 done
-for window in full idle; do
-  if [ "${report_status[$window]}" -ne 0 ] || [ ! -s "$run/$window.power.json" ]; then
-    grep -m 10 -E '^\[ERROR|^Error' "$run/$window.power.log"
-    fail "OpenROAD could not report the power of the $window window"
+for session in "${sessions[@]}"; do
+  if [ "${report_status[$session]}" -ne 0 ] || [ ! -s "$run/$session.power.json" ] \
+     || [ ! -s "$run/$session.instances.json" ]; then
+    grep -m 10 -E '^\[ERROR|^Error' "$run/$session.power.log"
+    [ "${report_status[$session]}" -eq 124 ] && echo "power ratio: the $session report ran out of time"
+    fail "OpenROAD could not report the power of the ${session/./ } window"
   fi
-  sed -n "s/^power ratio: /power ratio: $window: /p" "$run/$window.power.log"
+  sed -n "s/^power ratio: /power ratio: ${session/./ }: /p" "$run/$session.power.log"
 done
+
+# Break the power down
+note "breaking the power down"
+breakdown_args=()
+for window in full idle; do
+  breakdown_args+=(--cells "$window,$run/$window.cells.tsv")
+done
+for corner in "${corners[@]}"; do
+  breakdown_args+=(--title "$corner,${condition[$corner]}")
+  for window in full idle; do
+    cycles=$([ $window = full ] && echo "$full_cycles" || echo "$idle_cycles")
+    breakdown_args+=(--report "$corner,$window,$cycles,$run/$corner.$window.power.json,$run/$corner.$window.instances.json")
+  done
+done
+python3 scripts/power_ratio_breakdown.py --netlist "$replay_netlist" --detail "$binding" --period-ns "$period_ns" \
+  --out "$run/breakdown.txt" "${breakdown_args[@]}" \
+  || fail "no power breakdown"
 
 # Compare
 echo "power ratio: standard-cell power is the total less the macros, with the clock tree and clock gates in it"
-python3 scripts/power_ratio_result.py --limit "$limit" --unannotated-limit "$unannotated_limit" \
-  --window "full,$full_cycles,$run/full.power.json,$run/full.annotation.txt" \
-  --window "idle,$idle_cycles,$run/idle.power.json,$run/idle.annotation.txt"
+ratio_args=()
+for corner in "${corners[@]}"; do
+  ratio_args+=(--window "$corner,full,$full_cycles,$run/$corner.full.power.json,$run/$corner.full.annotation.txt")
+  ratio_args+=(--window "$corner,idle,$idle_cycles,$run/$corner.idle.power.json,$run/$corner.idle.annotation.txt")
+done
+python3 scripts/power_ratio_result.py --limit "$limit" --unannotated-limit "$unannotated_limit" --binding "$binding" \
+  "${ratio_args[@]}"
 result=$?
+echo "power ratio: breakdown in $run/breakdown.txt"
 echo "power ratio: finished in $((SECONDS - started)) s"
 case $result in
   0) echo "POWER RATIO PASS" ;;
-  3) echo "power ratio: idle power is over its limit"; echo "POWER RATIO FAIL" ;;
+  3) echo "power ratio: idle power at $binding is over its limit"; echo "POWER RATIO FAIL" ;;
   *) echo "POWER RATIO FAIL" ;;
 esac
 
@@ -307,8 +363,8 @@ fi
 
 # The bad run must fail on the ratio and on nothing else
 if [ $result -eq 3 ]; then
-  echo "power ratio: bad input detected as expected, the open clock gates put idle power over its limit"
+  echo "power ratio: bad input detected as expected, the open clock gates put idle power at $binding over its limit"
   exit 0
 fi
-echo "power ratio: the check did not report the ratio of the broken netlist as over its limit"
+echo "power ratio: the check did not report the ratio of the broken netlist at $binding as over its limit"
 exit 1
