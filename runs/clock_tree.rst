@@ -74,3 +74,40 @@ Repair with ``scan_en`` free found 7,507 hold misses, almost all at SI pins:
 the chains follow location, so neighbours on a chain often sit on different
 gated branches. It inserted 8,186 hold buffers (+5.4% area) and left the
 worst at -29.7 ps (TNS -362 ps) on ``u_result.u_queue.entry_valid[6]_reg/SI``.
+
+Run cts-2: sized gates and scan order by clock branch
+-----------------------------------------------------
+
+Run signoff-1 showed the ICGx1 gates driving their gated nets with up to
+465 ps of slew, and registers spread from 467 to 791 ps at SS on extracted
+parasitics. Cts-1 had also left 7,507 hold misses, nearly all at SI pins,
+because chains that follow location link flops of different gated branches.
+
+The tree stage now sizes all 59 gates to ICGx4 before the tree builder runs
+(same clock-pin capacitance), and scan chains are stitched branch by branch.
+The placement is that of the corridor floorplan (run place-5), so the figures
+below compare two floorplans as well as two trees. Both columns are the own
+clock-tree check on placement parasitics at SS, except the last row.
+
+====================================  ========================  ========================
+Figure                                cts-1                     cts-2
+====================================  ========================  ========================
+Register arrival, SS                  471 to 561 ps             334 to 424 ps
+Register arrival, FF                  not measured              198 to 271 ps
+Port registers from the mean, SS      not measured              within 47.9 ps
+Delay buffers per macro clock         4 to 9                    1 to 5
+Hold endpoints before repair          7,507 (most at SI)        947 (20 at SI)
+Hold buffers inserted                 8,186                     2,954
+Setup after repair (estimate)         +0.25 ps                  +0.21 ps
+====================================  ========================  ========================
+
+The tree builder reports the ``-balance_levels`` option as obsolete, so the
+gated and ungated branches are balanced by its own latency step alone.
+
+Of the 947 hold endpoints of cts-2, 850 are registers behind input ports
+(498 of them ``iss_src_a`` and ``iss_src_b``). Input budgets count from the
+registers' mean arrival with a minimum delay of 0, and the 5% derate on each
+side of a 375 ps insertion delay costs about 38 ps before any skew, so an input
+register on a leaf gate that arrives after the mean needs a hold buffer. That
+is the next cause to remove (an earlier port-register clock, or less insertion
+delay), and it was not changed in this run.

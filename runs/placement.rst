@@ -86,3 +86,34 @@ What was not checked: these are placement figures with ideal clocks and
 estimated wires. No clock tree, routing or extraction has been run on place-4,
 hold was read at SS only, and the shift mode was not timed. The 313 overflows
 must be gone before detailed routing.
+
+Run place-5: corridor floorplan
+-------------------------------
+
+Route-1 detoured the nets between the bank channels and the east strip over the
+logic band, because over the macros only M6 runs east to west and placement
+saw them as short. Place-5 takes the rows out of both end strips beside the
+macro row, so cells below the band sit only in the channels, and puts the
+load and eviction data and the five ``lsu_*_ready`` pins on the part of the
+east edge beside the band. The outline is the RTL-freeze core, 4,977 sites by
+585 rows. The RTL is d3e0350, unchanged.
+
+=========================================  ==========  ==========
+Item                                       place-4     place-5
+=========================================  ==========  ==========
+Worst setup slack                          +28.1 ps    -9.6 ps
+Total negative slack                       0           -16.3 ps
+Failing endpoints                          0           3
+Cells in the end strips beside the row     not read    0
+Design area (cells and macros)             20,521 um2  20,044 um2
+=========================================  ==========  ==========
+
+The three failing endpoints are ``ce_in`` of bank 0 (-9.6 ps), a scan level
+register (-1.2 ps) and one SI pin, all repaired after the clock tree. The
+``lsu_ld_rdata`` outputs keep more than 256 ps of slack from the band::
+
+    g_bank[0].u_bank.u_sram.u_macro/ce_in (fakeram_256x128)  920.00  929.58   -9.58 (VIOLATED)
+    lsu_ld_rdata[110] (output)            520.00  263.22  256.78 (MET)
+
+Global placement left 157 cells in the strips before legalization, and none
+after it, so the floorplan check now judges the legal placement.
