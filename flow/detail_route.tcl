@@ -5,6 +5,15 @@ open_stage 7_repair
 set_routing
 file mkdir $report_dir
 
+# Start only with setup within the 30 ps uncertainty at SS on global-route parasitics
+set gate [open $report_dir/7_repair.gate.txt]
+regexp {worst_setup_ps (\S+)} [read $gate] -> worst
+close $gate
+if {$worst < -30.0} {
+    error "detailed route: setup $worst ps after global-route repair, beyond the uncertainty"
+}
+puts "detailed route: starting from $worst ps of setup slack"
+
 # Fill and decap ahead of detailed routing, so that the router sees them
 # Each flavor needs its own fill, so that the implant next to an SLVT cell continues.
 set fill_cells {}
