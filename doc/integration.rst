@@ -33,7 +33,9 @@ Pins and supplies
 
 The issue, result and gather result pins are on the west edge, the load-store
 unit pins on the east edge, and the APB, clock, reset and scan pins on the north
-edge. The supplies ``VDD`` and ``VSS`` are pins on M9, and the block uses no
+edge. On the east edge the load and eviction data, their valid bits and the five
+``lsu_*_ready`` outputs sit in the upper 74 um, beside the logic band, and the
+request inputs below them, beside the macro row. The supplies ``VDD`` and ``VSS`` are pins on M9, and the block uses no
 routing layer above M7 for signals, so the core can route over it on M8 and M9
 only where it connects to those straps.
 

@@ -1,7 +1,8 @@
 # Minke-VXU global routing and repair
 
 source [file join [file dirname [info script]] lib.tcl]
-open_stage 6_cts {slow fast}
+set grt_input [expr {[info exists ::env(GRT_INPUT)] ? $::env(GRT_INPUT) : "6_cts"}]
+open_stage $grt_input {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 set_parasitics
@@ -49,44 +50,68 @@ proc report_routed_timing {stage} {
     utl::teeFileEnd
 }
 
-route_globally 7_grt
-check_placement -verbose
-save_stage 7_grt
-report_routed_timing 7_grt
-
-# Repair slew and capacitance on the global-route parasitics
-# Nets that the router takes around the macros are longer than placement estimates them.
-# Scan enable is free for the design repair and for hold, as in placement and after the tree.
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
-# Repair setup and hold on a SPEF of the global routes
-# Inside global-route parasitics every timing move reroutes the design once, which took over
-# ten minutes for the first of 504 endpoints. The routes of the repaired netlist are written once
-# as SPEF, one file per corner, and read over placement estimates, so that a net a move changes falls
-# back to its estimate.
-estimate_parasitics -global_routing -spef_file $build_dir/7_grt.repair.spef
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/7_grt.repair_$corner.spef
+# Route globally and keep the first result
+# GRT_INPUT=7_repair continues from the last saved database instead, and GRT_ROUNDS sets the rounds.
+if {$grt_input eq "6_cts"} {
+    route_globally 7_grt
+    check_placement -verbose
+    save_stage 7_grt
+    report_routed_timing 7_grt
+} else {
+    route_globally 7_repair_again
 }
-report_worst_slack -max
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+
+# Repair on the global routes, then route globally afresh, until setup is within the uncertainty
+# Nets that the router takes around the macros are longer than placement estimates them. Inside
+# global-route parasitics every timing move reroutes the design once, which took over ten minutes
+# for the first of 504 endpoints, so setup and hold are repaired over a SPEF of the routes, one file
+# per corner, where a net that a move changes falls back to its placement estimate. Each round
+# therefore leaves some error, which the next round's routes show.
+# Scan enable is free for the design repair and for hold, as in placement and after the tree.
+set limit -30.0
+set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+
+    estimate_parasitics -global_routing -spef_file $build_dir/7_grt.repair.spef
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/7_grt.repair_$corner.spef
+    }
+    repair_timing -setup -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    check_placement -verbose
+    global_connect
+
+    route_globally 7_repair
+    report_routed_timing 7_repair
+    set worst [sta::worst_slack -max]
+    puts [format "global route: repair round %d ends at %.1f ps" $round $worst]
+    if {$worst >= $limit} break
+}
+
+# Repair the worst paths on the routes themselves
+# The rounds above leave about 40 to 140 ps, which changes from one fresh route to the next. Here each
+# move reroutes only its own nets, and the worst path alone is repaired, which takes a few minutes.
+# Legalization then moves few cells, and incremental routing follows only their nets.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 0
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
-
-# Route globally afresh on the repaired placement
-route_globally 7_repair
-save_stage 7_repair
 report_routed_timing 7_repair
+set worst [sta::worst_slack -max]
+save_stage 7_repair
 
 # Record the setup slack that detailed routing starts from
 set gate [open $report_dir/7_repair.gate.txt w]
-puts $gate [format "worst_setup_ps %.1f" [sta::worst_slack -max]]
+puts $gate [format "worst_setup_ps %.1f" $worst]
 close $gate

@@ -75,3 +75,43 @@ them and sizes the clock gates up. The next placement must keep the east-west
 buses of the array (fill and drain data, load and eviction data) in the logic
 band, where M2, M4 and M6 all run east to west, and drop into the channels from
 there.
+
+Run route-2: corridor floorplan and repair on global routes
+-----------------------------------------------------------
+
+Route-2 routes the sized-gate tree of run cts-2 on the corridor placement of
+run place-5. The first global route needed no congestion rounds, where route-1
+needed 50, and it is timed on its own parasitics before any repair::
+
+    congestion: 7_grt overflow 0 in 0 gcells
+    7_grt: func, global-route parasitics, propagated clocks
+    worst slack max -289.39
+    setup violations: 669
+    g_bank[0].u_bank.u_sram.u_macro/wd_in[90] (fakeram_256x128) 1274.00 1563.39 -289.39 (VIOLATED)
+
+The worst paths carry drain data from the east end of the band to bank 0 at
+the west end. Route-1 had -651 ps on the same parasitics.
+
+The new global-route stage repairs slew and capacitance on the global-route
+parasitics, then setup and hold, and routes globally afresh. The first attempt
+repaired setup inside the global-route parasitics. Every move there rerouted
+the design (the router's ``updateDirtyRoutes`` under ``repairSetup``), and the
+first of 504 endpoints took over ten minutes, so it was stopped. Setup and
+hold are now repaired over a SPEF that the global routes of the repaired
+netlist give, once per round, and a net that a move changes falls back to its
+placement estimate.
+
+=================================  ==========  ==========  =========
+Step                               WNS (ps)    Failing     Overflow
+=================================  ==========  ==========  =========
+First global route (7_grt)         -289.4      669         0
+Design repair, on its routes       -187.0      417         not routed
+Setup repair, on the SPEF          -39.4       2           not routed
+Second global route (round 1)      -108.8      108         0
+=================================  ==========  ==========  =========
+
+Round 1 inserted 566 buffers for slew and capacitance, 144 for setup and 2,029
+for hold. Its second global route still missed by 108.8 ps, because the nets
+that the repair changed were timed on placement estimates, so detailed routing
+did not start. The stage now repeats the round, up to three times, until setup
+on the fresh routes is within the 30 ps uncertainty.
