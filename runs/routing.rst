@@ -101,17 +101,42 @@ hold are now repaired over a SPEF that the global routes of the repaired
 netlist give, once per round, and a net that a move changes falls back to its
 placement estimate.
 
-=================================  ==========  ==========  =========
-Step                               WNS (ps)    Failing     Overflow
-=================================  ==========  ==========  =========
-First global route (7_grt)         -289.4      669         0
-Design repair, on its routes       -187.0      417         not routed
-Setup repair, on the SPEF          -39.4       2           not routed
-Second global route (round 1)      -108.8      108         0
-=================================  ==========  ==========  =========
+=======================================  ==========  ==========  =========
+Step                                     WNS (ps)    Failing     Overflow
+=======================================  ==========  ==========  =========
+First global route (7_grt)               -289.4      669         0
+Round 1, design repair on its routes     -187.0      417         not routed
+Round 1, setup repair on the SPEF        -39.4       2           not routed
+Round 1, second global route             -108.8      108         0
+Round 2, fresh global route              -136.9      206         0
+Round 3, fresh global route              -38.1       not read    0
+Round 4, fresh global route              -83.8       not read    0
+Final repair on the routes themselves    -1.9        2           0
+=======================================  ==========  ==========  =========
 
-Round 1 inserted 566 buffers for slew and capacitance, 144 for setup and 2,029
-for hold. Its second global route still missed by 108.8 ps, because the nets
-that the repair changed were timed on placement estimates, so detailed routing
-did not start. The stage now repeats the round, up to three times, until setup
-on the fresh routes is within the 30 ps uncertainty.
+The rounds do not converge. Each repairs its SPEF to within a few
+picoseconds, and each fresh global route then moves setup by 40 to 140 ps,
+so the round count alone cannot bring setup within the 30 ps uncertainty. A
+trial on the round-2 database repaired only the worst path inside the
+global-route parasitics, where each move reroutes its own nets: 168 s took it
+from -68.9 to -4.9 ps. The stage now ends with that step, then legalizes with
+incremental global routing, which follows only the nets of the cells that
+moved. On route-2 it resized 263 cells (247 of them to SLVT) and inserted 11
+buffers::
+
+    [INFO RSZ-0051] Resized 263 instances: 16 up, 0 up match, 0 down, 247 VT
+    7_repair: func, global-route parasitics, propagated clocks
+    worst slack max -1.87
+    tns max -1.96
+    worst slack min -38.84
+
+Hold buffers: 2,954 after the tree, then 2,029, 640, 477 and 115 in the four
+rounds, 6,215 in all (8,186 in route-1). Hold on these parasitics is left at
+-38.8 ps, for the detailed-route ECO.
+
+The rounds ran in three sessions: the first ``make`` run routed and did round
+1, a second session continued from its database (``GRT_INPUT=7_repair``) for
+rounds 2 to 4, and a third ran the final step alone (``GRT_ROUNDS=0``). Each
+continuation routes its input afresh first. A clean ``make`` does up to three
+rounds and the final step in one session, so it does not repeat these figures
+exactly. Detailed routing started from the final database at -1.9 ps.

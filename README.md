@@ -7,15 +7,21 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. It has been routed to GDS (run route-1) and
-taken through one whole sign-off run in both modes at every corner (run
-signoff-1). Every check passed except setup and hold timing, slew and
-capacitance, the clock tree and the record of the run, and the project's own
-checks of idle power and clock skew also fail. Each miss stands in
-`signoff/pending` with its figure and cause. Figures are from run signoff-1
-(`runs/signoff.rst`) unless the table says otherwise, and figures through the SRAM
-macros are estimates, because the macro has a typical timing view and no power
-view.
+The design is **not signed off**. The last whole sign-off run (signoff-1, on
+the route-1 layout of RTL commit d3e0350) failed on setup and hold timing, slew
+and capacitance, the clock tree and the run record, and the project's own
+checks of idle power and clock skew failed too. The flow has since changed at
+each of those causes: the end strips beside the macro row hold no cells, every
+clock gate is an ICGx4, scan chains follow the clock branches, and a new stage
+repairs on global-route parasitics before detailed routing. That flow has not
+reached detailed routing yet, because setup on global-route parasitics has not
+come within the 30 ps uncertainty that detailed routing waits for (run
+route-2). Each miss stands in `signoff/pending` with its figure and cause.
+Figures through the SRAM macros are estimates, because the macro has a typical
+timing view and no power view.
+
+The routed and signed-off figures below are those of signoff-1, the last run
+that reached them. Rows marked with a later run are from the current flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,17 +30,18 @@ view.
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
 | Setup, `func`, SS / TT / FF | slack at least 0 | -780 / -520 / -379 ps | signoff-1 |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -38.1 to -136.9 ps over four repair rounds | route-2 (not detail-routed) |
 | Hold, SS / TT / FF | slack at least 0 | -262 / -223 / -208 ps | signoff-1 |
 | Setup, `shift`, SS | slack at least 0 | +490 ps | signoff-1 |
 | Slew and capacitance | Liberty and SDC limits | 7,739 pins over 320 ps, 98 over capacitance | signoff-1 |
-| Port-register skew | at most 50 ps | 52 ps | signoff-1 |
+| Port-register skew | at most 50 ps | 52 ps (signoff-1); 47.9 ps on placement estimates (cts-2) | signoff-1, cts-2 |
 | Constraints, crossings, equivalence | pass | pass | signoff-1 |
-| Outline aspect | 1.5 to 2 | 1.70 (268.76 x 157.95 um core) | signoff-1 |
-| Starting utilization | 46% | 46.0% (50.9% placed) | signoff-1 |
+| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | signoff-1, place-5 |
+| Starting utilization | 46% | 46.0% | place-5 |
 | Routing | signals on M1 to M7, no violations | M2 to M7, 0 router violations, 0 DRC | signoff-1 |
 | Static IR drop | at most 3% per rail | 1.29% (estimate, fed over the M9 pins) | signoff-1 |
 | SLVT share | at most 25% of cells | 0.2% | `scripts/check_cells.tcl`, signoff-1 |
-| Idle power | at most 15% of full load | 20.0% (8.93 of 44.63 mW) | `scripts/check_power_ratio.sh`, signoff-1 |
+| Idle power | at most 15% of full load at SS | 20.0% at SS, 17.2% at TT (placement estimates) | `scripts/check_power_ratio.sh`, power-2 |
 | Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, signoff-1 |
 | Cells | about 50,000 (limit 100,000) | 55,294 logic cells, 79,337 placed | signoff-1 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-1 |
@@ -73,10 +80,10 @@ needs Debian's `rumur`. Only `signoff`'s SIGNOFF PASS counts as sign-off.
 
     .ci/run                                   # the CI test command
     make finish                               # synthesis to the routed GDS (build/minke_vxu/8_final.*)
-    make eco                                  # timing ECO on the routed database (9_final.*), not yet finished
+    make eco                                  # timing ECO on the routed database (9_final.*)
     make views                                # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
     make signoff                              # views, the whole sign-off run and the own checks
-    make check-floorplan                      # placed design against floorplan and scan targets
+    make check-floorplan                      # legal placement against floorplan and scan targets
     make check-scan-shift check-power-ratio check-clock-tree check-cells
     make model                                # Murphi model check (outside CI)
     bash scripts/check_fourstate.sh           # four-state reset check (Icarus)
@@ -86,18 +93,24 @@ broken input. Build results go to `build/`, which is not committed.
 
 ## Status
 
-The flow runs from synthesis to GDS, and the first routed design misses timing.
-Placement estimated the nets that cross the macro row between the bank channels
-and the east strip as short, and routing took them over the logic band, so they
-were never buffered. The ICGx1 clock gates also drive their gated nets with up
-to 465 ps of slew. A timing ECO on the routed database (run eco-1) repaired
-these on estimates but could not reroute its 15,020 changed nets through the
-congested macro row in 52 minutes, so the fixes move ahead of routing.
-`runs/` records each run, and `signoff/pending` lists every
-open item. The signoff command's own figures are the sign-off; the project's
-scripts measure only the idle-power ratio, the SLVT share and outline, scan
-shift, the four-state reset and clock insertion and skew across every register
-and macro.
+The first routed design (route-1) missed timing because nets between the bank
+channels and the east strip crossed the macro row, where only M6 runs east to
+west, and were never buffered, and because ICGx1 gates drove their gated nets
+with up to 465 ps of slew. The current flow keeps cells out of the strips
+beside the row, sizes the gates up before the tree is built and stitches scan
+chains by clock branch. Its first global route needs no congestion rounds and
+starts at -289 ps, against -651 ps for route-1, and hold buffers after the tree
+fell from 8,186 to 2,954. Repair on the global routes has not converged,
+because each fresh global route moves setup by up to 100 ps (`runs/routing.rst`).
+Idle power is 20.0% of full load at SS, and `runs/idle_power.rst` breaks it down
+by unit and gives the causes. The signoff command's own figures are the
+sign-off; the project's scripts measure only the idle-power ratio, the SLVT
+share and outline, scan shift, the four-state reset and clock insertion and
+skew across every register and macro.
+
+`make signoff` stops before detailed routing while setup on global-route
+parasitics is more than 30 ps short. It has not been run end to end from a
+clean checkout in the current flow.
 
 The Verilator testbench drives the design's pins from module code, because
 Verilator 5.046 did not wake the design for inputs written inside class

@@ -18,7 +18,13 @@ extracted parasitics.
 | route-1 | d3e0350, route of cts-1 | detailed route and GDS | -651 (global-route parasitics) | -153.3 | -215.6 | 0 after 50 rounds | 0 | 21,615 | [routing.rst](routing.rst) |
 | signoff-1 | d3e0350, final database of route-1 | whole sign-off run | -780 (extracted, SS) | -216.3 | -262.2 | 0 | 0 | 21,440 cells and macros | [signoff.rst](signoff.rst) |
 | eco-1 | d3e0350, timing ECO on signoff-1 | stopped in incremental global route | -85.7 (estimate) | -1.5 | +10.0 (estimate) | not finished | not routed | +2.3% | [eco.rst](eco.rst) |
+| synth-delay | d3e0350, ABC delay target 600 ps | synthesis | same netlist as before | | | | | 18,573 (cells) | [synthesis_delay.rst](synthesis_delay.rst) |
+| place-5 | d3e0350, corridor floorplan, outline frozen | detailed placement | -9.6 | -0.016 | +19.7 | not read | not routed | 20,044 | [placement.rst](placement.rst) |
+| cts-2 | d3e0350, ICGx4 gates, scan chains by clock branch | clock tree and repair | +0.21 | 0.0 | +10.0 | not read | not routed | not read | [clock_tree.rst](clock_tree.rst) |
+| power-2 | d3e0350, database of cts-2 | idle power, SS and TT | | | | | | | [idle_power.rst](idle_power.rst) |
+| route-2 | d3e0350, route of cts-2 with repair rounds | global route and repair (7_repair) | -1.9 (global-route parasitics) | -0.002 | -38.8 | 0 in every round | not yet | 21,140 | [routing.rst](routing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
 [congestion.png](congestion.png) and its routed layout [layout.png](layout.png).
+Route-2 has no routed layout yet.
