@@ -40,7 +40,7 @@ Diagnosis
 
 Most of the changed nets are hold buffers on the scan paths, which the tree's
 skew calls for, and the new buffers on the nets that cross the macro row. They
-all land in the congested tiles along the top of the row (``runs/congestion.png``),
+all land in the congested tiles along the top of the row (``runs/route-1_congestion.png``),
 where the router has no spare tracks to give them. The figures above are
 estimates: the new nets were timed on wire load, not on routes.
 

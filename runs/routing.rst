@@ -140,3 +140,8 @@ rounds 2 to 4, and a third ran the final step alone (``GRT_ROUNDS=0``). Each
 continuation routes its input afresh first. A clean ``make`` does up to three
 rounds and the final step in one session, so it does not repeat these figures
 exactly. Detailed routing started from the final database at -1.9 ps.
+
+The congestion map of the repaired global route (``runs/congestion.png``) is
+busiest at the south of the band above pair 2 and in the channel of pair 2.
+The corridors beside the row are lightly used, and no tile of the row outside
+the channels carries east-west traffic beyond the M6 straps' share.

@@ -26,5 +26,6 @@ extracted parasitics.
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
-[congestion.png](congestion.png) and its routed layout [layout.png](layout.png).
-Route-2 has no routed layout yet.
+[route-1_congestion.png](route-1_congestion.png) and its routed layout [layout.png](layout.png).
+The congestion map of route-2, from its repaired global route, is
+[congestion.png](congestion.png).
