@@ -143,5 +143,5 @@ exactly. Detailed routing started from the final database at -1.9 ps.
 
 The congestion map of the repaired global route (``runs/congestion.png``) is
 busiest at the south of the band above pair 2 and in the channel of pair 2.
-The corridors beside the row are lightly used, and no tile of the row outside
-the channels carries east-west traffic beyond the M6 straps' share.
+The corridors beside the row are lightly used, and the tiles over the macros
+show moderate use.
