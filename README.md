@@ -13,10 +13,12 @@ and capacitance, the clock tree and the run record, and the project's own
 checks of idle power and clock skew failed too. The flow has since changed at
 each of those causes: the end strips beside the macro row hold no cells, every
 clock gate is an ICGx4, scan chains follow the clock branches, and a new stage
-repairs on global-route parasitics before detailed routing. That flow has not
-reached detailed routing yet, because setup on global-route parasitics has not
-come within the 30 ps uncertainty that detailed routing waits for (run
-route-2). Each miss stands in `signoff/pending` with its figure and cause.
+repairs on global-route parasitics before detailed routing. In that flow
+(run route-2) setup on global-route parasitics came to -1.9 ps, within the
+30 ps uncertainty that detailed routing waits for, and detailed routing had not
+finished when this status was written, so no routed or sign-off figure of the
+current flow exists yet. Each miss stands in `signoff/pending` with its figure
+and cause.
 Figures through the SRAM macros are estimates, because the macro has a typical
 timing view and no power view.
 
@@ -30,7 +32,7 @@ that reached them. Rows marked with a later run are from the current flow.
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
 | Setup, `func`, SS / TT / FF | slack at least 0 | -780 / -520 / -379 ps | signoff-1 |
-| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -38.1 to -136.9 ps over four repair rounds | route-2 (not detail-routed) |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -1.9 ps (hold -38.8 ps) | route-2 |
 | Hold, SS / TT / FF | slack at least 0 | -262 / -223 / -208 ps | signoff-1 |
 | Setup, `shift`, SS | slack at least 0 | +490 ps | signoff-1 |
 | Slew and capacitance | Liberty and SDC limits | 7,739 pins over 320 ps, 98 over capacitance | signoff-1 |
@@ -100,8 +102,11 @@ with up to 465 ps of slew. The current flow keeps cells out of the strips
 beside the row, sizes the gates up before the tree is built and stitches scan
 chains by clock branch. Its first global route needs no congestion rounds and
 starts at -289 ps, against -651 ps for route-1, and hold buffers after the tree
-fell from 8,186 to 2,954. Repair on the global routes has not converged,
-because each fresh global route moves setup by up to 100 ps (`runs/routing.rst`).
+fell from 8,186 to 2,954. Repair rounds on a SPEF of the global routes did not
+converge, because each fresh global route moved setup by 40 to 140 ps, so the
+stage ends by repairing the worst path inside the global-route parasitics
+(`runs/routing.rst`). The first pass of detailed routing left 36,021
+violations, against 30,937 for route-1, and it converged more slowly.
 Idle power is 20.0% of full load at SS, and `runs/idle_power.rst` breaks it down
 by unit and gives the causes. The signoff command's own figures are the
 sign-off; the project's scripts measure only the idle-power ratio, the SLVT
@@ -110,7 +115,8 @@ skew across every register and macro.
 
 `make signoff` stops before detailed routing while setup on global-route
 parasitics is more than 30 ps short. It has not been run end to end from a
-clean checkout in the current flow.
+clean checkout in the current flow, and the timing ECO (`make eco`) has not
+been run on a route-2 database.
 
 The Verilator testbench drives the design's pins from module code, because
 Verilator 5.046 did not wake the design for inputs written inside class
