@@ -145,3 +145,9 @@ The congestion map of the repaired global route (``runs/congestion.png``) is
 busiest at the south of the band above pair 2 and in the channel of pair 2.
 The corridors beside the row are lightly used, and the tiles over the macros
 show moderate use.
+
+Detailed routing of route-2 started at 13:18 on eight threads. Its first pass
+left 36,021 violations (route-1: 30,937), and the second pass, at half of its
+work after 12 minutes, still held 28,723 (route-1 ended that pass at 6,400).
+The route was still running when this record was written, so there is no
+routed layout, extraction or sign-off run of route-2 yet.
