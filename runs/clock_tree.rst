@@ -101,6 +101,17 @@ Hold buffers inserted                 8,186                     2,954
 Setup after repair (estimate)         +0.25 ps                  +0.21 ps
 ====================================  ========================  ========================
 
+Against the plan's targets at SS, on placement estimates, cts-2 meets the
+register spread (90.6 ps against 100) and the port-register bar (47.9 ps
+against 50), and misses the insertion delay: the mean is 374.8 ps, but the
+latest register is at 424.5 ps against 400. The routed figures are not measured
+yet.
+
+A trial on the first corridor placement gave the tree builder BUFx4, BUFx6f and
+BUFx8 besides BUFx12. It used BUFx8 for 1,006 of about 1,700 tree buffers and
+gave a register spread of 78.5 ps, but idle power moved only from 20.1% to
+20.0% at SS, so the buffer list was left as it is.
+
 The tree builder reports the ``-balance_levels`` option as obsolete, so the
 gated and ungated branches are balanced by its own latency step alone.
 
