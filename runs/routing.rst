@@ -132,7 +132,9 @@ buffers::
 
 Hold buffers: 2,954 after the tree, then 2,029, 640, 477 and 115 in the four
 rounds, 6,215 in all (8,186 in route-1). Hold on these parasitics is left at
--38.8 ps, for the detailed-route ECO.
+-38.8 ps, for the detailed-route ECO. The repaired database holds 71,793 cells
+(79,337 in route-1), 582 of them SLVT (0.8%), at 49.5% utilization
+(``scripts/check_cells.tcl``).
 
 The rounds ran in three sessions: the first ``make`` run routed and did round
 1, a second session continued from its database (``GRT_INPUT=7_repair``) for
