@@ -148,8 +148,24 @@ busiest at the south of the band above pair 2 and in the channel of pair 2.
 The corridors beside the row are lightly used, and the tiles over the macros
 show moderate use.
 
-Detailed routing of route-2 started at 13:18 on eight threads. Its first pass
-left 36,021 violations (route-1: 30,937), and the second pass, at half of its
-work after 12 minutes, still held 28,723 (route-1 ended that pass at 6,400).
-The route was still running when this record was written, so there is no
-routed layout, extraction or sign-off run of route-2 yet.
+Detailed routing of route-2 started from the final database on eight threads
+and ended with no violations after ten passes, in 83 minutes (route-1: five
+passes, 31 minutes). The first pass ran beside a CI run on the same machine.
+
+=====  ==========  ==========
+Pass   route-2     route-1
+=====  ==========  ==========
+0      36,021      30,937
+1      9,787       6,400
+2      8,513       5,489
+3      845         254
+4      245         9
+5      74          0
+6      5
+7      2
+8      2
+9      0
+=====  ==========  ==========
+
+The final stage and the sign-off run of route-2 were started after it and had
+not finished when this record was written.
