@@ -15,9 +15,10 @@ each of those causes: the end strips beside the macro row hold no cells, every
 clock gate is an ICGx4, scan chains follow the clock branches, and a new stage
 repairs on global-route parasitics before detailed routing. In that flow
 (run route-2) setup on global-route parasitics came to -1.9 ps, within the
-30 ps uncertainty that detailed routing waits for, and detailed routing had not
-finished when this status was written, so no routed or sign-off figure of the
-current flow exists yet. Each miss stands in `signoff/pending` with its figure
+30 ps uncertainty that detailed routing waits for. Detailed routing then ended
+with no violations (1.03 m of wire), but its extraction and sign-off run had
+not finished when this status was written, so no routed timing or sign-off
+figure of the current flow exists yet. Each miss stands in `signoff/pending` with its figure
 and cause.
 Figures through the SRAM macros are estimates, because the macro has a typical
 timing view and no power view.
@@ -105,8 +106,8 @@ starts at -289 ps, against -651 ps for route-1, and hold buffers after the tree
 fell from 8,186 to 2,954. Repair rounds on a SPEF of the global routes did not
 converge, because each fresh global route moved setup by 40 to 140 ps, so the
 stage ends by repairing the worst path inside the global-route parasitics
-(`runs/routing.rst`). The first pass of detailed routing left 36,021
-violations, against 30,937 for route-1, and it converged more slowly.
+(`runs/routing.rst`). Detailed routing needed ten passes and 83 minutes to
+reach no violations, against five passes and 31 minutes for route-1.
 Idle power is 20.0% of full load at SS, and `runs/idle_power.rst` breaks it down
 by unit and gives the causes. The signoff command's own figures are the
 sign-off; the project's scripts measure only the idle-power ratio, the SLVT

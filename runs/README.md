@@ -22,7 +22,7 @@ extracted parasitics.
 | place-5 | d3e0350, corridor floorplan, outline frozen | detailed placement | -9.6 | -0.016 | +19.7 | not read | not routed | 20,044 | [placement.rst](placement.rst) |
 | cts-2 | d3e0350, ICGx4 gates, scan chains by clock branch | clock tree and repair | +0.21 | 0.0 | +10.0 | not read | not routed | not read | [clock_tree.rst](clock_tree.rst) |
 | power-2 | d3e0350, database of cts-2 | idle power, SS and TT | | | | | | | [idle_power.rst](idle_power.rst) |
-| route-2 | d3e0350, route of cts-2 with repair rounds | global route and repair (7_repair) | -1.9 (global-route parasitics) | -0.002 | -38.8 | 0 in every round | not yet | 21,140 | [routing.rst](routing.rst) |
+| route-2 | d3e0350, route of cts-2 with repair rounds | detailed route (7_route) | -1.9 (global-route parasitics) | -0.002 | -38.8 | 0 in every round | 0 router violations | 21,140 | [routing.rst](routing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
