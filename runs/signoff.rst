@@ -82,3 +82,38 @@ The DRC deck ran on 96 of the die's 476 windows (the tool's draw); 48,143 marker
 in 17 rules that stock blocks also break were not judged. The SRAM has no GDS, so
 LVS took its LEF pins, and every figure through the macros is an estimate. The
 run was not recorded in runs/signoff.csv.
+
+Run signoff-2: route-2 layout
+-----------------------------
+
+Sign-off ran on the final database of route-2 (``signoff run -D stage=8_final``,
+started right after the final stage). These items had finished when this record
+was written; clocks, DRC, antenna and the record were still running::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  electrical   1 of 13 items passed
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.042702 ns (at least 0), u_scan.s4_level_data[160]_reg/QN to wb_data[165]_reg/D; 32 of 21359 endpoints miss
+            fail hold/func/FF: -0.031065 ns (at least 0), u_gather_result.u_queue.g_entry[2].data[91]_reg/QN to u_gather_result.u_queue.g_entry[2].data[5]_reg/SI; 49 of 21359 endpoints miss
+
+=================================  ======================  ======================
+Figure                             signoff-1 (route-1)     signoff-2 (route-2)
+=================================  ======================  ======================
+Setup at SS                        -780 ps, 1,162 ends     -42.7 ps, 32 ends
+Hold at SS / TT / FF               -262 / -223 / -208 ps   -11.6 / -20.7 / -31.1 ps
+Slew over 320 ps at SS             7,739 pins              510 pins
+Capacitance over limit at SS       98 pins                 1 pin
+Clock registers at SS (own check)  467 to 791 ps           374.7 to 512.0 ps
+Port registers from mean (own)     51.4 ps at FF, fail     48.4 ps at SS, pass
+Idle power at SS (own check)       not measured            21.6% (TT 19.0%)
+Scan shift (own check)             pass                    pass, 17 chains
+Cells (own check)                  pass, SLVT 0.2%         pass, SLVT 0.8%
+=================================  ======================  ======================
+
+The worst setup path runs from the last scan level to the result register at
+the west edge, and the hold misses are SI pins of the two result queues. The
+timing ECO on the routed database (``make eco``) was not run on route-2.

@@ -7,24 +7,19 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off run (signoff-1, on
-the route-1 layout of RTL commit d3e0350) failed on setup and hold timing, slew
-and capacitance, the clock tree and the run record, and the project's own
-checks of idle power and clock skew failed too. The flow has since changed at
-each of those causes: the end strips beside the macro row hold no cells, every
-clock gate is an ICGx4, scan chains follow the clock branches, and a new stage
-repairs on global-route parasitics before detailed routing. In that flow
-(run route-2) setup on global-route parasitics came to -1.9 ps, within the
-30 ps uncertainty that detailed routing waits for. Detailed routing then ended
-with no violations (1.03 m of wire), but its extraction and sign-off run had
-not finished when this status was written, so no routed timing or sign-off
-figure of the current flow exists yet. Each miss stands in `signoff/pending` with its figure
-and cause.
-Figures through the SRAM macros are estimates, because the macro has a typical
-timing view and no power view.
+The design is **not signed off**. The current flow keeps cells out of the end
+strips beside the macro row, sizes every clock gate to ICGx4, stitches scan
+chains by clock branch and repairs on global-route parasitics before detailed
+routing. Its first layout (route-2) misses setup by 42.7 ps at 32 endpoints
+and hold by up to 31 ps, against -780 ps and -262 ps for route-1, and the
+timing ECO has not been run on it. Idle power is 21.6% of full load at SS.
+Each miss stands in `signoff/pending` with its figure and cause. Figures
+through the SRAM macros are estimates, because the macro has a typical timing
+view and no power view.
 
-The routed and signed-off figures below are those of signoff-1, the last run
-that reached them. Rows marked with a later run are from the current flow.
+Rows marked signoff-2 are from a sign-off run on the route-2 layout that was
+still running (clocks, DRC, antenna, record) when this was written. Other rows
+are from signoff-1, the last complete run, or from the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,20 +27,20 @@ that reached them. Rows marked with a later run are from the current flow.
 | Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload` |
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
-| Setup, `func`, SS / TT / FF | slack at least 0 | -780 / -520 / -379 ps | signoff-1 |
+| Setup, `func`, SS | slack at least 0 | -42.7 ps, 32 endpoints | signoff-2 |
 | Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -1.9 ps (hold -38.8 ps) | route-2 |
-| Hold, SS / TT / FF | slack at least 0 | -262 / -223 / -208 ps | signoff-1 |
+| Hold, SS / TT / FF | slack at least 0 | -11.6 / -20.7 / -31.1 ps | signoff-2 |
 | Setup, `shift`, SS | slack at least 0 | +490 ps | signoff-1 |
-| Slew and capacitance | Liberty and SDC limits | 7,739 pins over 320 ps, 98 over capacitance | signoff-1 |
-| Port-register skew | at most 50 ps | 52 ps (signoff-1); 47.9 ps on placement estimates (cts-2) | signoff-1, cts-2 |
+| Slew and capacitance | Liberty and SDC limits | 510 pins over 320 ps, 1 over capacitance | signoff-2 |
+| Port-register skew | at most 50 ps | 48.4 ps at SS, 47.5 ps at FF (own check, extracted) | `scripts/check_clock_tree.tcl`, signoff-2 |
 | Constraints, crossings, equivalence | pass | pass | signoff-1 |
 | Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | signoff-1, place-5 |
 | Starting utilization | 46% | 46.0% | place-5 |
 | Routing | signals on M1 to M7, no violations | M2 to M7, 0 router violations, 0 DRC | signoff-1 |
 | Static IR drop | at most 3% per rail | 1.29% (estimate, fed over the M9 pins) | signoff-1 |
-| SLVT share | at most 25% of cells | 0.2% | `scripts/check_cells.tcl`, signoff-1 |
-| Idle power | at most 15% of full load at SS | 20.0% at SS, 17.2% at TT (placement estimates) | `scripts/check_power_ratio.sh`, power-2 |
-| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, signoff-1 |
+| SLVT share | at most 25% of cells | 0.8% | `scripts/check_cells.tcl`, signoff-2 |
+| Idle power | at most 15% of full load at SS | 21.6% at SS, 19.0% at TT (extracted) | `scripts/check_power_ratio.sh`, signoff-2 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, signoff-2 |
 | Cells | about 50,000 (limit 100,000) | 55,294 logic cells, 79,337 placed | signoff-1 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-1 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI, signoff-1 |

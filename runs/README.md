@@ -23,6 +23,7 @@ extracted parasitics.
 | cts-2 | d3e0350, ICGx4 gates, scan chains by clock branch | clock tree and repair | +0.21 | 0.0 | +10.0 | not read | not routed | not read | [clock_tree.rst](clock_tree.rst) |
 | power-2 | d3e0350, database of cts-2 | idle power, SS and TT | | | | | | | [idle_power.rst](idle_power.rst) |
 | route-2 | d3e0350, route of cts-2 with repair rounds | detailed route (7_route) | -1.9 (global-route parasitics) | -0.002 | -38.8 | 0 in every round | 0 router violations | 21,140 | [routing.rst](routing.rst) |
+| signoff-2 | d3e0350, final database of route-2 | whole sign-off run, partial at this record | -42.7 (extracted, SS) | -0.443 | -31.1 (FF) | 0 | 0 router violations | 21,140 | [signoff.rst](signoff.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
