@@ -94,7 +94,7 @@ $(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	FINISH_INPUT=9_eco FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
 
 # Hand-off views of the final database
-FINAL := 8_final
+FINAL := 9_final
 VIEW_CORNERS := slow typical fast
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/$(FINAL).odb
 	mkdir -p $(BUILD)/views

@@ -11,7 +11,9 @@ set_cell_usage
 set block [ord::get_db_block]
 
 # Read the extracted parasitics for each corner
-# The kit has one set of extraction rules, so both corners take the final stage's extraction.
+# The kit has one set of extraction rules, so both corners take the final stage's extraction. The
+# placement estimate underneath is what a net that a move changes falls back to.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$eco_input.spef
 }
@@ -28,9 +30,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold
+# Scan enable is free for the design repair and for hold, as before routing.
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
