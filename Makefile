@@ -23,7 +23,7 @@ RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan pdn gpl place cts grt route finish eco views signoff ci-flow \
+.PHONY: all synth floorplan pdn gpl place cts grt route finish eco views check-views check-views-bad signoff ci-flow \
         check-scan-shift check-scan-shift-bad check-power-ratio check-power-ratio-bad \
         check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-floorplan check-floorplan-bad model clean-flow
@@ -96,15 +96,49 @@ $(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
 # Hand-off views of the final database
 FINAL := 9_final
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/$(FINAL).odb
-	mkdir -p $(BUILD)/views
-	for view in gds lef v spef; do cp $(BUILD)/$(FINAL).$$view $(BUILD)/views/$(DESIGN).$$view; done
-	cp constraints/*.sdc constraints/*.tcl $(BUILD)/views/
-	@echo "views: $(BUILD)/views"
+VIEWS := $(BUILD)/views
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_MODES := func shift
+views: $(VIEWS)/$(DESIGN).lef $(VIEW_TIMING) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(BUILD)/$(FINAL).odb
+	cp $(BUILD)/$(FINAL).gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/$(FINAL).v $(VIEWS)/$(DESIGN).v
+	first=$(VIEWS)/$(DESIGN)_$(firstword $(VIEW_CORNERS)).spef; \
+	for corner in $(wordlist 2,$(words $(VIEW_CORNERS)),$(VIEW_CORNERS)); do \
+	    spef=$(VIEWS)/$(DESIGN)_$$corner.spef; \
+	    if cmp -s <(grep -v '^\*DATE' $$first) <(grep -v '^\*DATE' $$spef); then \
+	        echo "views: $$(basename $$spef) matches $$(basename $$first) apart from its date"; \
+	    else \
+	        echo "views: $$(basename $$spef) differs from $$(basename $$first)"; \
+	    fi; \
+	done
+	@echo "views: $(VIEWS)"
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/$(FINAL).odb flow/views.tcl $(CONSTRAINTS)
-	mkdir -p $(BUILD)/views
-	CORNER=$* FINAL=$(FINAL) $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/$(FINAL).odb flow/views.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS) $(LOGS)
+	VIEW=abstract FINAL=$(FINAL) $(OPENROAD) -log $(LOGS)/views_abstract.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/$(FINAL).odb flow/views.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(VIEWS) $(LOGS)
+	VIEW=timing CORNER=$* FINAL=$(FINAL) $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/$(FINAL).odb flow/views.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(VIEWS) $(LOGS)
+	VIEW=sdc MODE=$* FINAL=$(FINAL) $(OPENROAD) -log $(LOGS)/views_$*_sdc.log flow/views.tcl
+
+# Read every view back in a fresh session
+check-views:
+	mkdir -p $(LOGS)
+	$(OPENROAD) scripts/read_views.tcl | tee $(LOGS)/check_views.log
+
+# The bad abstract must fail on each planted fault.
+check-views-bad:
+	mkdir -p $(LOGS)
+	sed -f tests/cases/views_bad.sed $(VIEWS)/$(DESIGN).lef > $(LOGS)/views_bad.lef
+	! VIEWS_LEF=$(LOGS)/views_bad.lef $(OPENROAD) scripts/read_views.tcl | tee $(LOGS)/check_views_bad.log
+	grep '^FAIL VDD pin' $(LOGS)/check_views_bad.log
+	grep '^FAIL LEF pins of the ports' $(LOGS)/check_views_bad.log
+	grep '^FAIL obstruction layers' $(LOGS)/check_views_bad.log
+	@echo "check-views-bad: the bad case failed as expected"
 
 # Own checks of the targets that sign-off does not measure
 # Each has a bad case that must fail.
