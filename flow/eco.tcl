@@ -10,6 +10,20 @@ set_routing
 set_cell_usage
 set block [ord::get_db_block]
 
+# Record every cell before the changes
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+
+# Free the fill and start incremental routing
+# Both edit the database, so they come before the parasitics are read, which they would invalidate.
+remove_fillers
+global_route -start_incremental
+
 # Read the extracted parasitics for each corner
 # The kit has one set of extraction rules, so both corners take the final stage's extraction. The
 # placement estimate underneath is what a net that a move changes falls back to.
@@ -20,19 +34,8 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Record every cell before the changes
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
-
 # Repair slew, capacitance, setup and hold
 # Scan enable is free for the design repair and for hold, as before routing.
-remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -40,6 +43,8 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalize only the new and resized cells
 foreach inst [$block getInsts] {
@@ -75,11 +80,8 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets to route again"
 
-# Route the changed nets
+# Fill the gaps again ahead of routing, as the first route had it
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco.drc.rpt -verbose 1
-
-# Fill again
 set fill_cells {}
 foreach flavor [concat $vt_flavors [list $repair_flavor]] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -89,4 +91,23 @@ foreach flavor [concat $vt_flavors [list $repair_flavor]] {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Route the changed nets
+# The router can stop in its repair passes on a pin without an access point (DRT-1231) whose net the
+# ECO did not touch. That net is then unrouted as well and the route run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/9_eco.drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+        error "eco: detailed route stopped: $message"
+    }
+    set net [[$block findITerm $pin] getNet]
+    if {[$net getWire] eq "NULL"} {
+        error "eco: detailed route stopped at $pin, whose net has no wire left to remove"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: route attempt $attempt stopped at $pin, so [$net getName] is routed again"
+}
 save_stage 9_eco

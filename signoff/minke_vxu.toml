@@ -4,9 +4,9 @@ include = "signoff/minke_vxu.limits.toml"
 design = "design.json"
 patience = 4
 
-# Stage of the layout to judge (8_final unless a stage is judged early)
+# Stage of the layout to judge (9_final, after the timing ECO, unless a stage is judged early)
 [vars]
-stage = "8_final"
+stage = "9_final"
 
 [files]
 synth = "build/minke_vxu/1_synth.v"
