@@ -1,24 +1,30 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it
-and who were given only the requirements and the plan. Each worked concrete
-cases through it, and each fault below was shown with a failing case. A second
-reading of the plan added cases 11 to 15. The floorplan change that took the
-cells out of the end strips beside the macro row, split the east pins and
-sized the clock gates had a reading of its own, which added cases 16 to 18. The plan was changed for each fault
-that held, and the last column names the bench run or placed-run report that
-covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work started. Each case below was worked
+through the plan as it stood and showed a fault, and the plan was changed for
+each fault that held. Cases 1 to 10 come from the first reading and cases 11
+to 15 from a second one. Cases 16 to 18 come from the reading of the floorplan
+change that took the cells out of the end strips beside the macro row, split
+the east pins and sized the clock gates.
+
+Bench runs are named by their plusargs. In run signoff-2 every bench run
+passed on the RTL, and on the routed netlist of route-2 from an all-ones start
+and from three random starts. ``make model`` runs the Murphi models outside CI
+and has no run record. The plan gives their state counts. The last column
+gives the result and says plainly where a covering check is missing, weaker
+than the case needs, or failing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 3 22 7 22 24 22
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - 1
      - The array did one operation a cycle in acceptance order, so a
        conflict-free gather accepted with a fill, drain, load and eviction on
@@ -28,21 +34,29 @@ covers it. Bench runs are named by their plusargs.
        requests on its own banks.
      - ``test=gather`` (same-edge gather beside four requests on other banks,
        latency 5, or 6 at 4 slots for more than four elements), ``make model``
+     - Passes.
    * - 2
      - Below 8 slots a gather accepted the cycle after an eight-element
        gather waited for its second pass and took 7 cycles.
      - high
      - Below 8 slots ``lsu_gth_ready`` is low for the cycle after a gather with
        more elements than slots. The spare stage is not used at 8 slots.
-     - ``test=gather`` (back-to-back eight-element gathers), placed timing
-       report of the arbiter-to-macro paths (run place-4: +32 ps at 4 slots)
+     - ``test=gather`` (back-to-back eight-element gathers), sign-off setup at
+       the macro inputs (run place-4 estimated +32.1 ps at 4 slots)
+     - The bench passes. Timing fails on the routed layout: in run signoff-2
+       four arbiter-to-macro endpoints miss setup at SS, worst -15.8 ps at
+       ``addr_in`` of bank 4 (an estimate, through the SRAM's typical view).
+       Open, with the rest of the setup misses.
    * - 3
      - The kit's SRAM model ORs write data into the word, so a fill of 0x1 and
        a drain of 0x2 read back 0x3.
      - high
      - Every simulation uses the project's own model of ``fakeram_256x128``,
        which replaces the word, and the sign-off configuration names it.
-     - ``test=array`` (write, overwrite and read in every bank)
+     - ``test=array`` (fill 0x1, then drain 0x2, read back by load, gather and
+       eviction in every bank)
+     - Passes. The sign-off configuration and the scan shift and power checks
+       all read the project's model.
    * - 4
      - Loads and evictions had no ready, so loads arriving during a long
        conflicting gather overflowed any buffer.
@@ -50,7 +64,8 @@ covers it. Bench runs are named by their plusargs.
      - ``lsu_ld_ready`` and ``lsu_ev_ready`` come from registers, and the
        interface gives every buffer depth.
      - ``test=order`` (a load and an eviction every cycle behind eight-set
-       gathers)
+       gathers, every accepted request returned)
+     - Passes.
    * - 5
      - A root gate enabled by a registered busy flag opened one edge late, so
        the first operation after idle read stale operands.
@@ -59,21 +74,29 @@ covers it. Bench runs are named by their plusargs.
        stage feeding them, and every port request register is leaf-gated by
        its valid and ready.
      - ``test=array`` (first operation, gather, fill, drain, load and eviction
-       after 40 idle cycles), ``test=ops``
+       after 40 idle cycles), ``test=ops`` (first operation after 40 idle
+       cycles)
+     - Passes.
    * - 6
      - With the same-edge order fill, drain, eviction, a line replacement put
        the new data into the eviction and the victim's drain overwrote the new
        line.
      - medium
      - The same-edge order is drain, eviction, fill, load, gather.
-     - ``test=array`` (line replacement in one cycle), ``make model``
+     - ``test=array`` (drain, eviction and first fill of a line replacement at
+       one edge), ``make model`` (a fill ahead of its edge's drain is one of
+       its seeded faults)
+     - Passes.
    * - 7
      - Registering ``rst_n`` kept the readys high for two edges after reset
        was asserted and delayed the first accept after it.
      - medium
      - The ready and valid flops take ``rst_n`` directly. A transfer at the
        first edge with ``rst_n`` low is dropped.
-     - ``test=core_reset``, ``test=apb_reset``
+     - ``test=core_reset`` (transfers at the first reset edge, every port
+       accepting in the first cycle after resets of 1 to 12 cycles),
+       ``test=apb_reset``
+     - Passes.
    * - 8
      - An APB access waiting on the core hung for as long as the core stayed
        in reset.
@@ -82,21 +105,29 @@ covers it. Bench runs are named by their plusargs.
        core unavailable, and the core's acknowledge is held low in reset.
      - ``test=core_reset`` (core reset during a counter read, reads just
        after it)
+     - Passes.
    * - 9
      - With 20 um end strips there was no room for the platform's 10 um halo
        between the macro pairs.
      - medium
      - Backs of neighbouring macros abut, and a 2 um halo lies on pin edges
        only.
-     - floorplan check in CI, placed congestion estimate (run place-4: 313
-       overflows in 301 gcells, not yet routed)
+     - Floorplan check in CI (orientation, abutment of each pair, 2 um halo on
+       the pin edges), the routes of run route-2, sign-off routing and DRC
+     - Passes. Route-2 routed globally with no overflow and no congestion
+       rounds, and in detail with no violations, which replaces the placed
+       estimate of run place-4 (313 overflows in 301 gcells). The DRC of run
+       signoff-2 ran on 96 of 476 windows and did not judge 51,154 markers in
+       17 rules that stock blocks also break.
    * - 10
      - Load and eviction data went from the far banks' read registers straight
        to the east pins and missed the 450 ps output budget.
      - medium
      - Load and eviction data are registered again at the east end.
-     - placed timing report of ``lsu_ld_rdata`` and ``lsu_ev_rdata`` (run
-       place-4: +376 ps)
+     - Sign-off output timing of ``lsu_ld_rdata`` and ``lsu_ev_rdata``
+       (run place-4 estimated +375.6 ps)
+     - Passes. Run signoff-2 gives +288.4 ps on ``lsu_ld_rdata`` and
+       +266.8 ps on ``lsu_ev_rdata`` at SS, on extracted parasitics.
    * - 11
      - Two loads performed out of order, or together, returned on one data bus
        with no tag, so one was lost or given to the wrong load.
@@ -106,19 +137,23 @@ covers it. Bench runs are named by their plusargs.
        evictions are each performed and returned in acceptance order.
      - ``test=array`` (fill and load to bank 0, then a load to bank 1, with and
        without a drain, and the same for evictions), ``make model``
+     - Passes.
    * - 12
      - A gate whose enable was only the OR of valid flops never opened in
        reset, so pointers that powered up non-zero were never reset.
      - high
      - Every gate that clocks flops with a reset also takes the registered
        core reset into its enable.
-     - gate-level simulation from random starts (signoff ``gatesim``), not
-       run yet because no final netlist exists
+     - Sign-off ``gatesim`` (every bench run on the routed netlist from all
+       ones and from three random starting states), four-state check in CI
+       (every register of the RTL starts unknown)
+     - Passes. Run signoff-2 ran ``gatesim`` on the route-2 netlist, 48 runs.
    * - 13
      - A fill accepted at the first reset edge was still written to the array.
      - medium
      - No bank is accessed while the registered core reset is low.
      - ``test=core_reset`` (fill at the first reset edge, load after reset)
+     - Passes.
    * - 14
      - Idle power was planned for a silent block, though scalar code keeps
        sending loads and drains.
@@ -126,7 +161,11 @@ covers it. Bench runs are named by their plusargs.
      - Crossbar and eviction selects stay at zero unless a gather or eviction
        uses them, and the idle window of the workload keeps a load and a drain
        every cycle.
-     - ``test=workload`` idle window, idle-to-full-load power script
+     - ``test=workload`` idle window, ``scripts/check_power_ratio.sh``
+     - Fails. Run signoff-2 measures 21.6% of full load at SS against 15%
+       (19.0% at TT). The crossbar draws 0.002 mW of the 7.748 mW idle power
+       at SS, and the rest comes mostly from the loads and drains, the clock
+       trunk and leakage. Open in sign-off.
    * - 15
      - A one-cycle core reset let a queued result out after reset and left
        ``iss_ready`` at a stale value.
@@ -134,6 +173,7 @@ covers it. Bench runs are named by their plusargs.
      - Valid flops clear while ``rst_n`` or its registered copy is low, and
        ready flops load their empty-state value while only the copy is low.
      - ``test=core_reset`` (one-cycle reset with results queued)
+     - Passes.
    * - 16
      - With the end strips empty beside the row, the five ``lsu_*_ready``
        outputs placed among the request pins were driven from the band down
@@ -142,7 +182,12 @@ covers it. Bench runs are named by their plusargs.
      - medium
      - The ready pins sit with the load and eviction data on the part of the
        east edge beside the band.
-     - floorplan check in CI (pin sides), sign-off port budgets at SS
+     - Floorplan check in CI (pin sides), sign-off port budgets at SS
+     - Weaker than stated. The floorplan check only requires every ``lsu_``
+       pin on the east edge on M4, so it would also pass with the ready pins
+       beside the macro row. The pin table of route-2 puts them at y = 159.6
+       to 160.0 um, beside the band, and in run signoff-2 they keep +278.3 ps
+       or more at SS. No check fails if they move.
    * - 17
      - The plan did not say when the clock gates are sized. Sized after the
        tree was balanced, an ICGx4 would reach its registers up to 155 ps
@@ -151,7 +196,14 @@ covers it. Bench runs are named by their plusargs.
      - low
      - Every gate is sized to ICGx4 before the tree builder runs, and the
        macro chains are tuned after it.
-     - clock tree stage log and the own clock-tree check
+     - Clock tree stage log and the own clock-tree check
+     - Weaker than stated. The stage log of run cts-2 shows all 59 gates
+       sized to ICGx4 before the tree is built and the macro chains tuned
+       after it (1 to 5 buffers a macro), but no check fails if the order
+       changes. The own clock-tree check reports each macro against its
+       bank's read registers without a limit. On route-2 the macros arrive
+       0.5 to 68.7 ps before the mean of their read registers at SS (run
+       signoff-2).
    * - 18
      - The plan gave no power grid or IR budget, though the limit of 3% per
        rail counts 3 mW for each macro, which draws it through its own M4
@@ -159,4 +211,7 @@ covers it. Bench runs are named by their plusargs.
      - medium
      - The plan gives the grid (layers, widths, pitches, the macro
        connections) and the static IR limit of 3% per rail at TT.
-     - sign-off ``grid`` and ``ir`` with 3 mW per macro
+     - Sign-off ``grid`` and ``ir`` with 3 mW per macro
+     - Passes. Run signoff-2 measures 0.99% on ``VDD`` and 1.15% on ``VSS``
+       at TT. The analysis feeds each rail at all 14 M9 straps as ideal
+       sources, which reads low.
