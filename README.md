@@ -80,6 +80,7 @@ needs Debian's `rumur`. Only `signoff`'s SIGNOFF PASS counts as sign-off.
     make finish                               # synthesis to the routed GDS (build/minke_vxu/8_final.*)
     make eco                                  # timing ECO on the routed database (9_final.*)
     make views                                # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+    make check-views                          # read every view back in a fresh session
     make signoff                              # views, the whole sign-off run and the own checks
     make check-floorplan                      # legal placement against floorplan and scan targets
     make check-scan-shift check-power-ratio check-clock-tree check-cells

@@ -24,6 +24,8 @@ extracted parasitics.
 | power-2 | d3e0350, database of cts-2 | idle power, SS and TT | | | | | | | [idle_power.rst](idle_power.rst) |
 | route-2 | d3e0350, route of cts-2 with repair rounds | detailed route (7_route) | -1.9 (global-route parasitics) | -0.002 | -38.8 | 0 in every round | 0 router violations | 21,140 | [routing.rst](routing.rst) |
 | signoff-2 | d3e0350, final database of route-2 | whole sign-off run, partial at this record | -42.7 (extracted, SS) | -0.443 | -31.1 (FF) | 0 | 0 router violations | 21,140 | [signoff.rst](signoff.rst) |
+| power-3 | d3e0350 and a copy with split age gates, databases of signoff-2 and of a new clock tree | idle power traced to cells, SS and TT | | | | | | | [idle_power.rst](idle_power.rst) |
+| model-1 | 3a5c992, array scheduler models | `make model`, 5 runs and 15 seeded faults | | | | | | | [model.rst](model.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
