@@ -51,3 +51,43 @@ The ECO does not fit this layout. The fixes belong before routing: gate sizes
 and the clock skew that drives the hold buffers in the tree stage, buffering of
 the nets that cross the macro row before global routing, and a placement that
 keeps the east-west array buses in the logic band.
+
+Run eco-2: the ECO on route-2
+-----------------------------
+
+Run eco-2 ran ``flow/eco.tcl`` on the final database of route-2 on four
+threads. The first attempt stopped at once with ``[ERROR EST-0104]
+inconsistent parasitics state``: removing the fill and starting incremental
+routing edit the database after the parasitics were read. The script now does
+both first, then estimates placement parasitics and reads the extracted SPEF
+of each corner over them, so that a net that a move changes falls back to its
+placement estimate. Timed that way the session starts from exactly sign-off's
+figures of signoff-2::
+
+    worst slack max -42.70
+    worst slack min -31.06
+
+=====================  =============================================
+Step                   Result
+=====================  =============================================
+``repair_design``      144 slew and 2 capacitance misses, 79 buffers
+                       in 145 nets, 7 resized
+``repair_timing``      24 setup endpoints, 17 buffers, 27 resized
+``-setup``             (19 of them to SLVT), +0.54 ps (estimate)
+``repair_timing``      165 endpoints, 261 hold buffers, +10.0 ps
+``-hold``              (estimate)
+Legalization           largest move 20.7 um
+Nets routed again      760
+=====================  =============================================
+
+The repair touches 760 nets, against 15,020 in eco-1. Detailed routing of
+them took 12 minutes of pin access and 20 minutes for its first pass on four
+threads (3,868 violations), and stopped in its third pass::
+
+    [ERROR DRT-1231] Pin u_result.u_queue.g_entry\[3\].data\[17\]_reg/D does not have access point
+
+The net of that pin was not changed by the ECO. The script now catches this
+stop, removes that net's wires as well and routes again, up to four times.
+The retry started and was stopped after its first pass, to give the cores to
+the release run, which runs the same stage on its own database. So eco-2 left
+no routed database, and its figures above are estimates.
