@@ -14,7 +14,11 @@ file mkdir $report_dir
 write_def $build_dir/$final.def
 save_stage $final
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/$final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/$final.lef
+
+# Keep the stage's abstract out of the database folder
+# The stream-out reads every LEF beside the DEF, and two stages' abstracts define the same macro.
+file mkdir $build_dir/abstract
+write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$final.lef
 
 # Extract and time
 define_process_corner -ext_model_index 0 slow
