@@ -72,50 +72,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
-# Unroute the nets of cells that abut a changed cell as well
-# The router picks pin access for a run of abutting cells together, so a new neighbour can leave a
-# routed pin of an untouched cell without an access point, and the router stops on it in its repair
-# passes (DRT-1231).
-set rows {}
-foreach inst [$block getInsts] {
-    if {![string match CORE* [[$inst getMaster] getType]]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-dict for {y members} $rows {
-    set run {}
-    set run_changed 0
-    set run_end -1
-    foreach member [concat [lsort -integer -index 0 $members] {{-1 -1 {}}}] {
-        lassign $member left right inst
-        if {$left > $run_end || $inst eq ""} {
-            if {$run_changed} {
-                foreach neighbour $run {
-                    incr neighbours
-                    foreach iterm [$neighbour getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                            dict set changed [$net getName] $net
-                        }
-                    }
-                }
-            }
-            set run {}
-            set run_changed 0
-        }
-        if {$inst eq ""} break
-        lappend run $inst
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-            set run_changed 1
-        }
-        set run_end [expr {max($run_end, $right)}]
-    }
-}
-puts "eco: $neighbours cells in runs of abutting cells with a changed one"
-
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
