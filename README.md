@@ -7,19 +7,17 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. The current flow keeps cells out of the end
-strips beside the macro row, sizes every clock gate to ICGx4, stitches scan
-chains by clock branch and repairs on global-route parasitics before detailed
-routing. Its first layout (route-2) misses setup by 42.7 ps at 32 endpoints
-and hold by up to 31 ps, against -780 ps and -262 ps for route-1, and the
-timing ECO has not been run on it. Idle power is 21.6% of full load at SS.
-Each miss stands in `signoff/pending` with its figure and cause. Figures
-through the SRAM macros are estimates, because the macro has a typical timing
-view and no power view.
+The design is **not signed off**. Release 1.0 (sources at commit 091f579) is
+the layout of run release-1, a `make signoff` from a clean checkout
+(`runs/release.rst`). It misses setup and hold at SS by a few picoseconds
+after the timing ECO, whose detailed route left 294 router violations, and
+idle power is above its limit. Each miss stands in `signoff/pending` with its
+figure and cause. Figures through the SRAM macros are estimates, because the
+macro has a typical timing view and no power view.
 
-Rows marked signoff-2 are from a sign-off run on the route-2 layout that was
-still running (clocks, DRC, antenna, record) when this was written. Other rows
-are from signoff-1, the last complete run, or from the run named.
+Rows marked release-1 come from that run: from its sign-off run where it had
+finished when this was written, otherwise from the flow's own sessions on the
+same databases, as the row says. Other rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,23 +25,30 @@ are from signoff-1, the last complete run, or from the run named.
 | Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload` |
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
-| Setup, `func`, SS | slack at least 0 | -42.7 ps, 32 endpoints | signoff-2 |
-| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -1.9 ps (hold -38.8 ps) | route-2 |
-| Hold, SS / TT / FF | slack at least 0 | -11.6 / -20.7 / -31.1 ps | signoff-2 |
-| Setup, `shift`, SS | slack at least 0 | +490 ps | signoff-1 |
-| Slew and capacitance | Liberty and SDC limits | 510 pins over 320 ps, 1 over capacitance | signoff-2 |
-| Port-register skew | at most 50 ps | 48.4 ps at SS, 47.5 ps at FF (own check, extracted) | `scripts/check_clock_tree.tcl`, signoff-2 |
-| Constraints, crossings, equivalence | pass | pass | signoff-1 |
-| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | signoff-1, place-5 |
-| Starting utilization | 46% | 46.0% | place-5 |
-| Routing | signals on M1 to M7, no violations | M2 to M7, 0 router violations, 0 DRC | signoff-1 |
-| Static IR drop | at most 3% per rail | 1.29% (estimate, fed over the M9 pins) | signoff-1 |
-| SLVT share | at most 25% of cells | 0.8% | `scripts/check_cells.tcl`, signoff-2 |
+| Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-1, `8_final` |
+| Setup, `func`, SS, after the ECO | slack at least 0 | -24.7 ps, TNS -0.090 ns (flow session, extracted) | release-1, `9_final` |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps) | release-1 |
+| Hold, slow corner, after the ECO | slack at least 0 | -3.5 ps (flow session) | release-1, `9_final` |
+| Router violations | none | 0 after detailed route, 294 after the ECO | release-1 |
+| Port-register skew | at most 50 ps | 47.8 ps at SS, 39.3 ps at FF (own check, extracted) | `scripts/check_clock_tree.tcl`, release-1 |
+| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | 334.0 to 424.6 ps, spread 90.6 ps | `scripts/check_clock_tree.tcl`, release-1 |
+| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | `scripts/check_cells.tcl`, release-1 |
+| Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-1 |
+| Static IR drop | at most 3% per rail | 0.99% VDD, 1.15% VSS (estimate, fed over the M9 pins) | signoff-2 |
+| SLVT share | at most 25% of cells | 1.1% (781 of 72,576 cells) | `scripts/check_cells.tcl`, release-1 |
 | Idle power | at most 15% of full load at SS | 21.6% at SS, 19.0% at TT (extracted) | `scripts/check_power_ratio.sh`, signoff-2 |
-| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, signoff-2 |
-| Cells | about 50,000 (limit 100,000) | 55,294 logic cells, 79,337 placed | signoff-1 |
-| Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-1 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-1 |
+| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-1 |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-2 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI, signoff-1 |
+
+## Release 1.0
+
+Release 1.0 is commit 091f579, built by run release-1 (`runs/release.rst`). Its
+hand-off views are built by `make views` from `9_final` and read back by
+`make check-views` (`doc/integration.rst`, section Views). It is not signed
+off: the misses above stand in `signoff/pending`, and the ECO route must be
+made clean before the next release.
 
 ## RTL freeze
 
@@ -92,28 +97,26 @@ broken input. Build results go to `build/`, which is not committed.
 
 ## Status
 
-The first routed design (route-1) missed timing because nets between the bank
-channels and the east strip crossed the macro row, where only M6 runs east to
-west, and were never buffered, and because ICGx1 gates drove their gated nets
-with up to 465 ps of slew. The current flow keeps cells out of the strips
-beside the row, sizes the gates up before the tree is built and stitches scan
-chains by clock branch. Its first global route needs no congestion rounds and
-starts at -289 ps, against -651 ps for route-1, and hold buffers after the tree
-fell from 8,186 to 2,954. Repair rounds on a SPEF of the global routes did not
-converge, because each fresh global route moved setup by 40 to 140 ps, so the
-stage ends by repairing the worst path inside the global-route parasitics
-(`runs/routing.rst`). Detailed routing needed ten passes and 83 minutes to
-reach no violations, against five passes and 31 minutes for route-1.
-Idle power is 20.0% of full load at SS, and `runs/idle_power.rst` breaks it down
-by unit and gives the causes. The signoff command's own figures are the
-sign-off; the project's scripts measure only the idle-power ratio, the SLVT
-share and outline, scan shift, the four-state reset and clock insertion and
-skew across every register and macro.
+The current flow keeps cells out of the end strips beside the macro row, sizes
+every clock gate to ICGx4 before the tree, stitches scan chains by clock
+branch, repairs on global-route parasitics until setup is within the 30 ps
+uncertainty, routes, and then runs a timing ECO on the routed database with
+its extracted parasitics. From a clean checkout it reached detailed routing at
++0.1 ps and routed with no violations (run release-1). The ECO then took
+setup from -53.5 to -24.7 ps and hold at the slow corner from -23.6 to -3.5 ps,
+but its detailed route of 1,117 changed nets stopped once on a pin without an
+access point and then ended with 294 violations, so its database is not clean
+(`runs/release.rst`, `runs/eco.rst`).
 
-`make signoff` stops before detailed routing while setup on global-route
-parasitics is more than 30 ps short. It has not been run end to end from a
-clean checkout in the current flow, and the timing ECO (`make eco`) has not
-been run on a route-2 database.
+Idle power is 21.6% of full load at SS on the route-2 layout. Three attempts
+missed it, and what limits it is the traffic that the idle window keeps: a
+random 128-bit drain crossing the block every cycle, the ungated clock trunk
+and leakage at SS (`runs/idle_power.rst`).
+
+The signoff command's own figures are the sign-off. The project's scripts
+measure only the idle-power ratio, the SLVT share and outline, scan shift, the
+four-state reset, clock insertion and skew across every register and macro,
+and the hand-off views. `make model` passed with Rumur (`runs/model.rst`).
 
 The Verilator testbench drives the design's pins from module code, because
 Verilator 5.046 did not wake the design for inputs written inside class
