@@ -81,3 +81,44 @@ An attempt that also routes the nets of every cell abutting a changed cell
 run of abutting cells together, was started on a copy of ``8_final`` and
 stopped in its first pass (10,689 violations) for lack of time. It is not in
 the flow.
+
+Views, sign-off and the own checks
+----------------------------------
+
+``make signoff`` wrote every view from ``9_final`` and ended at 21:08 with
+exit 2. The sign-off command itself did not run::
+
+    SIGNOFF ERROR: another run is using build/signoff/minke_vxu; give another --out
+
+A ``make -n signoff`` had been started in the same checkout at 20:52 to read
+the plan of the resumed run. Make runs a recipe line that holds ``$(MAKE)``
+even under ``-n``, and the ``signoff`` recipe is one such line, so that dry
+run started a real ``signoff run`` in the same folder. It was stopped at
+21:21, before it finished, and its partial results are not used. Release 1.0
+therefore has no sign-off verdict. ``make check-views`` was not run on these
+views.
+
+The own checks ran twice on ``9_final``: once by hand at 20:45, beside the
+views, and once by ``make signoff`` at about 21:05.
+
+==================  ===========================================  ====================================
+Check               20:45                                        ``make signoff``
+==================  ===========================================  ====================================
+Scan shift          17 chains pass, PASS                         not read
+Cells and outline   781 SLVT of 72,576 cells (1.1%), aspect      the same, PASS
+                    1.702, start 46.0%, final 49.6%, PASS
+Clock tree          SS registers 334.0 to 424.6 ps, port         port registers 95.5 ps from their
+                    registers 47.8 ps from their mean at SS      mean at SS and 92.1 ps at FF, FAIL
+                    and 39.3 ps at FF, PASS
+Four-state reset    PASS                                         PASS
+Idle power          21.58% at SS (7.749 of 35.907 mW), 18.91%    not read
+                    at TT, FAIL
+==================  ===========================================  ====================================
+
+The two clock-tree results disagree. The second read the parasitics that the
+interrupted sign-off run had begun to write in ``build/signoff``, and the
+first did not find them there, so they were timed on different parasitics.
+Which one stands was not settled; the clock item stays open.
+
+The layout picture (``runs/layout.png``) and the congestion map of the
+repaired global route (``runs/congestion.png``) are from this run.

@@ -9,15 +9,17 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 The design is **not signed off**. Release 1.0 (sources at commit 091f579) is
 the layout of run release-1, a `make signoff` from a clean checkout
-(`runs/release.rst`). It misses setup and hold at SS by a few picoseconds
-after the timing ECO, whose detailed route left 294 router violations, and
-idle power is above its limit. Each miss stands in `signoff/pending` with its
+(`runs/release.rst`). Its sign-off command did not run, because a dry run of
+make had started another sign-off run in the same folder, so release 1.0 has
+no sign-off verdict. In the flow's own sessions it misses setup and hold at SS
+by a few picoseconds after the timing ECO, whose detailed route left 294
+router violations, and idle power is above its limit. Each miss stands in `signoff/pending` with its
 figure and cause. Figures through the SRAM macros are estimates, because the
 macro has a typical timing view and no power view.
 
-Rows marked release-1 come from that run: from its sign-off run where it had
-finished when this was written, otherwise from the flow's own sessions on the
-same databases, as the row says. Other rows name their run.
+Rows marked release-1 come from that run, from the flow's own sessions and
+the project's checks on its databases, since its sign-off command did not run.
+Other rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,13 +32,13 @@ same databases, as the row says. Other rows name their run.
 | Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps) | release-1 |
 | Hold, slow corner, after the ECO | slack at least 0 | -3.5 ps (flow session) | release-1, `9_final` |
 | Router violations | none | 0 after detailed route, 294 after the ECO | release-1 |
-| Port-register skew | at most 50 ps | 47.8 ps at SS, 39.3 ps at FF (own check, extracted) | `scripts/check_clock_tree.tcl`, release-1 |
+| Port-register skew | at most 50 ps | 47.8 ps at SS, 39.3 ps at FF in one run, 95.5 ps at SS in a second on other parasitics (own check) | `scripts/check_clock_tree.tcl`, release-1 |
 | Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | 334.0 to 424.6 ps, spread 90.6 ps | `scripts/check_clock_tree.tcl`, release-1 |
 | Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | `scripts/check_cells.tcl`, release-1 |
 | Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-1 |
 | Static IR drop | at most 3% per rail | 0.99% VDD, 1.15% VSS (estimate, fed over the M9 pins) | signoff-2 |
 | SLVT share | at most 25% of cells | 1.1% (781 of 72,576 cells) | `scripts/check_cells.tcl`, release-1 |
-| Idle power | at most 15% of full load at SS | 21.6% at SS, 19.0% at TT (extracted) | `scripts/check_power_ratio.sh`, signoff-2 |
+| Idle power | at most 15% of full load at SS | 21.58% at SS (7.749 of 35.907 mW), 18.91% at TT (extracted) | `scripts/check_power_ratio.sh`, release-1 |
 | Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-1 |
 | Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-1 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-2 |

@@ -26,6 +26,8 @@ extracted parasitics.
 | signoff-2 | d3e0350, final database of route-2 | whole sign-off run, partial at this record | -42.7 (extracted, SS) | -0.443 | -31.1 (FF) | 0 | 0 router violations | 21,140 | [signoff.rst](signoff.rst) |
 | power-3 | d3e0350 and a copy with split age gates, databases of signoff-2 and of a new clock tree | idle power traced to cells, SS and TT | | | | | | | [idle_power.rst](idle_power.rst) |
 | model-1 | 3a5c992, array scheduler models | `make model`, 5 runs and 15 seeded faults | | | | | | | [model.rst](model.rst) |
+| eco-2 | d3e0350, ECO on route-2 | stopped in the ECO's detailed route | +0.54 (estimate) | | +10.0 (estimate) | | DRT-1231 stop | | [eco.rst](eco.rst) |
+| release-1 | 091f579 (RTL d3e0350), `make signoff` from a clean checkout | views and own checks; sign-off command did not run | -24.7 (9_final, own session, extracted) | -0.090 | -3.5 (slow corner) | 0 in every round | 294 router violations after the ECO | 21,199 | [release.rst](release.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
