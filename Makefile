@@ -84,14 +84,18 @@ $(BUILD)/7_route.odb: $(BUILD)/7_repair.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/8_final.log flow/finish.tcl
 
-# Timing ECO on the routed database, then its final views
+# Timing ECO on the routed database in two rounds, then its final views
+# The second round repairs on the extraction of the first.
 eco: $(BUILD)/9_final.odb
 
-$(BUILD)/9_eco.odb: $(BUILD)/8_final.odb flow/eco.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-	$(OPENROAD) -log $(LOGS)/9_eco.log flow/eco.tcl
+$(BUILD)/9_eco1.odb: $(BUILD)/8_final.odb flow/eco.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	ECO_INPUT=8_final ECO_OUTPUT=9_eco1 $(OPENROAD) -log $(LOGS)/9_eco1.log flow/eco.tcl
 
-$(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
-	FINISH_INPUT=9_eco FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
+$(BUILD)/9_eco2.odb: $(BUILD)/9_eco1.odb flow/eco.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	ECO_INPUT=9_eco1 ECO_OUTPUT=9_eco2 $(OPENROAD) -log $(LOGS)/9_eco2.log flow/eco.tcl
+
+$(BUILD)/9_final.odb: $(BUILD)/9_eco2.odb flow/finish.tcl $(FLOW_COMMON)
+	FINISH_INPUT=9_eco2 FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
 
 # Hand-off views of the final database
 FINAL := 9_final

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_final"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "9_eco"}]
 open_stage $eco_input {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -35,13 +36,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, capacitance, setup and hold
-# Scan enable is free for the design repair and for hold, as before routing.
+# A changed net is timed on its placement estimate until the next extraction. The estimate runs straight
+# over the macro row, while the route climbs out of the channels into the logic band, and in run release-1
+# the worst path ended 25 ps below its estimate and 198 pins over the slew limit. Each round therefore
+# repairs to a margin, and the next round starts from the extraction of this one.
+set setup_margin 20
+set hold_margin 10
+set slew_margin 20
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
@@ -92,22 +99,80 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Route the changed nets
-# The router can stop in its repair passes on a pin without an access point (DRT-1231) whose net the
-# ECO did not touch. That net is then unrouted as well and the route run again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/9_eco.drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-        error "eco: detailed route stopped: $message"
+# Find the signal nets that a router report names
+proc violating_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {srcs:(.*)} $line -> sources]} continue
+        foreach source [split [string trim $sources] " "] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
     }
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] eq "NULL"} {
-        error "eco: detailed route stopped at $pin, whose net has no wire left to remove"
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "eco: route attempt $attempt stopped at $pin, so [$net getName] is routed again"
+    close $channel
+    return [dict values $nets]
 }
-save_stage 9_eco
+
+# Route the changed nets
+# The router can stop in its repair passes on a pin without an access point (DRT-1231) whose net the ECO
+# did not touch. That net is then unrouted as well and the route run again. The router also keeps the
+# existing wires of untouched nets, and in run release-1 it held 294 violations against them for 60 passes,
+# so the nets on both sides of every violation left are unrouted and routed again on their guides.
+set drc_report $report_dir/$eco_output.drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+        if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] eq "NULL"} {
+            error "eco: detailed route stopped at $pin, whose net has no wire left to remove"
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: route attempt $attempt stopped at $pin, so [$net getName] is routed again"
+        continue
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+    if {![llength $counts]} {
+        error "eco: the router printed no violation count"
+    }
+    set remaining [lindex $counts end]
+    if {$remaining == 0} break
+    set violating [violating_nets $drc_report]
+    if {$attempt >= 6 || ![llength $violating]} {
+        save_stage ${eco_output}_failed
+        error "eco: $remaining router violations on [llength $violating] signal nets after $attempt attempts ($drc_report)"
+    }
+    foreach net $violating {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: route attempt $attempt left $remaining violations on [llength $violating] nets, which are routed again"
+}
+puts "eco: routed in $attempt attempts"
+save_stage $eco_output
+
+# Extract for the next round
+# The database is saved first, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$eco_output.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$eco_output.spef
+}
+utl::teeFileBegin $report_dir/$eco_output.timing.txt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
