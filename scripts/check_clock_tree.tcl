@@ -78,9 +78,11 @@ set ::clock_tree_built 1
 read_constraints func
 
 # Choose the parasitics
-# Sign-off extracts from the final layout, so its SPEF is looked for only when the database is routed.
+# A routed database is timed on sign-off's extraction, or else on the flow's own beside the database.
+# Run release-1 measured its port registers on placement estimates once, because neither was looked for.
 set spef_variable CLOCK_TREE_SPEF_[string toupper $corner]
 set extracted $root/build/signoff/$design/parasitics/[dict get $corner_tags $corner].spef
+set stage_spef [file rootname $database].spef
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -92,6 +94,8 @@ if {[info exists ::env($spef_variable)]} {
     set spef [file normalize $::env($spef_variable)]
 } elseif {$routed && [file isfile $extracted]} {
     set spef $extracted
+} elseif {$routed} {
+    set spef $stage_spef
 } else {
     set spef ""
 }
@@ -100,7 +104,7 @@ if {[info exists ::env($spef_variable)]} {
 if {$spef eq ""} {
     set_parasitics
     estimate_parasitics -placement
-    figure "$corner parasitics" "placement estimates ([expr {$routed ? "no SPEF in [file dirname $extracted]" : "the database is not routed"}])"
+    figure "$corner parasitics" "placement estimates (the database is not routed)"
 } elseif {![file isfile $spef]} {
     verdict "$corner parasitics" 0 "$spef does not exist"
     puts "clock tree check: $corner corner finished, $failures failed"
