@@ -122,3 +122,18 @@ Which one stands was not settled; the clock item stays open.
 
 The layout picture (``runs/layout.png``) and the congestion map of the
 repaired global route (``runs/congestion.png``) are from this run.
+
+After the run
+-------------
+
+Sign-off ran afterwards on the same ``9_final`` with its own output folder,
+as run signoff-3 (``signoff.rst``): SIGNOFF FAIL, with setup at -24.7 ps at
+SS, 198 pins over the slew limit, port-register skew of 77.7 ps and clock
+slews up to 204 ps open, and hold passing at every corner. The own clock-tree
+check on sign-off's SPEF of that run gave 95.5 ps at SS, so the clock row is
+a fail.
+
+``make check-views`` read every view of this run in fresh sessions and passed:
+LEF, Liberty at SS, TT and FF, netlist (72,584 instances, 2,387 ports), SPEF at
+each corner, SDC for both modes and GDS (155 cells, the SRAM cell empty), with
+no view left unread.

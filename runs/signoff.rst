@@ -117,3 +117,54 @@ Cells (own check)                  pass, SLVT 0.2%         pass, SLVT 0.8%
 The worst setup path runs from the last scan level to the result register at
 the west edge, and the hold misses are SI pins of the two result queues. The
 timing ECO on the routed database (``make eco``) was not run on route-2.
+
+Run signoff-3: release-1 layout
+-------------------------------
+
+Sign-off ran on the final database of run release-1 (``signoff run
+signoff/minke_vxu.toml -D stage=9_final -j 8`` in that checkout, with its own
+output folder). It took 40 minutes and ended::
+
+    SIGNOFF FAIL minke_vxu (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical, record
+
+Bench, coverage, mutants, equivalence, gate-level simulation, crossings, LVS,
+DRC on its 96 sampled windows, power, IR drop, the grid and the placement
+passed. The lock was not compared, because that checkout has no lock beside
+it. What is left::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.024702 ns (at least 0), bank_rdata[117]_reg/QN to u_gather_result.assembly[181]_reg/D; 14 of 21359 endpoints miss, by 0.09029 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 198 pins over; worst _077956_/B 0.613 ns (at most 0.32)
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.077742 ns (at most 0.05), u_gather_result.u_queue.g_entry[0].data[55]_reg/CLK at 0.4945, mean 0.4168; 7 of 2886 port registers over
+            fail slew/func/TT: 204.36 ps (at most 60), u_gather_result.assembly[236]_reg/CLK; 81 of 10099 pins over
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row minke_vxu:routing: remove the row
+
+Setup agrees with the flow's own session to the picosecond. Hold passes at
+every corner, where the flow's session had -3.5 ps at the slow corner with
+scan enable free. The routing items pass: sign-off did not find the 294
+violations that the ECO's router reported, and those nets lie outside the DRC
+windows that it drew.
+
+The three open items have one cause. The four channels between the macro pairs
+hold 4,000 to 5,000 cells each in this layout: besides the banks' input selects
+and read registers, crossbar and gather-result logic (996 cells of
+``u_gather_result`` in channels 0 and 1), LSU port logic (544 cells in channel
+3), hold buffers and tree buffers. A net between two channels cannot cross the
+macros below M5, so its route climbs into the logic band and comes down again.
+Placement, the tree and every repair estimate it as a straight line. The
+worst slew is a BUFx5 in channel 2 driving NAND2 gates in channels 0 and 1,
+pins 107 um apart on 53.7 fF of wire. The clock slew is a BUFx12 of the
+lane-7 assembly branch in channel 1 driving six assembly registers in channel
+0 over 28 fF. The worst setup path runs from a bank 0 read register through
+the crossbar to a gather assembly register, and its last gate, an OR4x1,
+drives 23 fF of wire with 298 ps of slew.
+
+The own clock-tree check read sign-off's SPEF of this run and gave the port
+registers 95.5 ps from their mean at SS and 92.1 ps at FF, which settles the
+two readings in ``release.rst``: the 47.8 ps reading was on placement
+estimates, since the check found no SPEF. The check now times a routed
+database on sign-off's SPEF or else on the flow's own beside the database, and
+fails when neither exists.
