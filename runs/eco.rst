@@ -91,3 +91,23 @@ stop, removes that net's wires as well and routes again, up to four times.
 The retry started and was stopped after its first pass, to give the cores to
 the release run, which runs the same stage on its own database. So eco-2 left
 no routed database, and its figures above are estimates.
+
+Run reroute-1: the router violations of release-1's ECO
+-------------------------------------------------------
+
+Release-1's ECO route held 294 violations from its fifth pass to its
+sixty-fourth, 137 of them shorts on M2. Most name a net that the ECO created
+(``net29xxx``) against an untouched net beside it, and some lie against VSS
+or a macro::
+
+    violation type: Short
+        srcs: net:_052266_ net:net29597
+        bbox = (111.3430, 137.4660) - (111.4070, 137.4840) on Layer M2
+
+The router keeps the wires of untouched nets, and it did not move them to
+clear these. On a copy of release-1's ``9_eco``, the wires of the 300 signal
+nets that the report names on either side were removed and the router run
+again on their guides, on six threads. Its first pass left 3,766 violations,
+its later passes brought them to 16, 2 and 0, and the route took 31 minutes
+after 8 minutes of pin access. The ECO stage now does the same for whatever
+violations its route leaves, up to six attempts, and fails when some remain.

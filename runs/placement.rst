@@ -117,3 +117,32 @@ register (-1.2 ps) and one SI pin, all repaired after the clock tree. The
 
 Global placement left 157 cells in the strips before legalization, and none
 after it, so the floorplan check now judges the legal placement.
+
+Run place-6: channels kept for the banks
+----------------------------------------
+
+Run signoff-3 traced its slews, clock slews and worst setup path to cells in
+the channels. In release-1's ``5_place`` the four channels held 3,473 to 4,020
+cells, 33 to 41% of their 1,344 um2 of rows, of which a pair's two banks need
+about 160 um2. Global placement had filled them with crossbar, gather-result
+(995 cells in channels 0 and 1) and LSU-port logic (544 cells in channel 3).
+
+The floorplan now puts a partial blockage over each channel, which leaves
+global placement 30% of its sites. The legalizer took that blockage as a full
+one and failed on 2,105 cells that global placement had left in the channels
+(DPL-0036), so the blockages turn soft before legalization. Run place-6 is
+the flow of commit df4d36b to legal placement from release-1's netlist, on
+eight threads:
+
+==================================  ==================  ==================
+Figure                              release-1           place-6
+==================================  ==================  ==================
+Cells in the channels at placement  3,473 to 4,020      1,597 to 1,841
+Channel rows used                   33.1 to 40.7%       11.8 to 13.3%
+``u_gather_result`` cells in them   995 (global place)  5 (global place)
+Floorplan check                     pass (no blockage   pass
+                                    verdict then)
+==================================  ==================  ==================
+
+The cell counts include the taps and endcaps of the channel rows. The run
+goes on through the clock tree and routing as run route-3.

@@ -28,6 +28,9 @@ extracted parasitics.
 | model-1 | 3a5c992, array scheduler models | `make model`, 5 runs and 15 seeded faults | | | | | | | [model.rst](model.rst) |
 | eco-2 | d3e0350, ECO on route-2 | stopped in the ECO's detailed route | +0.54 (estimate) | | +10.0 (estimate) | | DRT-1231 stop | | [eco.rst](eco.rst) |
 | release-1 | 091f579 (RTL d3e0350), `make signoff` from a clean checkout | views and own checks; sign-off command did not run | -24.7 (9_final, own session, extracted) | -0.090 | -3.5 (slow corner) | 0 in every round | 294 router violations after the ECO | 21,199 | [release.rst](release.rst) |
+| signoff-3 | 091f579, final database of release-1 | whole sign-off run | -24.7 (extracted, SS) | -0.090 | passes at SS, TT and FF | 0 | routing and sampled DRC pass; 294 router violations unseen | 21,199 | [signoff.rst](signoff.rst) |
+| reroute-1 | copy of release-1's 9_eco | router violations' nets routed again | | | | | 294 to 0 | | [eco.rst](eco.rst) |
+| place-6 | df4d36b (RTL d3e0350), partial blockage over the channels | detailed placement | not read | | | | not routed | | [placement.rst](placement.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
