@@ -9,17 +9,18 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 The design is **not signed off**. Release 1.0 (sources at commit 091f579) is
 the layout of run release-1, a `make signoff` from a clean checkout
-(`runs/release.rst`). Its sign-off command did not run, because a dry run of
-make had started another sign-off run in the same folder, so release 1.0 has
-no sign-off verdict. In the flow's own sessions it misses setup and hold at SS
-by a few picoseconds after the timing ECO, whose detailed route left 294
-router violations, and idle power is above its limit. Each miss stands in `signoff/pending` with its
-figure and cause. Figures through the SRAM macros are estimates, because the
-macro has a typical timing view and no power view.
+(`runs/release.rst`). That run's own sign-off command did not start, because a
+dry run of make had started another one in the same folder, so sign-off was
+run again on its final database as run signoff-3 (`runs/signoff.rst`). It
+ended with SIGNOFF FAIL: setup misses by 24.7 ps at SS, 198 pins exceed the
+slew limit, and the clock tree misses its port-register skew and clock-slew
+limits. Idle power is also above its limit. Each miss stands in
+`signoff/pending` with its figure and cause. Figures through the SRAM macros
+are estimates, because the macro has a typical timing view and no power view.
 
-Rows marked release-1 come from that run, from the flow's own sessions and
-the project's checks on its databases, since its sign-off command did not run.
-Other rows name their run.
+Rows marked signoff-3 are sign-off's figures on the release-1 layout, and rows
+marked release-1 come from the flow's own sessions and the project's checks on
+the same databases. Other rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,15 +29,17 @@ Other rows name their run.
 | Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
 | Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
 | Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-1, `8_final` |
-| Setup, `func`, SS, after the ECO | slack at least 0 | -24.7 ps, TNS -0.090 ns (flow session, extracted) | release-1, `9_final` |
+| Setup, `func`, SS | slack at least 0 | -24.7 ps, 14 endpoints, TNS -0.090 ns | signoff-3 |
 | Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps) | release-1 |
-| Hold, slow corner, after the ECO | slack at least 0 | -3.5 ps (flow session) | release-1, `9_final` |
-| Router violations | none | 0 after detailed route, 294 after the ECO | release-1 |
-| Port-register skew | at most 50 ps | 47.8 ps at SS, 39.3 ps at FF in one run, 95.5 ps at SS in a second on other parasitics (own check) | `scripts/check_clock_tree.tcl`, release-1 |
-| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | 334.0 to 424.6 ps, spread 90.6 ps | `scripts/check_clock_tree.tcl`, release-1 |
+| Hold, SS, TT and FF | slack at least 0 | passes at every corner | signoff-3 |
+| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps | signoff-3 |
+| Router violations | none | 0 after detailed route, 294 after the ECO (sign-off's routing items pass) | release-1, signoff-3 |
+| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS (95.5 ps in the own check on sign-off's parasitics) | signoff-3 |
+| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps | signoff-3 |
+| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | registers 372.7 to 503.5 ps, spread 130.8 ps | `scripts/check_clock_tree.tcl` on sign-off's parasitics, signoff-3 |
 | Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | `scripts/check_cells.tcl`, release-1 |
 | Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-1 |
-| Static IR drop | at most 3% per rail | 0.99% VDD, 1.15% VSS (estimate, fed over the M9 pins) | signoff-2 |
+| Static IR drop | at most 3% per rail | passes (signoff-3); 0.99% VDD, 1.15% VSS on route-2 (estimate, fed over the M9 pins) | signoff-3, signoff-2 |
 | SLVT share | at most 25% of cells | 1.1% (781 of 72,576 cells) | `scripts/check_cells.tcl`, release-1 |
 | Idle power | at most 15% of full load at SS | 21.58% at SS (7.749 of 35.907 mW), 18.91% at TT (extracted) | `scripts/check_power_ratio.sh`, release-1 |
 | Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-1 |
@@ -49,8 +52,9 @@ Other rows name their run.
 Release 1.0 is commit 091f579, built by run release-1 (`runs/release.rst`). Its
 hand-off views are built by `make views` from `9_final` and read back by
 `make check-views` (`doc/integration.rst`, section Views). It is not signed
-off: the misses above stand in `signoff/pending`, and the ECO route must be
-made clean before the next release.
+off: sign-off on its final database (run signoff-3) failed on the misses
+above, which stand in `signoff/pending`. `make check-views` read all of its
+views back and passed.
 
 ## RTL freeze
 
