@@ -123,9 +123,9 @@ proc violating_nets {report} {
 # did not touch. That net is then unrouted as well and the route run again. The router also keeps the
 # existing wires of untouched nets, and in run release-1 it held 294 violations against them for 60 passes,
 # so the nets on both sides of every violation left are unrouted and routed again on their guides.
-set drc_report $report_dir/$eco_output.drc.rpt
+set previous ""
 for {set attempt 1} {1} {incr attempt} {
-    file delete -force $drc_report
+    set drc_report $report_dir/$eco_output.drc.$attempt.rpt
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     set route_log [utl::teeStringEnd]
@@ -147,11 +147,15 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set remaining [lindex $counts end]
     if {$remaining == 0} break
+
+    # Stop when routing the named nets again changes nothing
+    # In run eco-3 three attempts in a row ended at the same 804 violations, so the cause is not in those wires.
     set violating [violating_nets $drc_report]
-    if {$attempt >= 6 || ![llength $violating]} {
+    if {$attempt >= 6 || ![llength $violating] || $remaining eq $previous} {
         save_stage ${eco_output}_failed
         error "eco: $remaining router violations on [llength $violating] signal nets after $attempt attempts ($drc_report)"
     }
+    set previous $remaining
     foreach net $violating {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

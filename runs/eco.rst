@@ -111,3 +111,34 @@ again on their guides, on six threads. Its first pass left 3,766 violations,
 its later passes brought them to 16, 2 and 0, and the route took 31 minutes
 after 8 minutes of pin access. The ECO stage now does the same for whatever
 violations its route leaves, up to six attempts, and fails when some remain.
+
+Run eco-3: first ECO round on release-1's 8_final
+-------------------------------------------------
+
+Run eco-3 ran the first round of the two-round ECO (commit 0b85baf) on
+release-1's ``8_final`` and its extracted SPEF, on eight threads. Its repair,
+on extracted parasitics with a 20% slew margin and a 20 ps setup margin:
+
+=====================  =============================================
+Step                   Result
+=====================  =============================================
+``repair_design``      560 slew and 7 capacitance misses, 475 buffers
+                       in 547 nets, 45 resized; setup -53.5 to -35.3 ps
+``repair_timing``      51 endpoints, 50 buffers, 92 resized (61 to
+``-setup``             SLVT), 12 pin swaps, +20.4 ps (estimate)
+``repair_timing``      379 endpoints, 151 hold buffers, +10.0 ps
+``-hold``              (estimate)
+Legalization           1,124 cells, largest move 19.4 um
+Nets routed again      2,157
+=====================  =============================================
+
+The first route attempt stopped on the same pin as release-1's
+(``u_gather_result.u_queue.g_entry[3].data[186]_reg/SI``, DRT-1231). The
+second ended its 64 passes at 804 violations, and routing the 709 nets that
+they name again ended at exactly 804 twice more, from 11,517 and 11,300 in
+the first pass. The run was stopped there, so it left no database and no
+extraction. The reports of those attempts were overwritten by the next
+attempt, so the 804 violations were not read. The stage now keeps each
+attempt's report and stops when an attempt ends where the one before it
+ended. What the 804 violations are, and why the release-1 ECO's were cleared
+by rerouting and these were not, is the next question for the ECO.
