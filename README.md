@@ -103,16 +103,21 @@ broken input. Build results go to `build/`, which is not committed.
 
 ## Status
 
-The current flow keeps cells out of the end strips beside the macro row, sizes
-every clock gate to ICGx4 before the tree, stitches scan chains by clock
-branch, repairs on global-route parasitics until setup is within the 30 ps
-uncertainty, routes, and then runs a timing ECO on the routed database with
-its extracted parasitics. From a clean checkout it reached detailed routing at
-+0.1 ps and routed with no violations (run release-1). The ECO then took
-setup from -53.5 to -24.7 ps and hold at the slow corner from -23.6 to -3.5 ps,
-but its detailed route of 1,117 changed nets stopped once on a pin without an
-access point and then ended with 294 violations, so its database is not clean
-(`runs/release.rst`, `runs/eco.rst`).
+The current flow keeps cells out of the end strips beside the macro row, puts a
+partial blockage over each channel so that global placement leaves the
+channels to their banks, sizes every clock gate to ICGx4 before the tree,
+stitches scan chains by clock branch, repairs on global-route parasitics until
+setup is within the 30 ps uncertainty, routes, and then runs a timing ECO in
+two rounds on the routed database with its extracted parasitics.
+
+Release 1.0 predates the channel blockage and the two-round ECO. On its layout
+sign-off found setup, slew and the clock tree open (run signoff-3), all on nets
+and tree branches between cells in different channels, which the router takes
+up into the logic band and back. With the blockage the channels hold 12 to 13%
+of their rows at placement instead of 33 to 41% (run place-6). The ECO's
+first round on release-1's database stopped at 804 router violations that
+rerouting left unchanged (run eco-3), so the ECO stage now fails, and
+`make signoff` stops there until that is solved (`runs/eco.rst`).
 
 Idle power is 21.6% of full load at SS on the route-2 layout. Three attempts
 missed it, and what limits it is the traffic that the idle window keeps: a
