@@ -202,7 +202,6 @@ check-floorplan-bad: $(BUILD)/5_place.odb
 	grep '^FAIL scan chain 5' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL east strip beside the row' $(LOGS)/check_floorplan_bad.log
 	grep '^FAIL cells beside the macros' $(LOGS)/check_floorplan_bad.log
-	grep '^FAIL pair 2 channel blockage' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case failed as expected"
 
 # Protocol models

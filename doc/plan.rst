@@ -300,17 +300,6 @@ were detoured over the band without buffers. The strips are routing corridors
 for the pins beside the row. The band and channels give
 19,875 + 5,376 = 25,251 um2 of rows, so the cells start at 33% of them.
 
-A channel's two banks need about 160 um2 of its 1,344 um2 of rows. Left open,
-the channels filled to 33 to 41% at placement with crossbar, gather-result and
-LSU-port logic, whose nets to other channels climb into the band and back. In
-run signoff-3 those nets carried the slews over the limit, the slowest clock
-branches and the worst setup path. A partial blockage over each channel
-therefore leaves global placement 30% of its sites, and the channels then hold
-12 to 13% at placement (run place-6). The legalizer would take the blockage as
-a full one, so it is made soft before legalization and stays in the database
-for the floorplan check. The band then holds the rest of the 10,763 um2 that
-global placement moves at (10,763 - 680) / 19,875 = 51% of its rows.
-
 The west edge carries 1,197 signal pins at 0.132 um. The east edge puts the load
 and eviction data (642 pins) beside the band at 0.115 um, since their registers
 sit at the east end of the band, and the 428 request pins below them at

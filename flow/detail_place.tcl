@@ -16,13 +16,6 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
-# The legalizer takes a partial blockage as a full one, so the channel blockages turn soft once global
-# placement has used them.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        $blockage setSoft
-    }
-}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

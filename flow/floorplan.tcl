@@ -108,18 +108,6 @@ set row_east_dbu [expr {round(($core_left + $end_strip + $macro_row_length) * $d
 cut_rows_across [expr {round($core_left * $dbu)}] $row_west_dbu [expr {round($core_bottom * $dbu)}] $row_top_dbu
 cut_rows_across $row_east_dbu [expr {round($core_right * $dbu)}] [expr {round($core_bottom * $dbu)}] $row_top_dbu
 
-# Reserve the channels for their banks
-# A channel holds the input selects and read registers of its two banks, about a tenth of its sites. In run
-# release-1 it also held 4,000 to 5,000 cells of the crossbar, the gather result, the LSU ports, hold
-# buffers and tree buffers, and their nets to other channels climb into the band and back, so they carried
-# the worst slews, the slowest clock branches and the worst setup path. A partial blockage leaves each
-# channel a share of its sites.
-for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
-    set channel_west [expr {$core_left + $end_strip + $pair * $pair_width + $macro_width + $macro_halo}]
-    set channel_east [expr {$channel_west + $macro_channel - 2 * $macro_halo}]
-    create_blockage -region [list $channel_west $core_bottom $channel_east $row_top] -max_density $channel_density
-}
-
 # Cut rows and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x 0 -halo_width_y 0

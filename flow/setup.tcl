@@ -68,7 +68,6 @@ set aspect_limits {1.5 2.0}
 set core_margin 2.16
 set macro_channel 20.0
 set macro_halo 2.0
-set channel_density 30
 set end_strip_min 20.0
 set pin_sides {
     west  {iss_* wb_* gwb_*}

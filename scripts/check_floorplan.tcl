@@ -10,8 +10,6 @@ set target(macros) 8
 set target(channel) 20.0
 set target(halo) 2.0
 set target(end_strip) 20.0
-# A partial blockage leaves each channel at most this share of its sites, in percent.
-set target(channel_density) 30
 set target(top_signal_layer) M7
 set target(supply_layer) M9
 set target(sides) {
@@ -193,32 +191,6 @@ foreach inst [$block getInsts] {
 }
 verdict "cells beside the macros" [expr {![llength $outside]}] \
     [expr {[llength $outside] ? "[llength $outside] outside the channels: [lrange $outside 0 2]" : "every cell below the band is in a channel"}]
-
-# Channels: a partial blockage over each, and the cell area that it lets in
-foreach sub_block {0 1 2 3} {
-    lassign [lindex $channels $sub_block] low high
-    set density ""
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {[$box xMin] <= $low + $halo && [$box xMax] >= $high - $halo && [$box yMin] <= [$core yMin] && [$box yMax] >= $row_top} {
-            set density [$blockage getMaxDensity]
-        }
-    }
-    verdict "pair $sub_block channel blockage" [expr {$density ne "" && $density > 0 && $density <= $target(channel_density)}] \
-        [expr {$density eq "" ? "no blockage covers the channel" : "at most $density% of the sites"}]
-    set cell_area 0.0
-    set cells 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        if {[$box yMin] >= $row_top || [$box xMin] < $low || [$box xMax] > $high} continue
-        set cell_area [expr {$cell_area + [$box getDX] * [$box getDY] / $dbu / $dbu}]
-        incr cells
-    }
-    set channel_area [expr {($high - $low - 2 * $halo) * ($row_top - [$core yMin]) / $dbu / $dbu}]
-    puts [format "FIGURE pair %d channel use: %d cells, %.0f of %.0f um2 (%.1f%%)" $sub_block $cells $cell_area $channel_area \
-        [expr {100 * $cell_area / $channel_area}]]
-}
 
 # Pin sides, layers and bus order
 set edge_pins {west {} east {} north {} south {}}

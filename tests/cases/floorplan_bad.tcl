@@ -50,11 +50,3 @@ foreach inst [$block getInsts] {
         break
     }
 }
-
-# Take the blockage off the third channel
-set third_channel_west [[[lindex [lsort -command {apply {{a b} {expr {[bank_number $a] - [bank_number $b]}}}} [macro_instances]] 2] getBBox] xMax]
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[[$blockage getBBox] xMin] > $third_channel_west && [[$blockage getBBox] xMin] < $third_channel_west + 10000} {
-        odb::dbBlockage_destroy $blockage
-    }
-}
