@@ -169,3 +169,50 @@ Pass   route-2     route-1
 
 The final stage and the sign-off run of route-2 were started after it and had
 not finished when this record was written.
+
+Run route-3: channels under a partial blockage
+----------------------------------------------
+
+Run route-3 continued run place-6 (a partial blockage leaving global
+placement 30% of each channel's sites) through the clock tree, the repair
+rounds on global-route parasitics, detailed routing and the final stage, on
+eight threads with commit df4d36b's scripts and release-1's netlist.
+
+==========================================  =================  =================
+Figure                                      release-1          route-3
+==========================================  =================  =================
+Setup at SS after the tree (placement RC)   +0.21 ps           -13.8 ps
+Setup at SS, first global route             -289.4 ps          -198.8 ps
+TNS, first global route                     -36.4 ns           -18.6 ns
+Setup at SS, end of the repair rounds       +0.14 ps           -3.3 ps
+Hold on global-route parasitics             -9.2 ps            -21.9 ps
+Detailed route, passes to 0 violations      88 min             12 passes, 91 min
+Setup at SS, extracted (``8_final``)        -53.5 ps           -74.2 ps
+TNS, extracted                              -0.44 ns           -2.27 ns
+Hold at SS, extracted                       -23.6 ps           -9.7 ps
+Bank read registers above the row           1 of 1,024         469 of 1,024
+Clock at SS, registers (own check)          372.7 to 503.5 ps  410.4 to 581.6 ps
+Port registers from their mean at SS (own)  +95.5 ps           +111.0 ps
+==========================================  =================  =================
+
+The release-1 clock figures are on sign-off's extraction of its ``9_final``,
+and the route-3 figures on the flow's extraction of ``8_final``.
+
+The blockage took the crossbar and gather-result logic out of the channels
+and halved the negative slack of the first global route, but it left too few
+sites for the banks themselves. Nearly half of the read registers went to
+the band above their channel, so each bank's read clock branch spans the
+channel and the band. The worst path now starts at a read register clocked
+603 ps after the edge and ends at an assembly register clocked at 441 ps::
+
+    bank_rdata[590]_reg/CLK   602.8 ps (clock network delay, launch)
+    u_gather_result.assembly[110]_reg/D   -74.2 ps slack
+    assembly[110]_reg/CLK     440.9 ps (clock network delay, capture)
+
+Of the 100 worst endpoints, 43 are ``wb_data`` registers, 37 gather assembly
+registers and 16 macro inputs. The blockage was taken back, so the flow
+builds release-1's floorplan again. Keeping the channels for their banks
+needs the banks' cells to be held in their channels as well, by a region or
+a larger share of sites, which was not tried. A sign-off run on route-3's
+``8_final`` was started with ``--only`` for timing and clocks and had not
+finished when this record was written.

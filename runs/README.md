@@ -31,6 +31,8 @@ extracted parasitics.
 | signoff-3 | 091f579, final database of release-1 | whole sign-off run | -24.7 (extracted, SS) | -0.090 | passes at SS, TT and FF | 0 | routing and sampled DRC pass; 294 router violations unseen | 21,199 | [signoff.rst](signoff.rst) |
 | reroute-1 | copy of release-1's 9_eco | router violations' nets routed again | | | | | 294 to 0 | | [eco.rst](eco.rst) |
 | place-6 | df4d36b (RTL d3e0350), partial blockage over the channels | detailed placement | not read | | | | not routed | | [placement.rst](placement.rst) |
+| route-3 | df4d36b (RTL d3e0350), route of place-6 | final stage (8_final) | -74.2 (extracted, flow session) | -2.266 | -9.7 | 0 in every round | 0 router violations | 21,045 | [routing.rst](routing.rst) |
+| eco-3 | 0b85baf, first ECO round on release-1's 8_final | stopped in the ECO's detailed route | +20.4 (estimate) | | +10.0 (estimate) | | 804 router violations, unchanged by rerouting | | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
