@@ -103,21 +103,22 @@ broken input. Build results go to `build/`, which is not committed.
 
 ## Status
 
-The current flow keeps cells out of the end strips beside the macro row, puts a
-partial blockage over each channel so that global placement leaves the
-channels to their banks, sizes every clock gate to ICGx4 before the tree,
-stitches scan chains by clock branch, repairs on global-route parasitics until
-setup is within the 30 ps uncertainty, routes, and then runs a timing ECO in
-two rounds on the routed database with its extracted parasitics.
+The current flow keeps cells out of the end strips beside the macro row, sizes
+every clock gate to ICGx4 before the tree, stitches scan chains by clock
+branch, repairs on global-route parasitics until setup is within the 30 ps
+uncertainty, routes, and then runs a timing ECO in two rounds on the routed
+database with its extracted parasitics.
 
-Release 1.0 predates the channel blockage and the two-round ECO. On its layout
-sign-off found setup, slew and the clock tree open (run signoff-3), all on nets
-and tree branches between cells in different channels, which the router takes
-up into the logic band and back. With the blockage the channels hold 12 to 13%
-of their rows at placement instead of 33 to 41% (run place-6). The ECO's
-first round on release-1's database stopped at 804 router violations that
-rerouting left unchanged (run eco-3), so the ECO stage now fails, and
-`make signoff` stops there until that is solved (`runs/eco.rst`).
+On release 1.0's layout sign-off found setup, slew and the clock tree open
+(run signoff-3), all on nets and tree branches between cells in different
+channels, which the router takes up into the logic band and back. A partial
+blockage over the channels (runs place-6 and route-3) took the crossbar and
+gather-result logic out of them but sent nearly half of the bank read
+registers to the band, and the routed design ended at -74.2 ps against
+-53.5 ps, so it was taken back. The ECO's first round on release-1's database
+stopped at 804 router violations that rerouting left unchanged (run eco-3).
+The ECO stage now fails when violations remain, so `make signoff` stops there
+until that is solved (`runs/eco.rst`, `runs/routing.rst`).
 
 Idle power is 21.6% of full load at SS on the route-2 layout. Three attempts
 missed it, and what limits it is the traffic that the idle window keeps: a
