@@ -213,6 +213,14 @@ Of the 100 worst endpoints, 43 are ``wb_data`` registers, 37 gather assembly
 registers and 16 macro inputs. The blockage was taken back, so the flow
 builds release-1's floorplan again. Keeping the channels for their banks
 needs the banks' cells to be held in their channels as well, by a region or
-a larger share of sites, which was not tried. A sign-off run on route-3's
-``8_final`` was started with ``--only`` for timing and clocks and had not
-finished when this record was written.
+a larger share of sites, which was not tried. Sign-off ran on route-3's ``8_final``, before any ECO, with ``--only
+parasitics,corners,slack,electrical,clocks,routing`` (so no sign-off verdict)::
+
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.074188 ns (at least 0), bank_rdata[590]_reg/QN to u_gather_result.assembly[110]_reg/D; 103 of 21359 endpoints miss, by 2.253 ns in all
+            fail hold/func/FF: -0.01789 ns (at least 0), scan_in[10] to bank_rdata[206]_reg/SI; 46 of 21359 endpoints miss
+    OPEN  electrical   1 of 13 items passed
+            fail slew/func/SS: 471 pins over; worst wb_data[155]_reg/D 0.7142 ns (at most 0.32)
+    PASS  routing      6 of 6 items passed
+
+Its clocks item had not finished when this record was written.
