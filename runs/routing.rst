@@ -223,4 +223,10 @@ parasitics,corners,slack,electrical,clocks,routing`` (so no sign-off verdict)::
             fail slew/func/SS: 471 pins over; worst wb_data[155]_reg/D 0.7142 ns (at most 0.32)
     PASS  routing      6 of 6 items passed
 
-Its clocks item had not finished when this record was written.
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.093089 ns (at most 0.05), bank_rdata[201]_reg/CLK at 0.569, mean 0.476; 157 of 2886 port registers over
+            fail slew/func/TT: 202.41 ps (at most 60), u_lsu_ports.u_fill.g_slot[1].data[59]_reg/CLK; 187 of 10099 pins over
+
+Against signoff-3 on release-1 (after its ECO), the port-register skew rose
+from 77.7 to 93.1 ps at SS with 157 registers over instead of 7, and the
+clock pins over 60 ps of slew at TT from 81 to 187.
