@@ -84,29 +84,22 @@ $(BUILD)/7_route.odb: $(BUILD)/7_repair.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/8_final.log flow/finish.tcl
 
-# Timing ECO on the routed database in two rounds, then its final views
-# The second round repairs on the extraction of the first. Each round repairs and places in one session
-# and routes in fresh sessions, one an attempt, until the route is clean.
+# Timing ECO on the routed database, then its final views
+# The ECO repairs and places in one session and routes in fresh sessions, one an attempt, until the
+# route is clean.
 eco: $(BUILD)/9_final.odb
 
-define eco_round
-	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
-	rm -f $(BUILD)/$(2).retry
+$(BUILD)/9_eco.odb: $(BUILD)/8_final.odb flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	ECO_INPUT=8_final ECO_OUTPUT=9_eco $(OPENROAD) -log $(LOGS)/9_eco.log flow/eco.tcl
+	rm -f $(BUILD)/9_eco.retry
 	for attempt in 1 2 3 4 5 6; do \
-	    ECO_OUTPUT=$(2) ECO_ATTEMPT=$$attempt $(OPENROAD) -log $(LOGS)/$(2)_route_$$attempt.log flow/eco_route.tcl || exit 1; \
-	    if [ -f $(BUILD)/$(2).odb ]; then break; fi; \
+	    ECO_OUTPUT=9_eco ECO_ATTEMPT=$$attempt $(OPENROAD) -log $(LOGS)/9_eco_route_$$attempt.log flow/eco_route.tcl || exit 1; \
+	    if [ -f $(BUILD)/9_eco.odb ]; then break; fi; \
 	done; \
-	test -f $(BUILD)/$(2).odb
-endef
+	test -f $(BUILD)/9_eco.odb
 
-$(BUILD)/9_eco1.odb: $(BUILD)/8_final.odb flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-	$(call eco_round,8_final,9_eco1)
-
-$(BUILD)/9_eco2.odb: $(BUILD)/9_eco1.odb flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-	$(call eco_round,9_eco1,9_eco2)
-
-$(BUILD)/9_final.odb: $(BUILD)/9_eco2.odb flow/finish.tcl $(FLOW_COMMON)
-	FINISH_INPUT=9_eco2 FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
+$(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
+	FINISH_INPUT=9_eco FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
 
 # Hand-off views of the final database
 FINAL := 9_final

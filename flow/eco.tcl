@@ -36,19 +36,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair slew, capacitance, setup and hold
-# A changed net is timed on its placement estimate until the next extraction. The estimate runs straight
-# over the macro row, while the route climbs out of the channels into the logic band, and in run release-1
-# the worst path ended 25 ps below its estimate and 198 pins over the slew limit. Each round therefore
-# repairs to a margin, and the next round starts from the extraction of this one.
-set setup_margin 20
-set hold_margin 10
-set slew_margin 20
+# A changed net is timed on its placement estimate until the extraction after the route. Repair is not
+# pushed past the limits: with 20% slew and 20 ps setup margins (run eco-4) it buffered 547 nets, many of
+# them between channels, whose new routes detoured around the macros and left 1,390 ps of slew and
+# -439.6 ps of setup after extraction.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min

@@ -142,3 +142,62 @@ attempt, so the 804 violations were not read. The stage now keeps each
 attempt's report and stops when an attempt ends where the one before it
 ended. What the 804 violations are, and why the release-1 ECO's were cleared
 by rerouting and these were not, is the next question for the ECO.
+
+Run eco-4: what the 804 violations were, and a route in a fresh session
+------------------------------------------------------------------------
+
+Run eco-4 repeated eco-3 on release-1's ``8_final`` (commit 5bd8482 with the
+placed database saved ahead of the route), on eight threads, and kept the
+report of its second route attempt. That attempt again stopped at 804
+violations from its eighth pass on, each later pass taking no time at all::
+
+    Short                0    218      1     50      0     19      0     18      0      9      0      2
+    eolKeepOut           0    117      0     46      0     47      0     12      0      9      0      0
+
+The report was read against the placed database, in which every net that the
+ECO routes again has no wire:
+
+==========================================  =====
+Nets on the two sides of a violation        Count
+==========================================  =====
+one rerouted net, one untouched net         599
+one rerouted net alone or against a supply  186
+two rerouted nets                           15
+two untouched nets                          4
+==========================================  =====
+
+The placement was not the cause. The ECO added 992 cells and moved 26 by
+less than 1 um, none into a macro halo. Most violations lie at the foot of the
+logic band above the channels (136 in the 20 um tile at x = 160, y = 80 um).
+In the session that ran the incremental global route, the router routes only
+the nets that the ECO unrouted and keeps every other wire where it is, so it
+stops once the rerouted nets have no legal way past them. Release-1's 294
+violations had cleared in run reroute-1, which was a fresh session.
+
+The placed database was then routed in a fresh session. The first attempt
+stopped on the same pin as before (DRT-1231), and the second, after that net
+was unrouted, went from 17,520 violations to 889, 616, 10 and 0 and was clean
+in 48 minutes. The stage now routes each attempt in a session of its own
+(``flow/eco_route.tcl``), which the Makefile repeats until the route is clean
+or an attempt ends where the one before it did.
+
+The route was clean, but the extraction showed that this ECO had made timing
+worse, not better:
+
+=====================  ===============  ===================
+Figure (slow corner)   ``8_final``      ECO with margins
+=====================  ===============  ===================
+Setup WNS              -53.5 ps         -439.6 ps
+Setup TNS              -0.441 ns        -15.333 ns
+Hold WNS               -23.7 ps         +2.4 ps
+Worst slew             613 ps           1,391 ps
+=====================  ===============  ===================
+
+The worst slews are on nets that the 20% slew margin had buffered. One
+example: ``place16101`` (BUFx3) in the third channel drove NAND gates in
+the first and second channels at the height of the macros over 32 fF. The ECO
+put a BUFx12f (``wire29119``) beside it, and the new net, routed around the
+wires already in place, extracted at 85 fF with 1,391 ps of slew at the far
+gates. So the margins were dropped, the ECO repairs to the limits as release-1's
+did, and it runs as one round: the second round had been there only to correct
+the margins' estimates.
