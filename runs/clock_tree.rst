@@ -122,3 +122,56 @@ side of a 375 ps insertion delay costs about 38 ps before any skew, so an input
 register on a leaf gate that arrives after the mean needs a hold buffer. That
 is the next cause to remove (an earlier port-register clock, or less insertion
 delay), and it was not changed in this run.
+
+Run cts-3: leaf clusters at most 20 um across
+---------------------------------------------
+
+Sign-off's clock slew misses in run signoff-3 (81 pins over 60 ps at the
+typical corner, worst 204 ps at ``u_gather_result.assembly[236]_reg/CLK``)
+were read back to their leaf nets on release-1's ``9_final``. Fourteen leaf
+nets hold all of them, and most have their buffer at x = 101.95 um, the west
+edge of the second channel, while their registers sit in the first channel
+or the band, 40 to 50 um away::
+
+    clknet_4_4__leaf_g_bank\[0\].u_bank.read_clk drv ... BUFx12_ASAP7_75t_L at 101.952 40.23
+        fanout 10 x 49.032..102.222 y 29.97..39.96 failing 9
+
+The tree builder found its best clusters at 50 um across (CTS-0206), wide
+enough to take registers of two channels into one leaf. It then places the
+leaf buffer at the cluster's centre, over the macros between the channels,
+and the obstruction-aware placement moves it to the nearest legal row in one
+channel. On release-1's ``8_final``, 53 clock nets with registers reach more
+than one region of the macro row (a channel, an end strip or the band).
+
+Run cts-3 built the tree on release-1's placement with
+``-sink_clustering_max_diameter 20`` (a channel's rows are 16 um wide, and
+the rows of two channels are at least 37 um apart) and carried it through global route and detailed routing in a worktree,
+without committing the change. On placement
+parasitics at SS, from the own clock-tree check:
+
+=========================================  ===================  ===================
+Figure                                     cts-2 (release-1)    cts-3
+=========================================  ===================  ===================
+Register arrival, SS                       333.9 to 424.5 ps    306.6 to 430.0 ps
+Register skew, SS                          90.6 ps              123.4 ps
+Port registers from the mean, SS           +47.9 ps             -74.2 ps
+                                           (``meta_reg``)       (``gwb_data[112]``)
+Hold buffers after the tree                2,954                2,453
+First global route, setup                  -289.4 ps            -253.1 ps
+Repair rounds 1, 2 and 3 end at            -108.8, -201.1,      -105.9, -55.4,
+                                           -129.7 ps            -104.6 ps
+After the final repair, setup and hold     +0.14 / -9.15 ps     +0.10 / -54.5 ps
+=========================================  ===================  ===================
+
+On placement parasitics the spread of each bank's 128 read registers did not
+change (1.7 to 26.6 ps against 1.8 to 26.7 ps), since those estimates do not
+see the detour over the macros. Global route started 36 ps better, but some
+output registers of the gather result queue came 74 ps early, and the final
+repair step left a hold miss of -54.5 ps that release-1 did not have.
+
+Detailed routing started within the gate (+0.1 ps) and went from 35,762
+violations to 5 in 16 passes, but then held 5 for 25 more passes, over an
+hour on a machine shared with two ECO runs, and it was stopped there. The
+change was not committed: it left the port registers and hold worse on the
+estimates that the tree stage judges, and it was not carried to a routed
+figure. The clock-slew cause is taken on in the ECO instead (run eco-5).

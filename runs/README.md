@@ -33,6 +33,8 @@ extracted parasitics.
 | place-6 | df4d36b (RTL d3e0350), partial blockage over the channels | detailed placement | not read | | | | not routed | | [placement.rst](placement.rst) |
 | route-3 | df4d36b (RTL d3e0350), route of place-6 | final stage (8_final) | -74.2 (extracted, flow session) | -2.266 | -9.7 | 0 in every round | 0 router violations | 21,045 | [routing.rst](routing.rst) |
 | eco-3 | 0b85baf, first ECO round on release-1's 8_final | stopped in the ECO's detailed route | +20.4 (estimate) | | +10.0 (estimate) | | 804 router violations, unchanged by rerouting | | [eco.rst](eco.rst) |
+| eco-4 | 5bd8482, first ECO round on release-1's 8_final; its placed database routed in fresh sessions | ECO routed and extracted | -439.6 (extracted, flow session) | -15.333 | +2.4 | | 804 in the ECO session; 0 in the second fresh session | | [eco.rst](eco.rst) |
+| cts-3 | 5bd8482 with leaf clusters of at most 20 um, release-1's placement | detailed route, stopped at 5 violations | +0.10 (7_repair, global-route parasitics) | 0 | -54.5 | 0 in every round | 5, unchanged for 25 passes | | [clock_tree.rst](clock_tree.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
