@@ -56,7 +56,7 @@ if {$failed} {
     puts $channel "attempt $attempt stopped at $pin"
     close $channel
     puts "eco route: attempt $attempt stopped at $pin, so [$net getName] is routed again"
-    return
+    exit 0
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
 if {![llength $counts]} {
@@ -88,7 +88,7 @@ if {$remaining > 0} {
     puts $channel "attempt $attempt left $remaining violations"
     close $channel
     puts "eco route: attempt $attempt left $remaining violations on [llength $violating] nets, which are routed again"
-    return
+    exit 0
 }
 file delete $retry_file
 puts "eco route: routed clean in attempt $attempt"
