@@ -201,3 +201,42 @@ wires already in place, extracted at 85 fF with 1,391 ps of slew at the far
 gates. So the margins were dropped, the ECO repairs to the limits as release-1's
 did, and it runs as one round: the second round had been there only to correct
 the margins' estimates.
+
+Run eco-5: copies of the clock leaf buffers that reach across the macro row
+---------------------------------------------------------------------------
+
+Run eco-5 ran the one-round ECO of commit fa88239 on release-1's
+``8_final``, with one step added ahead of the repair and not committed: every
+clock net whose registers lie in more than one region of the macro row (a
+channel, an end strip or the band) gave each group more than 20 um from its
+leaf buffer a copy of that buffer on the same input net, placed among the
+group. The step copied 22 leaf buffers, 10 of them on bank read register
+clocks and 8 on gather result clocks::
+
+    eco: 4 registers of clknet_4_1__leaf_g_bank\[0\].u_bank.read_clk in gap1 moved to clkbuf_4_1__f_g_bank\[0\].u_bank.read_clk_gap1
+    eco: 22 clock leaf buffers copied
+
+=====================  ================================================
+Step                   Result
+=====================  ================================================
+Clock copies           22 buffers; setup on estimates -108.0 ps and hold
+                       -36.5 ps before the repair
+``repair_design``      162 slew and 3 capacitance misses, 92 buffers in
+                       163 nets; setup -53.5 ps
+``repair_timing``      30 endpoints, 16 buffers, 25 resized, +0.35 ps
+``-setup``             (estimate)
+``repair_timing``      1,011 endpoints, 2 hold buffers, +4.3 ps (estimate,
+``-hold``              short of the 10 ps margin, RSZ-0064)
+Legalization           1,173 cells, largest move 36.7 um
+Nets routed again      2,305
+=====================  ================================================
+
+Its first route attempt stopped on the same pin as every earlier ECO
+(DRT-1231), and the retry of that attempt then stopped the Makefile loop,
+because ``flow/eco_route.tcl`` ended it with a Tcl ``return`` outside a
+procedure. That was fixed (commit a911780) and the loop resumed by hand from
+the saved retry database. The second attempt went from 22,611 violations to
+5,791 and stopped on another pin without an access point
+(``u_scan.s2_data[161]_reg/D``). The third attempt was still routing when this
+record was written, so the effect of the copies on the routed clock slew and
+port-register skew is not known, and the step is not in the flow.

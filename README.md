@@ -106,8 +106,12 @@ broken input. Build results go to `build/`, which is not committed.
 The current flow keeps cells out of the end strips beside the macro row, sizes
 every clock gate to ICGx4 before the tree, stitches scan chains by clock
 branch, repairs on global-route parasitics until setup is within the 30 ps
-uncertainty, routes, and then runs a timing ECO in two rounds on the routed
-database with its extracted parasitics.
+uncertainty, routes, and then runs one timing ECO round on the routed database
+with its extracted parasitics. The ECO routes in fresh sessions, one an
+attempt, because in the session of its incremental global route the router
+moved no untouched wire and stopped at 804 violations (run eco-4).
+Margins on the ECO's repair were tried in eco-4 and dropped: they rerouted 547
+nets around the macros and ended at -439.6 ps.
 
 On release 1.0's layout sign-off found setup, slew and the clock tree open
 (run signoff-3), all on nets and tree branches between cells in different
@@ -115,10 +119,13 @@ channels, which the router takes up into the logic band and back. A partial
 blockage over the channels (runs place-6 and route-3) took the crossbar and
 gather-result logic out of them but sent nearly half of the bank read
 registers to the band, and the routed design ended at -74.2 ps against
--53.5 ps, so it was taken back. The ECO's first round on release-1's database
-stopped at 804 router violations that rerouting left unchanged (run eco-3).
-The ECO stage now fails when violations remain, so `make signoff` stops there
-until that is solved (`runs/eco.rst`, `runs/routing.rst`).
+-53.5 ps, so it was taken back. Against the clock slew misses, leaf clusters
+of at most 20 um (run cts-3) left port registers 74 ps early and a hold miss
+of -54.5 ps at global route and were not taken in, and copies of the leaf
+buffers that reach across the macro row (run eco-5) had not finished routing
+when this was written (`runs/clock_tree.rst`, `runs/eco.rst`). No whole
+`make signoff` has run on the current flow, so the figures in the table are
+still release 1.0's.
 
 Idle power is 21.6% of full load at SS on the route-2 layout. Three attempts
 missed it, and what limits it is the traffic that the idle window keeps: a
