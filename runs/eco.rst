@@ -237,6 +237,11 @@ because ``flow/eco_route.tcl`` ended it with a Tcl ``return`` outside a
 procedure. That was fixed (commit a911780) and the loop resumed by hand from
 the saved retry database. The second attempt went from 22,611 violations to
 5,791 and stopped on another pin without an access point
-(``u_scan.s2_data[161]_reg/D``). The third attempt was still routing when this
-record was written, so the effect of the copies on the routed clock slew and
-port-register skew is not known, and the step is not in the flow.
+(``u_scan.s2_data[161]_reg/D``). The third went from 22,619 to 5,717 and
+stopped on its neighbour (``u_scan.s2_data[167]_reg/D``), 25 minutes into
+the attempt. Each such stop costs a whole attempt and unroutes one net, so
+the run was stopped there, before its fourth attempt. The effect of the
+copies on the routed clock slew and port-register skew is therefore not
+known, and the step is not in the flow. Pins of one register bank losing
+their access points one attempt after another points at a cause in the
+placement around those registers, which was not read.

@@ -122,8 +122,9 @@ registers to the band, and the routed design ended at -74.2 ps against
 -53.5 ps, so it was taken back. Against the clock slew misses, leaf clusters
 of at most 20 um (run cts-3) left port registers 74 ps early and a hold miss
 of -54.5 ps at global route and were not taken in, and copies of the leaf
-buffers that reach across the macro row (run eco-5) had not finished routing
-when this was written (`runs/clock_tree.rst`, `runs/eco.rst`). No whole
+buffers that reach across the macro row (run eco-5) stopped the ECO route on
+a pin without an access point in three attempts and were not taken in
+(`runs/clock_tree.rst`, `runs/eco.rst`). No whole
 `make signoff` has run on the current flow, so the figures in the table are
 still release 1.0's.
 

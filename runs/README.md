@@ -35,7 +35,7 @@ extracted parasitics.
 | eco-3 | 0b85baf, first ECO round on release-1's 8_final | stopped in the ECO's detailed route | +20.4 (estimate) | | +10.0 (estimate) | | 804 router violations, unchanged by rerouting | | [eco.rst](eco.rst) |
 | eco-4 | 5bd8482, first ECO round on release-1's 8_final; its placed database routed in fresh sessions | ECO routed and extracted | -439.6 (extracted, flow session) | -15.333 | +2.4 | | 804 in the ECO session; 0 in the second fresh session | | [eco.rst](eco.rst) |
 | cts-3 | 5bd8482 with leaf clusters of at most 20 um, release-1's placement | detailed route, stopped at 5 violations | +0.10 (7_repair, global-route parasitics) | 0 | -54.5 | 0 in every round | 5, unchanged for 25 passes | | [clock_tree.rst](clock_tree.rst) |
-| eco-5 | fa88239 with copies of clock leaf buffers that reach across the macro row, on release-1's 8_final | ECO route, third attempt (not ended at this record) | +0.35 (estimate) | | +4.3 (estimate) | | two DRT-1231 stops | | [eco.rst](eco.rst) |
+| eco-5 | fa88239 with copies of clock leaf buffers that reach across the macro row, on release-1's 8_final | ECO route, stopped after its third attempt | +0.35 (estimate) | | +4.3 (estimate) | | three DRT-1231 stops, no clean route | | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
