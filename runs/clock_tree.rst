@@ -175,3 +175,64 @@ hour on a machine shared with two ECO runs, and it was stopped there. The
 change was not committed: it left the port registers and hold worse on the
 estimates that the tree stage judges, and it was not carried to a routed
 figure. The clock-slew cause is taken on in the ECO instead (run eco-5).
+
+Run cts-4: leaf drivers moved to their registers and copied per region
+----------------------------------------------------------------------
+
+Run release-2 repeated release-1's tree to the picosecond, so its clock slew
+misses were read again on its ``6_cts`` before any route. A global route in a
+session at the typical corner, with parasitics from the routes, gives 86 of
+10,158 clock pins over 60 ps, worst 170.6 ps. Every one of the worst leaf
+nets has its buffer at x = 101.95 um, the west edge of the second channel,
+while all or most of its registers are in the first channel::
+
+    net clknet_4_5__leaf_g_bank\[0\].u_bank.read_clk drv BUFx12_ASAP7_75t_L at 101.95 41.58
+        fanout 10 x 49.5..61.8 y 32.9..37.0 over 10 worst 127.5
+
+The tree builder puts a leaf buffer at the centre of its cluster. For a cluster
+in the first channel with a register or two in the second, that centre is over
+the macros between them, and legalization moves the buffer to the nearest row,
+the edge of the second channel. The buffer then drives its registers over the
+macros from 40 to 50 um away, which placement estimates do not see.
+
+Run cts-4 added a step to the tree stage, after the tree builder and before the
+macros join the tree, on release-2's placement in a separate checkout. It was
+tried in two forms:
+
+- v3: the registers of each leaf net are grouped by region of the macro row
+  (a channel, an end strip or the band). The driver moves to the centre of
+  the largest group, and each other group 15 um or more away gets a copy of
+  the driver, fed from the same net, at its own centre. 33 leaf nets were
+  split (34 copies) and 27 drivers moved.
+- v5: as v3, and a band group more than 40 um across is divided into 30 um
+  squares, and the registers of nets that also drive tree buffers are grouped
+  the same way. 56 leaf nets were split (69 copies) and 25 drivers moved.
+
+The own clock-tree check ran on placement estimates and on the parasitics of
+the same typical-corner global route, written as SPEF and read at SS and FF:
+
+==========================================  =====================  =====================  =====================
+Figure (SS unless stated)                   release-2 ``6_cts``    cts-4 v3               cts-4 v5
+==========================================  =====================  =====================  =====================
+Clock pins over 60 ps at TT (global route)  86, worst 170.6 ps     22, worst 110.7 ps     0, worst 59.8 ps
+Register skew, placement estimates          90.6 ps                97.0 ps                114.6 ps
+Port registers, placement estimates         +47.9 ps (pass)        +54.3 ps (fail)        -58.9 ps (fail)
+Register arrival, global route              373.7 to 486.7 ps      377.4 to 504.2 ps      364.5 to 517.8 ps
+Register skew, global route                 113.0 ps               126.8 ps               153.2 ps
+Port registers, global route, SS            +54.3 ps               +58.2 ps               +69.8 ps
+                                            (``gwb_data[55]``)     (``bank_rdata[560]``)  (``bank_rdata[560]``)
+Port registers, global route, FF            +48.3 ps (pass)        +52.0 ps (fail)        +48.8 ps (pass)
+Hold buffers after the tree                 2,954                  2,243                  60 (RSZ-0064, +4.9 ps
+                                                                                          left at a scan enable)
+==========================================  =====================  =====================  =====================
+
+Both forms clear most of the clock slew, and v5 all of it, but they spread the
+registers further, and the port registers move further from their mean. The
+copies hang on their parent net beside the original driver, so the parent
+carries one more buffer and a longer wire, and every register below it is
+clocked later. The bank 4 read registers, whose parent is the bank's read gate,
+end latest. The tree builder balanced the tree before the step, and nothing
+balances it again after it. Neither form was carried past the tree stage, and
+the tree stage is unchanged. A next attempt must keep the parent's delay, for
+instance by sizing each copy and the parent to the new loads, and be judged on
+the same global-route figures.
