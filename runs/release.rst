@@ -1,6 +1,141 @@
 Release 1.0 run
 ===============
 
+Release 1.0 is run release-2, a ``make signoff`` from a clean checkout of
+commit 01bb43b. The first attempt at the release, run release-1 on commit
+091f579, did not run the sign-off command inside make, so it is kept below as
+a record only.
+
+Run release-2
+-------------
+
+The checkout was cloned fresh into its own folder, with ``build/`` empty, and
+``THREADS=8 make signoff`` started at 09:30 UTC. Detailed routing was about to
+start at 11:13 when make was stopped and started again with ``THREADS=12``, to
+finish within the day. No file changed, so make resumed at the detailed route,
+and every stage from then on ran on 12 threads.
+
+=====  =====================================================================
+Time   Stage reached
+=====  =====================================================================
+09:30  Clean checkout of 01bb43b, ``THREADS=8 make signoff``
+09:47  ``5_place``
+10:03  ``6_cts``
+11:13  ``7_repair``, and the restart on 12 threads
+12:26  ``7_route``
+12:36  ``9_eco_placed``
+13:31  ECO routed clean in its second attempt
+13:40  ``9_final`` and the views
+14:29  Sign-off command finished
+14:44  Own checks finished, and ``make signoff`` exited with status 2
+=====  =====================================================================
+
+Every stage up to the route repeated release-1 to the picosecond: 2,954 hold
+buffers after the tree, setup -289.39 ps at the first global route, repair
+rounds ending at -108.8, -201.1 and -129.7 ps, and +0.14 ps (hold -9.15 ps)
+after the last repair on global-route parasitics. Detailed routing took 67
+minutes on 12 threads and went from 36,413 violations to none. The ECO then
+made the same changes as release-1's (162 slew and 3 capacitance misses, 92
+buffers in 163 nets, 28 setup and 352 hold endpoints, 1,117 nets unrouted).
+
+Its first route attempt stopped where every ECO on this placement has
+stopped::
+
+    [ERROR DRT-1231] Pin u_gather_result.u_queue.g_entry\[3\].data\[186\]_reg/SI does not have access point
+    eco route: attempt 1 stopped at u_gather_result.u_queue.g_entry\[3\].data\[186\]_reg/SI, so _002746_ is routed again
+
+The second attempt, in a fresh session, went from 4,488 violations through
+307, 232 and 5 to none, and the ECO saved ``9_eco``. Release-1's ECO had
+stopped at 294 violations instead.
+
+============================  =================  =================
+Figure (own session, SS)      ``8_final``        ``9_final``
+============================  =================  =================
+Setup WNS                     -53.5 ps           -24.7 ps
+Setup TNS                     -0.441 ns          -0.090 ns
+Hold WNS (slow corner)        -23.6 ps           -3.5 ps
+Design area                   21,149 um2         21,199 um2
+Router violations             0                  0
+Slew over 320 ps (extracted)  532 pins           245 pins
+============================  =================  =================
+
+The timing is release-1's to the picosecond, so the ECO's route changed the
+wires and not the timing. The worst slew pins are the same before and after
+the ECO (``_077956_/B`` at 616.0 ps and 613.0 ps): ``repair_design`` found
+162 slew misses on the extracted parasitics, but it buffers a net by its
+placement length, and nets that are short in placement and long only because
+their route climbs out of a channel are left as they were.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` wrote every view from ``9_final`` and ran ``signoff run
+signoff/minke_vxu.toml -D stage=9_final``, which took 45 minutes (2,673 s)
+and ended::
+
+    SIGNOFF OPEN minke_vxu (not signed off): 24 passed; open: slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The other 24 checks passed, among them the bench, coverage, mutants,
+equivalence, gate-level simulation, crossings, LVS, DRC, routing, power, IR
+drop, the grid, placement, corners, parasitics, exceptions and the SDC. Routing passed with no pending row, where
+release-1's layout had 294 router violations left by its ECO. Every item that
+failed stands in ``signoff/pending``::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.024702 ns (at least 0), bank_rdata[117]_reg/QN to u_gather_result.assembly[181]_reg/D; 14 of 21359 endpoints miss, by 0.09009 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 198 pins over; worst _077956_/B 0.613 ns (at most 0.32)
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.077731 ns (at most 0.05), u_gather_result.u_queue.g_entry[0].data[55]_reg/CLK at 0.4945, mean 0.4168; 7 of 2886 port registers over
+            fail slew/func/TT: 204.36 ps (at most 60), u_gather_result.assembly[236]_reg/CLK; 81 of 10099 pins over
+    OPEN  record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for minke_vxu: run once with --record, and commit it
+
+Sign-off's figures equal those of run signoff-3 on release-1's layout, apart
+from routing. Hold passes at every corner (+2.6 ps at SS, +9.8 ps at TT,
++3.8 ps at FF), setup at TT and FF (+96.8 and +145.3 ps) and in ``shift``
+(+524.2 ps at SS). IR drop is 1.04% on VDD and 1.13% on VSS. Power at TT is
+90.28 mW, 47.04 mW of it in the macros (estimate).
+
+The record item had no figures to compare with. A second run of the same
+command on the same database with ``--record`` and its own output folder was
+started at 14:19 to write them to ``runs/signoff.csv``, and had not finished
+when this record was written, so the record item stays open.
+
+Views and own checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` ran after the run, in the same checkout, and read every
+view back in fresh sessions: LEF, Liberty at SS, TT and FF (clock insertion at
+``clk`` 358.9 to 510.9 ps, 263.4 to 407.0 ps and 208.4 to 348.0 ps), the
+netlist with its 2,387 ports, SPEF at each corner, SDC for both modes and the
+GDS (the SRAM cell empty), and ended ``VIEWS PASS`` with no view left unread.
+
+``make signoff`` then ran the own checks on ``9_final``. Two of them fail,
+so make exited with status 2.
+
+==================  ==============================================================  =======
+Check               Result                                                          Verdict
+==================  ==============================================================  =======
+Scan shift          17 chains flush                                                 pass
+Idle power          21.58% at SS (7.749 of 35.907 mW), 18.91% at TT (8.146 of       fail
+                    43.069 mW), 590 s
+Clock tree          SS registers 372.7 to 503.5 ps (spread 130.8 ps), port          fail
+                    registers up to 95.5 ps from their mean at SS and 92.1 ps at
+                    FF (``u_gather_result.u_queue.g_entry[0].data[55]_reg``), on
+                    sign-off's parasitics
+Cells and outline   781 SLVT of 72,576 cells (1.1%), aspect 1.702, start 46.0%,     pass
+                    final 49.6%
+Four-state reset    no control output unknown after reset                           pass
+==================  ==============================================================  =======
+
+Each figure equals release-1's on its ``9_final``. The whole ``make signoff``
+took 5 hours 14 minutes, with the detailed route and everything after it on
+12 threads.
+
+Run release-1
+-------------
+
 Run release-1 is ``make signoff`` from a clean checkout, with ``build/`` empty,
 on eight threads. It started at 15:43 UTC on commit 3a5c992. The sources of
 release 1.0 are commit 091f579: it differs from 3a5c992 only in the ECO
@@ -28,7 +163,7 @@ Time   Event
 =====  ===============================================================================
 
 Stages
-------
+~~~~~~
 
 Synthesis to the clock tree took 41 minutes and matched route-2 exactly (setup
 +0.21 ps and 2,954 hold buffers after the tree). The global-route stage repeats
@@ -83,7 +218,7 @@ stopped in its first pass (10,689 violations) for lack of time. It is not in
 the flow.
 
 Views, sign-off and the own checks
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` wrote every view from ``9_final`` and ended at 21:08 with
 exit 2. The sign-off command itself did not run::
@@ -124,7 +259,7 @@ The layout picture (``runs/layout.png``) and the congestion map of the
 repaired global route (``runs/congestion.png``) are from this run.
 
 After the run
--------------
+~~~~~~~~~~~~~
 
 Sign-off ran afterwards on the same ``9_final`` with its own output folder,
 as run signoff-3 (``signoff.rst``): SIGNOFF FAIL, with setup at -24.7 ps at

@@ -168,3 +168,12 @@ two readings in ``release.rst``: the 47.8 ps reading was on placement
 estimates, since the check found no SPEF. The check now times a routed
 database on sign-off's SPEF or else on the flow's own beside the database, and
 fails when neither exists.
+
+Run release-2
+-------------
+
+The sign-off of release 1.0 ran inside ``make signoff`` of run release-2 and
+is recorded with that run (``release.rst``). It ended with SIGNOFF OPEN. Its
+figures equal signoff-3's on the same placement and timing, and its routing
+items pass without a pending row, because the ECO stage now routes until the
+router reports no violation.

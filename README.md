@@ -7,54 +7,56 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 (sources at commit 091f579) is
-the layout of run release-1, a `make signoff` from a clean checkout
-(`runs/release.rst`). That run's own sign-off command did not start, because a
-dry run of make had started another one in the same folder, so sign-off was
-run again on its final database as run signoff-3 (`runs/signoff.rst`). It
-ended with SIGNOFF FAIL: setup misses by 24.7 ps at SS, 198 pins exceed the
-slew limit, and the clock tree misses its port-register skew and clock-slew
-limits. Idle power is also above its limit. Each miss stands in
-`signoff/pending` with its figure and cause. Figures through the SRAM macros
-are estimates, because the macro has a typical timing view and no power view.
+The design is **not signed off**. Release 1.0 (sources at commit 01bb43b) is
+the layout of run release-2, a `make signoff` from a clean checkout
+(`runs/release.rst`). Its sign-off ended with SIGNOFF OPEN: every check
+passed except those that stand in `signoff/pending`. Setup misses by 24.7 ps
+at SS, 198 pins exceed the slew limit, and the clock tree misses its
+port-register skew and clock-slew limits. Idle power is also above its limit.
+Each miss stands in `signoff/pending` with its figure and cause. Figures
+through the SRAM macros are estimates, because the macro has a typical timing
+view and no power view.
 
-Rows marked signoff-3 are sign-off's figures on the release-1 layout, and rows
-marked release-1 come from the flow's own sessions and the project's checks on
-the same databases. Other rows name their run.
+Rows marked release-2 are sign-off's figures and the project's own checks in
+that run, and rows marked release-2 with a stage name come from the flow's own
+sessions of the same run. Other rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload` |
-| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload` |
-| Scan result latency | at most 7 cycles | 6 | bench `+test=workload` |
-| Gather data latency | at most 6 cycles | 6 | bench `+test=workload` |
-| Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-1, `8_final` |
-| Setup, `func`, SS | slack at least 0 | -24.7 ps, 14 endpoints, TNS -0.090 ns | signoff-3 |
-| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps) | release-1 |
-| Hold, SS, TT and FF | slack at least 0 | passes at every corner | signoff-3 |
-| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps | signoff-3 |
-| Router violations | none | 0 after detailed route, 294 after the ECO (sign-off's routing items pass) | release-1, signoff-3 |
-| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS (95.5 ps in the own check on sign-off's parasitics) | signoff-3 |
-| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps | signoff-3 |
-| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | registers 372.7 to 503.5 ps, spread 130.8 ps | `scripts/check_clock_tree.tcl` on sign-off's parasitics, signoff-3 |
-| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,313 um2 die, 1.70 (268.76 x 157.95 um core) | `scripts/check_cells.tcl`, release-1 |
-| Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-1 |
-| Static IR drop | at most 3% per rail | passes (signoff-3); 0.99% VDD, 1.15% VSS on route-2 (estimate, fed over the M9 pins) | signoff-3, signoff-2 |
-| SLVT share | at most 25% of cells | 1.1% (781 of 72,576 cells) | `scripts/check_cells.tcl`, release-1 |
-| Idle power | at most 15% of full load at SS | 21.58% at SS (7.749 of 35.907 mW), 18.91% at TT (extracted) | `scripts/check_power_ratio.sh`, release-1 |
-| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-1 |
-| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-1 |
-| Coverage | 90% of lines and branches | 100% and 100% | CI, signoff-2 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI, signoff-1 |
+| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-2 |
+| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-2 |
+| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-2 |
+| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-2 |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps) | release-2, `7_repair` |
+| Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-2, `8_final` |
+| Setup, `func`, SS | slack at least 0 | -24.7 ps, 14 endpoints, TNS -0.090 ns | release-2 |
+| Setup, `func`, TT and FF; `shift` | slack at least 0 | +96.8 ps and +145.3 ps; +524.2 ps at SS | release-2 |
+| Hold, SS, TT and FF | slack at least 0 | +2.6, +9.8 and +3.8 ps | release-2 |
+| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps (113 at TT, 143 at FF) | release-2 |
+| Router violations | none | 0 after detailed route and 0 after the ECO | release-2 |
+| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS, 77.3 ps at TT, 76.3 ps at FF | release-2 |
+| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps | release-2 |
+| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | registers 372.7 to 503.5 ps, spread 130.8 ps; port registers 95.5 ps from their mean | `scripts/check_clock_tree.tcl` on sign-off's parasitics, release-2 |
+| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-2 |
+| Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-2 |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.13% VSS (estimate, fed over the M9 pins) | release-2 |
+| SLVT share | at most 25% of cells | 1.1% (781 of 72,576 cells) | `scripts/check_cells.tcl`, release-2 |
+| Idle power | at most 15% of full load at SS | 21.58% at SS (7.749 of 35.907 mW), 18.91% at TT (extracted) | `scripts/check_power_ratio.sh`, release-2 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-2 |
+| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-2 |
+| Coverage | 90% of lines and branches | 100% and 100% | release-2 |
+| Mutants | 85% of all and 70% of control | 30 of 30 and 19 of 20 | release-2 |
 
 ## Release 1.0
 
-Release 1.0 is commit 091f579, built by run release-1 (`runs/release.rst`). Its
+Release 1.0 is commit 01bb43b, built by run release-2 (`runs/release.rst`). Its
 hand-off views are built by `make views` from `9_final` and read back by
 `make check-views` (`doc/integration.rst`, section Views). It is not signed
-off: sign-off on its final database (run signoff-3) failed on the misses
-above, which stand in `signoff/pending`. `make check-views` read all of its
-views back and passed.
+off: its sign-off ended with SIGNOFF OPEN on the misses above, which stand in
+`signoff/pending`. `make check-views` read every view of release-2 back in fresh sessions and
+passed, with none left unread. An earlier attempt at the release (run
+release-1, commit 091f579) did not run the sign-off command inside make, and
+its ECO left 294 router violations.
 
 ## RTL freeze
 
@@ -113,22 +115,23 @@ moved no untouched wire and stopped at 804 violations (run eco-4).
 Margins on the ECO's repair were tried in eco-4 and dropped: they rerouted 547
 nets around the macros and ended at -439.6 ps.
 
-On release 1.0's layout sign-off found setup, slew and the clock tree open
-(run signoff-3), all on nets and tree branches between cells in different
-channels, which the router takes up into the logic band and back. A partial
+On release 1.0's layout (run release-2) sign-off found setup, slew and the
+clock tree open, all on nets and tree branches between cells in different
+channels, which the router takes up into the logic band and back. The ECO
+routed clean in its second attempt, so routing passes, but it changed no
+timing figure of release-1's layout: `repair_design` buffers a net by its
+placement length and left the worst slew nets as they were. A partial
 blockage over the channels (runs place-6 and route-3) took the crossbar and
 gather-result logic out of them but sent nearly half of the bank read
 registers to the band, and the routed design ended at -74.2 ps against
 -53.5 ps, so it was taken back. Against the clock slew misses, leaf clusters
-of at most 20 um (run cts-3) left port registers 74 ps early and a hold miss
-of -54.5 ps at global route and were not taken in, and copies of the leaf
-buffers that reach across the macro row (run eco-5) stopped the ECO route on
-a pin without an access point in three attempts and were not taken in
-(`runs/clock_tree.rst`, `runs/eco.rst`). No whole
-`make signoff` has run on the current flow, so the figures in the table are
-still release 1.0's.
+of at most 20 um (run cts-3) and leaf buffers moved to their registers and
+copied per region (run cts-4) each spread the registers further, and copies
+of the leaf buffers in the ECO (run eco-5) stopped its route on pins without
+an access point, so none of them was taken in (`runs/clock_tree.rst`,
+`runs/eco.rst`).
 
-Idle power is 21.6% of full load at SS on the route-2 layout. Three attempts
+Idle power is 21.58% of full load at SS on the release-2 layout. Three attempts
 missed it, and what limits it is the traffic that the idle window keeps: a
 random 128-bit drain crossing the block every cycle, the ungated clock trunk
 and leakage at SS (`runs/idle_power.rst`).
