@@ -98,9 +98,15 @@ from routing. Hold passes at every corner (+2.6 ps at SS, +9.8 ps at TT,
 90.28 mW, 47.04 mW of it in the macros (estimate).
 
 The record item had no figures to compare with. A second run of the same
-command on the same database with ``--record`` and its own output folder was
-started at 14:19 to write them to ``runs/signoff.csv``, and had not finished
-when this record was written, so the record item stays open.
+command on the same database, ``signoff run signoff/minke_vxu.toml -D
+stage=9_final --record --out build/signoff_record -j 6``, ran from 14:19 to
+15:01 and wrote its 22 recorded figures to ``runs/signoff.csv``, which is
+committed as that command wrote it. Every other check of that run gave the
+same verdict as the first, and the figures that were compared (setup, slew,
+port-register skew and the 22 recorded ones) are the same. Its record item failed only on the
+pending row that still stood for it (``nothing fails under the pending row
+minke_vxu:record: remove the row``), and the row is removed, so later runs
+compare their figures with release-2's.
 
 Views and own checks
 ~~~~~~~~~~~~~~~~~~~~

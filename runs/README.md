@@ -37,10 +37,14 @@ extracted parasitics.
 | cts-3 | 5bd8482 with leaf clusters of at most 20 um, release-1's placement | detailed route, stopped at 5 violations | +0.10 (7_repair, global-route parasitics) | 0 | -54.5 | 0 in every round | 5, unchanged for 25 passes | | [clock_tree.rst](clock_tree.rst) |
 | eco-5 | fa88239 with copies of clock leaf buffers that reach across the macro row, on release-1's 8_final | ECO route, stopped after its third attempt | +0.35 (estimate) | | +4.3 (estimate) | | three DRT-1231 stops, no clean route | | [eco.rst](eco.rst) |
 | release-2 | 01bb43b (RTL d3e0350), `make signoff` from a clean checkout, release 1.0 | whole sign-off run and own checks | -24.7 (extracted, SS) | -0.090 | +2.6 at SS, +9.8 at TT, +3.8 at FF | 0 in every round | 0 after the route and after the ECO | 21,199 | [release.rst](release.rst) |
-| cts-4 | 01bb43b with leaf drivers moved to their registers and copied per region, release-2's placement | clock tree and repair, then a global route at TT for figures | +0.16 (6_cts, placement) | | 2,243 and 60 hold buffers in its two forms | | not routed | | [clock_tree.rst](clock_tree.rst) |
+| cts-4 | 01bb43b with leaf drivers moved to their registers and copied per region, release-2's placement | clock tree and repair, then a global route at TT for figures | +0.16 (6_cts, placement) | | +10.0 (2,243 and 60 hold buffers in its two forms) | | not routed | | [clock_tree.rst](clock_tree.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
 [route-1_congestion.png](route-1_congestion.png) and its routed layout [layout.png](layout.png).
 The congestion map of route-2, from its repaired global route, is
 [congestion.png](congestion.png).
+
+[signoff.csv](signoff.csv) is written by `signoff run --record` and holds the
+figures of release-2's sign-off, which later runs are compared with. It
+records figures, not a pass: release-2 is not signed off.
