@@ -108,6 +108,14 @@ pending row that still stood for it (``nothing fails under the pending row
 minke_vxu:record: remove the row``), and the row is removed, so later runs
 compare their figures with release-2's.
 
+The worst setup and hold paths are cut from sign-off's reports into
+``worst_paths.txt``. The worst setup path is launched from
+``bank_rdata[117]_reg`` in the first channel by the leaf buffer
+``clkbuf_4_5__f_g_bank[0].u_bank.read_clk``, which stands at the edge of the
+second channel, so the register's clock arrives at 476.1 ps with 110.5 ps of
+slew, 48 ps after the capturing assembly register's. The clock-slew cause of
+run cts-4 therefore also costs this path about twice its miss.
+
 Views and own checks
 ~~~~~~~~~~~~~~~~~~~~
 
