@@ -84,19 +84,27 @@ $(BUILD)/7_route.odb: $(BUILD)/7_repair.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(LOGS)/8_final.log flow/finish.tcl
 
-# Timing ECO on the routed database, then its final views
-# The ECO repairs and places in one session and routes in fresh sessions, one an attempt, until the
-# route is clean.
+# ECO on the routed database, then its final views
+# The ECO runs two rounds, each repairing and placing in one session and routing in fresh sessions, one
+# an attempt, until the route is clean. The first round splits nets with slow edges, clock nets among
+# them, and the second repairs timing on the first round's extraction.
 eco: $(BUILD)/9_final.odb
 
-$(BUILD)/9_eco.odb: $(BUILD)/8_final.odb flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-	ECO_INPUT=8_final ECO_OUTPUT=9_eco $(OPENROAD) -log $(LOGS)/9_eco.log flow/eco.tcl
-	rm -f $(BUILD)/9_eco.retry
+define eco_round
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_TIMING=$(3) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
+	rm -f $(BUILD)/$(2).retry
 	for attempt in 1 2 3 4 5 6; do \
-	    ECO_OUTPUT=9_eco ECO_ATTEMPT=$$attempt $(OPENROAD) -log $(LOGS)/9_eco_route_$$attempt.log flow/eco_route.tcl || exit 1; \
-	    if [ -f $(BUILD)/9_eco.odb ]; then break; fi; \
+	    ECO_OUTPUT=$(2) ECO_ATTEMPT=$$attempt $(OPENROAD) -log $(LOGS)/$(2)_route_$$attempt.log flow/eco_route.tcl || exit 1; \
+	    if [ -f $(BUILD)/$(2).odb ]; then break; fi; \
 	done; \
-	test -f $(BUILD)/9_eco.odb
+	test -f $(BUILD)/$(2).odb
+endef
+
+$(BUILD)/9_split.odb: $(BUILD)/8_final.odb flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call eco_round,8_final,9_split,0)
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_split.odb flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	$(call eco_round,9_split,9_eco,1)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	FINISH_INPUT=9_eco FINISH_OUTPUT=9_final $(OPENROAD) -log $(LOGS)/9_final.log flow/finish.tcl
