@@ -43,7 +43,9 @@ report_worst_slack -min
 # repeater's: the long gated nets from the root gates to their subtrees made the gather queue registers
 # 78 ps late at SS (run release-2). The far sinks move to a repeater halfway to the driver, or among them
 # where halfway lies on a macro, because the legalizer would otherwise put it back beside the driver.
-# Macro clock nets are left as they are, since their delay chains set the macros' arrival. Data nets are
+# Macro clock nets are left as they are, since their delay chains set the macros' arrival, and so are the
+# nets of repeaters from an earlier round: in run eco-7 a second repeater in series made the APB request
+# synchronizer 26 ps later and the worst port register at SS (79.0 ps from the mean). Data nets are
 # not split: in run eco-6 their repeaters' input wires, routed through the foot of the band, reached
 # 571 ps of slew and setup fell to -168 ps.
 proc pin_slew {pin} {
@@ -100,7 +102,7 @@ foreach net [$block getNets] {
             lappend sinks $iterm
         }
     }
-    if {$driver eq "" || ![llength $sinks]} continue
+    if {$driver eq "" || ![llength $sinks] || [string match eco_clock_repeater_* [[$driver getInst] getName]]} continue
     set limit [split_limit $sinks]
     if {$limit eq ""} continue
     set slow {}
