@@ -245,3 +245,119 @@ copies on the routed clock slew and port-register skew is therefore not
 known, and the step is not in the flow. Pins of one register bank losing
 their access points one attempt after another points at a cause in the
 placement around those registers, which was not read.
+
+Run eco-6: repeaters on the nets with slow edges
+------------------------------------------------
+
+Release-2's sign-off left 198 slew misses at SS, port registers 77.7 ps from
+their mean and 81 clock pins over the clock slew limit. Reading the clock nets
+of its ``9_final`` on sign-off's SS parasitics showed where the late registers
+come from. The stage gates that the tree step places beside the root each
+drive one long net to the first buffer of their subtree. For the gather queue
+that net is about 130 um long::
+
+    u_gather_result.u_queue.g_entry[0].u_entry_gate.u_cell/GCLK (ICGx4)     39.1 fF  133.2 ps   32.5 ps
+    clkbuf_0_u_gather_result.u_queue.g_entry[0].u_entry_gate.gated_clk/A            272.3 ps   77.9 ps
+    clkbuf_0_u_gather_result.u_queue.g_entry[0].u_entry_gate.gated_clk/Y    13.3 fF   34.3 ps   60.9 ps
+
+The gate's output wire and the slow edge that it hands on cost about 110 ps,
+and the queue registers behind it arrive at 495 to 503 ps against a mean of
+417 ps. The other slow clock nets are leaf nets whose buffer the legalizer put
+at the edge of the next channel (x = 102.0 um) while their registers sit in
+the first one. The slow data nets are routed two to three times their half
+perimeter. For example ``net18581`` (one sink, 116 um) is routed over 303 um,
+and ``net15656`` over 284 um for 98 um.
+
+Run eco-6 added a step to ``flow/eco.tcl`` ahead of the repair, working on
+the extracted slews. Each net with a sink over a limit moved its slow sinks to
+a repeater halfway between the driver and those sinks. The limits were 290 ps
+on data nets, 65 ps on clock leaf nets and 120 ps on clock nets that feed only
+buffers and gates. The first ECO round ran this step and ``repair_design``
+only, then routed and extracted. It split 30 clock nets and 274 data nets,
+routed 610 nets again and was clean in its first attempt (11,132, 491, 286, 8
+and 0 violations). The extraction was worse than ``8_final``:
+
+=====================  ===============  ===========================
+Figure (flow session)  ``8_final``      eco-6, first round
+=====================  ===============  ===========================
+Setup WNS              -53.5 ps         -168.4 ps
+Setup TNS              -0.441 ns        -3.002 ns
+Hold WNS               -23.7 ps         -47.8 ps
+=====================  ===============  ===========================
+
+The worst path went through two of the data repeaters. Where halfway lay on a
+macro, the legalizer moved the repeater to a channel edge, and its input net,
+routed through the foot of the band, reached 571 ps of slew. The repeater
+alone then took 321 ps::
+
+    place17371/Y (BUFx5_ASAP7_75t_L)          57.3 fF   41.5 ps   46.1 ps
+    eco_split_19929272/Y (BUFx4_ASAP7_75t_L)  26.3 fF   94.0 ps  321.0 ps
+
+Data nets are therefore no longer split, and a clock repeater whose halfway
+point lies on a macro now goes among its sinks. The run was stopped after the
+first round, so it has no sign-off.
+
+Runs eco-7 and eco-8: clock repeaters in one and in two ECO rounds
+------------------------------------------------------------------
+
+Both runs start from release-2's ``8_final`` and its extraction, with the
+clock step of eco-6 alone. It split 27 clock nets and left three whose far
+sinks' centre lies on a macro::
+
+    eco: split u_gather_result.u_queue.g_entry\[0\].u_entry_gate.gated_clk (275 ps), 1 sinks to eco_clock_repeater_029073 at (101.2, 92.2)
+    eco: split clknet_4_5__leaf_g_bank\[0\].u_bank.read_clk (110 ps), 5 sinks to eco_clock_repeater_2129094 at (53.3, 35.6)
+    eco: 27 clock nets split
+
+Run eco-8 repaired timing in the same session, as the ECO did before
+(``repair_design``, then setup and hold), and routed 1,125 nets again. Run
+eco-7 routed the 255 nets of the split first, extracted, and then ran a second
+round with the full repair on that extraction, which split one more clock net
+and routed 1,174 nets again. Every route was clean. The first attempt of each
+last round stopped on the pin that stopped release-2's
+(``u_gather_result.u_queue.g_entry[3].data[186]_reg/SI``, DRT-1231), and the
+second attempt routed clean. Sign-off ran on each ``9_final`` with ``--only
+parasitics,slack,clocks,electrical``:
+
+================================  ==================  ==================  ==================
+Figure (sign-off)                 release-2           eco-8 (one round)   eco-7 (two rounds)
+================================  ==================  ==================  ==================
+Setup, SS                         -24.7 ps, 14        -21.5 ps, 10        -26.4 ps, 10
+                                  endpoints           endpoints           endpoints
+Setup TNS, SS                     -0.090 ns           -0.068 ns           -0.073 ns
+Hold, SS / TT / FF                +2.6 / +9.8 /       +1.9 / -1.3 /       +14.7 / +14.4 /
+                                  +3.8 ps             -3.3 ps             +4.5 ps
+Port registers from their mean,   77.7 / 77.3 /       52.3 / 43.2 /       79.0 / 61.3 /
+SS / TT / FF                      76.3 ps             37.8 ps             51.0 ps
+Clock pins over 60 ps at TT       81, worst 204 ps    14, worst 116 ps    14, worst 97 ps
+Slew pins over 320 ps, SS         198                 195                 200
+================================  ==================  ==================  ==================
+
+The repeaters cut the gather queue's gated nets from 275 ps of slew to under
+100 ps and took its seven late port registers back within the limit. What is
+left over is one register, ``u_apb.u_request_sync.meta_reg``, on the ungated
+root net ``clknet_3_3_0_clk_root_regs``. Every sink of that net was slow, so
+its far half went to a repeater, and the synchronizer moved from 433.2 ps
+(release-2) to 466.2 ps at SS, 52.3 ps after the mean, in eco-8. In eco-7 the
+second round split the repeater's own net again, and the second repeater in
+series put it at 492.5 ps, 79.0 ps after the mean, with four other port
+registers over as well. The remaining clock slew misses are on leaf nets whose
+split was skipped because their far sinks' centre lies on a macro, or whose
+repeater was legalized back to the channel edge
+(``u_gather_result.assembly[182]_reg``, 97.4 ps at TT).
+
+In eco-8 the hold repair timed the new clock nets on placement estimates, and
+two scan-input paths into a gather queue register whose clock had moved later
+missed hold at TT and FF by up to 3.3 ps. The second round of eco-7 repaired
+on routed clock arrivals, and hold passes there by 4.5 ps or more at every
+corner. In both runs the setup repair estimated about +0.1 ps and sign-off
+found -21.5 and -26.4 ps, since the nets that a repair changes are still timed
+on placement estimates while their routes climb from the channels into the
+band.
+
+The flow keeps the two rounds of eco-7, for their hold. The split now also
+leaves alone the nets of repeaters from an earlier round, which would have
+kept the synchronizer at about its eco-8 arrival. That change has not been
+run. Neither run reached a whole sign-off, so their DRC, LVS, antenna, power
+and IR figures were not measured. The own clock-tree check on eco-7's
+``9_final`` with its sign-off parasitics gives registers from 365.4 to
+492.6 ps at SS (127.2 ps, against 130.8 ps in release-2).

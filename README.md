@@ -30,13 +30,14 @@ sessions of the same run. Other rows name their run.
 | Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps) | release-2, `7_repair` |
 | Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-2, `8_final` |
 | Setup, `func`, SS | slack at least 0 | -24.7 ps, 14 endpoints, TNS -0.090 ns | release-2 |
+| Setup, `func`, SS, two-round ECO | slack at least 0 | -26.4 ps, 10 endpoints, TNS -0.073 ns | eco-7 (commit c34b7e8 on release-2's `8_final`, partial sign-off) |
 | Setup, `func`, TT and FF; `shift` | slack at least 0 | +96.8 ps and +145.3 ps; +524.2 ps at SS | release-2 |
-| Hold, SS, TT and FF | slack at least 0 | +2.6, +9.8 and +3.8 ps | release-2 |
-| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps (113 at TT, 143 at FF) | release-2 |
+| Hold, SS, TT and FF | slack at least 0 | +2.6, +9.8 and +3.8 ps; +14.7, +14.4 and +4.5 ps | release-2; eco-7 |
+| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps (113 at TT, 143 at FF); 200 at SS in eco-7 | release-2; eco-7 |
 | Router violations | none | 0 after detailed route and 0 after the ECO | release-2 |
-| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS, 77.3 ps at TT, 76.3 ps at FF | release-2 |
-| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps | release-2 |
-| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | registers 372.7 to 503.5 ps, spread 130.8 ps; port registers 95.5 ps from their mean | `scripts/check_clock_tree.tcl` on sign-off's parasitics, release-2 |
+| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS, 77.3 ps at TT, 76.3 ps at FF; 79.0, 61.3 and 51.0 ps; 52.3, 43.2 and 37.8 ps | release-2; eco-7; eco-8 (one ECO round) |
+| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps; 14 over, worst 97 ps | release-2; eco-7 |
+| Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | registers 372.7 to 503.5 ps, spread 130.8 ps; port registers 95.5 ps from their mean; registers 365.4 to 492.6 ps, spread 127.2 ps, port registers 95.5 ps from their mean | `scripts/check_clock_tree.tcl` on sign-off's parasitics, release-2; eco-7 |
 | Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-2 |
 | Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-2 |
 | Static IR drop | at most 3% per rail | 1.04% VDD, 1.13% VSS (estimate, fed over the M9 pins) | release-2 |
@@ -91,7 +92,7 @@ needs Debian's `rumur`. Only `signoff`'s SIGNOFF PASS counts as sign-off.
 
     .ci/run                                   # the CI test command
     make finish                               # synthesis to the routed GDS (build/minke_vxu/8_final.*)
-    make eco                                  # timing ECO on the routed database (9_final.*)
+    make eco                                  # two ECO rounds on the routed database (9_final.*)
     make views                                # hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
     make check-views                          # read every view back in a fresh session
     make signoff                              # views, the whole sign-off run and the own checks
@@ -108,12 +109,23 @@ broken input. Build results go to `build/`, which is not committed.
 The current flow keeps cells out of the end strips beside the macro row, sizes
 every clock gate to ICGx4 before the tree, stitches scan chains by clock
 branch, repairs on global-route parasitics until setup is within the 30 ps
-uncertainty, routes, and then runs one timing ECO round on the routed database
-with its extracted parasitics. The ECO routes in fresh sessions, one an
-attempt, because in the session of its incremental global route the router
-moved no untouched wire and stopped at 804 violations (run eco-4).
-Margins on the ECO's repair were tried in eco-4 and dropped: they rerouted 547
-nets around the macros and ended at -439.6 ps.
+uncertainty, routes, and then runs two ECO rounds on the routed database with
+its extracted parasitics. The first moves the far sinks of slow clock nets to
+repeaters, and the second repairs slew and timing on the first one's
+extraction. The ECO routes in fresh sessions, one an attempt, because in the
+session of its incremental global route the router moved no untouched wire
+and stopped at 804 violations (run eco-4). Margins on the ECO's repair were
+tried in eco-4 and dropped: they rerouted 547 nets around the macros and ended
+at -439.6 ps.
+
+The clock repeaters (runs eco-7 and eco-8, on release-2's `8_final`) cut the
+gather queue's gated clock nets from 275 ps of slew to under 100 ps and the
+clock pins over the clock slew limit from 81 to 14. They left one port
+register late, the APB request synchronizer on the ungated root net, by
+52.3 ps in one round and 79.0 ps in two, where the second round added a
+repeater in series. The split now skips the nets of earlier repeaters, a
+change that has not been run yet. Repeaters on slow data nets (run eco-6) made
+setup worse, so the slew misses stay with their routes (`runs/eco.rst`).
 
 On release 1.0's layout (run release-2) sign-off found setup, slew and the
 clock tree open, all on nets and tree branches between cells in different

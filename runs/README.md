@@ -38,6 +38,9 @@ extracted parasitics.
 | eco-5 | fa88239 with copies of clock leaf buffers that reach across the macro row, on release-1's 8_final | ECO route, stopped after its third attempt | +0.35 (estimate) | | +4.3 (estimate) | | three DRT-1231 stops, no clean route | | [eco.rst](eco.rst) |
 | release-2 | 01bb43b (RTL d3e0350), `make signoff` from a clean checkout, release 1.0 | whole sign-off run and own checks | -24.7 (extracted, SS) | -0.090 | +2.6 at SS, +9.8 at TT, +3.8 at FF | 0 in every round | 0 after the route and after the ECO | 21,199 | [release.rst](release.rst) |
 | cts-4 | 01bb43b with leaf drivers moved to their registers and copied per region, release-2's placement | clock tree and repair, then a global route at TT for figures | +0.16 (6_cts, placement) | | +10.0 (2,243 and 60 hold buffers in its two forms) | | not routed | | [clock_tree.rst](clock_tree.rst) |
+| eco-6 | e4c599f with nets split at their slow sinks, release-2's 8_final | first ECO round routed and extracted, then stopped | -168.4 (extracted, flow session) | -3.002 | -47.8 | | 0 after the ECO route | | [eco.rst](eco.rst) |
+| eco-8 | c34b7e8's clock split in one ECO round, release-2's 8_final | partial sign-off (parasitics, slack, clocks, electrical) | -21.5 (extracted, SS) | -0.068 | +1.9 at SS, -1.3 at TT, -3.3 at FF | | 0 after the ECO route | 21,201 | [eco.rst](eco.rst) |
+| eco-7 | c34b7e8, two ECO rounds, release-2's 8_final | partial sign-off (parasitics, slack, clocks, electrical) | -26.4 (extracted, SS) | -0.073 | +14.7 at SS, +14.4 at TT, +4.5 at FF | | 0 after both ECO routes | 21,214 | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
