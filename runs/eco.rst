@@ -356,8 +356,14 @@ band.
 
 The flow keeps the two rounds of eco-7, for their hold. The split now also
 leaves alone the nets of repeaters from an earlier round, which would have
-kept the synchronizer at about its eco-8 arrival. That change has not been
-run. Neither run reached a whole sign-off, so their DRC, LVS, antenna, power
+kept the synchronizer at about its eco-8 arrival. Run eco-9 repeated eco-7's
+second round with that change (commit 3dc08fa) on eco-7's first round. It
+split no clock net, routed 1,165 nets clean in its second attempt, and its
+flow-session extraction gave setup -21.3 ps (TNS -0.070 ns) and hold +4.1 ps.
+Timed on that extraction with the same script, the synchronizer left the ten
+latest registers, where in eco-7 it had been the latest (81.2 ps after the
+mean of every register, OCV included). Sign-off did not run on eco-9.
+Neither run reached a whole sign-off, so their DRC, LVS, antenna, power
 and IR figures were not measured. The own clock-tree check on eco-7's
 ``9_final`` with its sign-off parasitics gives registers from 365.4 to
 492.6 ps at SS (127.2 ps, against 130.8 ps in release-2).
