@@ -44,12 +44,12 @@ report_worst_slack -min
 # late. A clock net that feeds only buffers and gates is split only where its wire delay is larger than a
 # repeater's: the long gated nets from the root gates to their subtrees made the gather queue registers
 # 78 ps late at SS (run release-2). The far sinks move to a repeater halfway to the driver, or among them
-# where halfway lies on a macro, because the legalizer would otherwise put it back beside the driver.
-# Macro clock nets are left as they are, since their delay chains set the macros' arrival, and so are the
-# nets of repeaters from an earlier round: in run eco-7 a second repeater in series made the APB request
-# synchronizer 26 ps later and the worst port register at SS (79.0 ps from the mean). Data nets are
-# not split: in run eco-6 their repeaters' input wires, routed through the foot of the band, reached
-# 571 ps of slew and setup fell to -168 ps.
+# where halfway lies on a macro, or else beside the macros, because the legalizer would otherwise put it
+# back beside the driver. Macro clock nets are left as they are, since their delay chains set the macros'
+# arrival, and so are the nets of repeaters and copies from an earlier round: in run eco-7 a second
+# repeater in series made the APB request synchronizer 26 ps later and the worst port register at SS
+# (79.0 ps from the mean). Data nets are not split: in run eco-6 their repeaters' input wires, routed
+# through the foot of the band, reached 571 ps of slew and setup fell to -168 ps.
 proc pin_slew {pin} {
     set slew 0
     foreach property {slew_max_rise slew_max_fall} {
@@ -92,6 +92,69 @@ proc on_macro {x y} {
     return 0
 }
 
+# Keep the sinks around the slowest one
+# Slow sinks that lie in different directions put a repeater halfway between them, which is beside the
+# driver: in run eco-7 the far half of the ungated root net (the APB synchronizer 108 um to the north-east
+# and registers 25 um to the west) got a repeater 2 um from its driver. When the slow sinks spread over
+# more than 50 um, only those within 25 um of the slowest one move.
+proc slowest_cluster {sinks} {
+    global dbu
+    set slowest ""
+    set worst -1
+    foreach iterm $sinks {
+        set slew [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$slew > $worst} {
+            set worst $slew
+            set slowest $iterm
+        }
+    }
+    lassign [box_centre [[$slowest getInst] getBBox]] slowest_x slowest_y
+    set cluster {}
+    foreach iterm $sinks {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        if {abs($x - $slowest_x) + abs($y - $slowest_y) <= 25 * $dbu} {
+            lappend cluster $iterm
+        }
+    }
+    return $cluster
+}
+
+proc sink_spread {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc inside_core {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]}
+}
+
+# Move a point off the macros to the nearest free side
+proc off_macro {x y} {
+    global macro_halo
+    set best ""
+    foreach macro [macro_instances] {
+        set box [$macro getBBox]
+        foreach candidate [list \
+            [list [expr {[$box xMin] - $macro_halo - 1}] $y] [list [expr {[$box xMax] + $macro_halo + 1}] $y] \
+            [list $x [expr {[$box yMin] - $macro_halo - 1}]] [list $x [expr {[$box yMax] + $macro_halo + 1}]]] {
+            lassign $candidate candidate_x candidate_y
+            if {[on_macro $candidate_x $candidate_y] || ![inside_core $candidate_x $candidate_y]} continue
+            set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $candidate_x $candidate_y]
+            }
+        }
+    }
+    lrange $best 1 2
+}
+
 set splits {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
@@ -104,7 +167,7 @@ foreach net [$block getNets] {
             lappend sinks $iterm
         }
     }
-    if {$driver eq "" || ![llength $sinks] || [string match eco_clock_repeater_* [[$driver getInst] getName]]} continue
+    if {$driver eq "" || ![llength $sinks] || [string match eco_clock_* [[$driver getInst] getName]]} continue
     set limit [split_limit $sinks]
     if {$limit eq ""} continue
     set slow {}
@@ -129,12 +192,28 @@ foreach net [$block getNets] {
         set by_distance [lsort -real -index 0 $by_distance]
         set slow [lmap entry [lrange $by_distance [expr {[llength $sinks] / 2}] end] {lindex $entry 1}]
     }
-    lappend splits [list $net $driver $slow $worst]
+    set copy 0
+    if {[sink_spread $slow] > 50 * $dbu} {
+        set slow [slowest_cluster $slow]
+        set copy [string match BUF* [[[$driver getInst] getMaster] getName]]
+    }
+    lappend splits [list $net $driver $slow $worst $copy]
 }
 
 set split_count 0
+set copy_count 0
+set moved_nets {}
 foreach split $splits {
-    lassign $split net driver slow worst
+    lassign $split net driver slow worst copy
+    if {$copy} {
+        set buffer [$driver getInst]
+        set parent [[$buffer findITerm A] getNet]
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+    }
     lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
     set sink_x 0
     set sink_y 0
@@ -152,7 +231,36 @@ foreach split $splits {
         set y $sink_y
     }
     if {[on_macro $x $y]} {
-        puts "eco: [$net getName] left as it is, since its far sinks' centre lies on a macro"
+        lassign [off_macro $x $y] x y
+    }
+    if {$x eq ""} {
+        puts "eco: [$net getName] left as it is, since no point beside the macros is free"
+        continue
+    }
+
+    # Copy the buffer for a far cluster instead of adding one in series
+    # The copy hangs on the buffer's input net, halfway between that net's driver and the cluster, so the
+    # cluster keeps its number of stages. In run eco-11 a repeater in series made the APB synchronizer 15 ps
+    # later than in eco-9, and after the first round of run eco-15 the copy had it 24 ps ahead of the mean of
+    # every register.
+    if {$copy} {
+        set name "eco_clock_copy_$copy_count"
+        incr copy_count
+        set copy_inst [odb::dbInst_create $block [$buffer getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $copy_net setSigType CLOCK
+        $copy_inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy_inst setPlacementStatus PLACED
+        [$copy_inst findITerm A] connect $parent
+        [$copy_inst findITerm Y] connect $copy_net
+        foreach iterm $slow {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend moved_nets $net
+        puts [format "eco: copied %s for %s (%.0f ps), %d sinks to %s at (%.1f, %.1f)" [$buffer getName] \
+            [$net getName] $worst [llength $slow] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr split_count
         continue
     }
     set name "eco_clock_repeater_$split_count"
@@ -165,6 +273,47 @@ foreach split $splits {
 }
 puts "eco: $split_count clock nets split"
 
+# Size up the drivers of nets over the slew limit
+# These nets run from one channel to another through the foot of the band, at two to three times their
+# half perimeter, and repair_design leaves them, because it buffers a net by its placement length. Their
+# drivers take the strongest SLVT cell of their function on the extracted load, in the last round only.
+proc iterm_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+set transition_limit 320
+set upsized 0
+foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver ""
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [pin_slew [iterm_pin $iterm]])}]
+        }
+    }
+    if {$driver eq "" || $worst <= $transition_limit} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_} $master -> function]} continue
+    foreach size {12f 12 8 6f 5 4 3 2 1} {
+        set stronger [[ord::get_db] findMaster ${function}x${size}_ASAP7_75t_$repair_flavor]
+        if {$stronger ne "NULL"} break
+    }
+    foreach pattern $dont_use_cells {
+        if {$stronger ne "NULL" && [string match $pattern [$stronger getName]]} {
+            set stronger NULL
+        }
+    }
+    if {$stronger eq "NULL" || [$stronger getName] eq $master} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$stronger getName]] 0]
+    puts [format "eco: %s (%.0f ps) driven by %s %s now %s" [$net getName] $worst [$inst getName] $master [$stronger getName]]
+    incr upsized
+}
+puts "eco: $upsized drivers sized up for slew"
+
 # Repair slew, capacitance, setup and hold
 # A changed net is timed on its placement estimate until the extraction after the route. Slew is not
 # repaired past its limit: with a 20% slew margin beside a 20 ps setup margin (run eco-4) the repair
@@ -176,14 +325,32 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Repair timing in the last round only
 # The first round changes clock nets, whose new arrivals are only estimated until they are routed.
-# Setup is repaired to 20 ps above its target, because a net that the repair changes is timed on its
-# placement estimate, and the nets on the failing paths extract at two to three times that estimate:
-# in run eco-9 the repair estimated +0.05 ps and the extraction after the route gave -21.3 ps.
+# The repair times every net that it touches on its placement estimate, also when the net keeps its
+# wire, and the nets on the failing paths extract at two to three times that estimate. Setup is
+# therefore repaired to 20 ps above its target, and after each pass the extraction is read again, so
+# that only new nets stay on their estimates, and the repair goes on from the paths that it shows. On
+# eco-14's input one pass estimated +20.1 ps, the extraction read again gave -22.6 ps, and the route
+# gave -20.5 ps. Buffers are not removed, since the net that joins two routed ones would be timed on its
+# estimate until the next extraction.
+proc read_extraction {} {
+    global build_dir eco_input
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$eco_input.spef
+    }
+}
+
 if {$eco_timing} {
-    repair_timing -setup -setup_margin 20 -repair_tns 100
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+        read_extraction
+        set worst [sta::worst_slack -max]
+        puts [format "eco: setup pass %d leaves %.1f ps on the extraction" $pass $worst]
+        if {$worst >= 0} break
+    }
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10
     set_case_analysis 0 [get_ports scan_en]
+    read_extraction
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -213,6 +380,9 @@ foreach inst [$block getInsts] {
             dict set changed [$net getName] $net
         }
     }
+}
+foreach net $moved_nets {
+    dict set changed [$net getName] $net
 }
 dict for {name net} $changed {
     set wire [$net getWire]

@@ -492,3 +492,131 @@ and +2.8 ps at SS, TT and FF. The worst path is eco-9's, from
 therefore removes the smaller misses and not the worst one, and the -10.0 ps
 of eco-11 came with its changed first round, whose clock arrivals differ. The
 clocks and electrical groups were not run on eco-14.
+
+Run eco-15: the extraction read again between repair passes, buffer copies and driver sizing
+----------------------------------------------------------------------------------------------
+
+Run eco-15 ran both ECO rounds of the current ``flow/eco.tcl`` on release-2's
+``8_final``, in its own build folder, with the commands of the Makefile's ECO
+recipe and 8 threads. Release-2's stages before the ECO were made from the
+same inputs as the current commit, since only the ECO stage has changed
+since, so the run stands in for the ECO and sign-off part of ``make
+signoff``. It is not a clean-checkout run. The whole sign-off command and the
+own checks ran on its ``9_final``.
+
+The diagnosis came from eco-14's own databases. Its second round started at
+-34.5 ps on ``wb_data[226]_reg``, estimated +20.1 ps after the repair, and
+routed to -20.5 ps. The last net of that path, driven by ``place14814``,
+kept its wire (35.0 fF, 84.5 ps of wire delay) through the ECO, so the gap
+was not in the route. A session that repeated the repair on eco-14's input
+and then read the extraction again gave -22.6 ps, which is within 2 ps of the
+routed result. The repair times every net that it touches on its placement
+estimate, also when the net keeps its wire, and it had taken the long nets of
+the worst paths at half their load. Global-route parasitics were also
+compared on the 351 nets that eco-14 rerouted: their extraction is at a
+median of 1.00 times the global-route estimate (90th percentile 1.32), against
+1.18 times the placement estimate (1.51). A repair on global-route parasitics
+had not finished its design repair after 20 minutes and was stopped, so the
+extraction read again was kept instead.
+
+The ECO changes of this run are:
+
+- the second round repairs setup in up to four passes and reads the
+  extraction again after each one, so that only new nets stay on their
+  estimates, and stops when the extraction shows no setup miss; buffers are
+  not removed, since a removed buffer joins two routed nets into one that only
+  the estimate times;
+- the second round sizes up the driver of every net over the 320 ps slew
+  limit on the extraction to the strongest SLVT cell of its function that the
+  flow may use; in a session on eco-14's ``9_final`` this took the pins over
+  the limit from 195 to 83 on the same wires;
+- a clock net whose slow sinks spread over more than 50 um moves only the slow
+  sinks within 25 um of the slowest one, to a copy of its driving buffer that
+  hangs on the buffer's own input net, halfway to them; a location on a macro
+  moves to the nearest point beside it.
+
+=====================================  ==========================================
+Step                                   Result
+=====================================  ==========================================
+First round                            30 clock nets split, 6 of them by copies
+                                       (both APB registers of the ungated root
+                                       net among them); 265 nets routed clean in
+                                       the first attempt
+Second round, clocks and drivers       2 clock nets split, 60 drivers sized up
+Second round, setup passes             -22.8, -9.6, -1.1 and -11.3 ps on the
+                                       extraction read again
+Second round, hold                     331 hold buffers; 1,025 nets routed
+                                       again, clean in the second attempt after
+                                       the first stopped on the usual pin
+                                       without an access point
+=====================================  ==========================================
+
+Sign-off on its ``9_final`` (whole run, 57 minutes with 6 jobs):
+
+================================  ====================  ====================
+Figure (sign-off)                 eco-14                eco-15
+================================  ====================  ====================
+Setup, SS                         -20.5 ps, 5           +5.1 ps
+                                  endpoints
+Setup, TT and FF                  not read              +104.9 and +146.9 ps
+Hold, SS, TT and FF               +15.3, +14.3 and      +12.4, +9.9 and -3.4 ps
+                                  +2.8 ps               (1 of 21,359 endpoints)
+Port registers from their mean,   not run               52.7, 46.6 and 42.6 ps
+SS, TT and FF
+Clock pins over 60 ps at TT       not run               3, worst 119.8 ps
+Slew pins over 320 ps, SS / TT /  not run (eco-11:      57 / 51 / 58
+FF                                194 / 107 / 144)
+Router violations, DRC, LVS       0, not run, not run   0, pass, pass
+Static IR drop                    not run               1.13%
+================================  ====================  ====================
+
+::
+
+    OPEN  slack        34 of 36 items passed
+        fail hold/func/FF: -0.003393 ns (at least 0), u_gather_result.assembly[209]_reg/QN to u_gather_result.assembly[223]_reg/SI; 1 of 21359 endpoints miss
+    OPEN  clocks       13 of 16 items passed
+        fail port_skew/func/SS/clk: 0.052736 ns (at most 0.05), u_gather_result.u_queue.g_entry[0].data[55]_reg/CLK at 0.4674, mean 0.4147; 2 of 2886 port registers over
+        fail slew/func/TT: 119.75 ps (at most 60), u_gather_result.assembly[217]_reg/CLK; 3 of 10099 pins over
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 57 pins over; worst _077956_/B 0.582 ns (at most 0.32)
+    FAIL  record       23 of 24 items passed
+        fail setup_slack_ns: 0.005122, recorded as -0.024702 (within 0.02)
+    SIGNOFF FAIL minke_vxu (not signed off): 24 passed; failed: record; open: slack, clocks, electrical
+
+Setup now passes in both modes at every corner. The record check fails
+because ``runs/signoff.csv`` holds release-2's figures and this run's setup
+slack differs from them by more than the tolerance; the file is written only
+by a sign-off run with ``--record``, and this run did not use it.
+
+The last setup pass made the extraction 10.2 ps worse than the pass before
+it, on the paths to bank 0's ``ce_in`` and ``addr_in[6]``, whose nets extract
+at about twice their estimate (``g_bank[0].u_bank.address[6]``, 31.1 fF
+against 14.6 fF). The passes are therefore not monotonic, and on eco-14's
+input a repeat with pin swaps left out ran -28.8, -27.0, -18.7, +1.4 and
++6.1 ps; that variant was not routed before this record.
+
+The hold miss is a scan path inside the gather assembly, on the lane clock
+nets that the second round split again, whose arrivals the hold repair took
+from estimates. The worst port register is now the gather queue's
+``g_entry[0].data[55]_reg``, behind a repeater in series from the first
+round. The three slow clock pins are the gather assembly registers left on
+``clknet_2_1_0_u_gather_result.g_lane[6]`` after the second round's split.
+The 57 slew pins are on nets whose drivers were already the strongest cell
+allowed, or are scan flops, which the flow may not size.
+
+The flow's own final session read setup -20.05 ps on this database, where
+sign-off and a fresh session read +5.1 ps. Its worst path starts at the
+input ``gwb_ready``, whose input delay counts from the register nearest the
+mean clock arrival, and that register is chosen when the constraints are
+read. The final session reads them before the extraction, so it took
+``u_result.u_queue.g_entry[4].data[101]_reg`` (467.3 ps) where sign-off took
+``s1_pred[5]_reg`` (442.1 ps). The ECO sessions read the constraints before
+the extraction too. This was not changed in eco-15's scripts.
+
+The own checks on eco-15's ``9_final``: the cells and outline check and the
+four-state check pass (SLVT 1.5% of 72,544 cells); the idle power ratio
+fails at 21.74% at SS (7.827 of 36.012 mW) and 19.00% at TT; the own clock-tree
+check fails on the port registers at FF (``g_entry[0].data[55]_reg`` 56.7 ps
+after their mean). The scan shift check did not run, because the run's
+folder lacked the chain report of the placement stage, so it failed and is
+not counted as a pass.

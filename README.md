@@ -31,13 +31,13 @@ sessions of the same run. Other rows name their run.
 | Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-2, `8_final` |
 | Setup, `func`, SS | slack at least 0 | -24.7 ps, 14 endpoints, TNS -0.090 ns | release-2 |
 | Setup, `func`, SS, two-round ECO | slack at least 0 | -21.3 ps, 9 endpoints, TNS -0.070 ns; -10.0 ps with the 20 ps setup margin, 6 endpoints, TNS -0.034 ns | eco-9 (commit 3dc08fa on release-2's `8_final`, partial sign-off); eco-11 (setup margin and clock clusters, partial sign-off) |
-| Setup, `func`, SS, current ECO | slack at least 0 | -20.5 ps, 5 endpoints, TNS -0.052 ns (hold +15.3, +14.3 and +2.8 ps) | eco-14 (commit 6b6a84c's ECO on release-2's `8_final`, partial sign-off of slack) |
+| Setup, `func`, SS, current ECO | slack at least 0 | +5.1 ps (TT +104.9 ps, FF +146.9 ps) | eco-15 (this commit's ECO on release-2's `8_final`, whole sign-off run) |
 | Setup, `func`, TT and FF; `shift` | slack at least 0 | +96.8 ps and +145.3 ps; +524.2 ps at SS | release-2 |
-| Hold, SS, TT and FF | slack at least 0 | +2.6, +9.8 and +3.8 ps; +15.5, +15.7 and +4.7 ps; +11.0, +11.3 and -0.85 ps | release-2; eco-9; eco-11 |
-| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps (113 at TT, 143 at FF); 200 at SS; 194 at SS (107 at TT, 144 at FF) | release-2; eco-9; eco-11 |
+| Hold, SS, TT and FF | slack at least 0 | +2.6, +9.8 and +3.8 ps; +15.5, +15.7 and +4.7 ps; +12.4, +9.9 and -3.4 ps (1 endpoint) | release-2; eco-9; eco-15 |
+| Slew | at most 320 ps | 198 pins over at SS, worst 613 ps (113 at TT, 143 at FF); 200 at SS; 57 at SS, worst 582 ps (51 at TT, 58 at FF) | release-2; eco-9; eco-15 |
 | Router violations | none | 0 after detailed route and 0 after the ECO | release-2 |
-| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS, 77.3 ps at TT, 76.3 ps at FF; 53.1, 43.9 and 38.6 ps; 66.4, 49.7 and 40.4 ps | release-2; eco-9; eco-11 |
-| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps; 14 over, worst 101.8 ps; 16 over, worst 119.8 ps | release-2; eco-9; eco-11 |
+| Port-register skew | at most 50 ps from their mean | 77.7 ps at SS, 77.3 ps at TT, 76.3 ps at FF; 53.1, 43.9 and 38.6 ps; 52.7, 46.6 and 42.6 ps | release-2; eco-9; eco-15 |
+| Clock slew | at most 60 ps at TT | 81 of 10,099 clock pins over, worst 204 ps; 14 over, worst 101.8 ps; 3 over, worst 119.8 ps | release-2; eco-9; eco-15 |
 | Clock insertion and spread, `clk`, SS | at most 400 ps and 100 ps (plan) | registers 372.7 to 503.5 ps, spread 130.8 ps; port registers 95.5 ps from their mean; registers 365.4 to 492.6 ps, spread 127.2 ps, port registers 95.5 ps from their mean | `scripts/check_clock_tree.tcl` on sign-off's parasitics, release-2; eco-7 |
 | Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-2 |
 | Starting utilization | 46% | 46.0% (49.6% final) | `scripts/check_cells.tcl`, release-2 |
@@ -119,9 +119,14 @@ and stopped at 804 violations (run eco-4). A slew margin on the ECO's repair
 (eco-4) rerouted 547 nets around the macros and ended at -439.6 ps, so slew
 is repaired to its limit only. Setup is repaired to 20 ps above its target,
 because the nets that the repair changes are timed on placement estimates that
-the failing paths' nets exceed two to three times once routed. That took the
-failing endpoints from 9 to 5 (run eco-14) and left the worst path at -20.5 ps,
-on a net that the repair did not change.
+the failing paths' nets exceed two to three times once routed. The repair
+touches nets that keep their wires too, and times them on those estimates, so
+after each setup pass the extraction is read again and the repair goes on from
+what it shows. With that, and with the drivers of the nets over the slew limit
+sized up to the strongest cell allowed, run eco-15 passes setup at every
+corner (+5.1 ps at SS, against -20.5 ps in eco-14) and leaves 57 slew pins
+(against 200 in eco-9). It misses hold by 3.4 ps at FF on one scan path in the
+gather assembly, whose clock net the second round split again.
 
 The clock repeaters (runs eco-7 and eco-8, on release-2's `8_final`) cut the
 gather queue's gated clock nets from 275 ps of slew to under 100 ps and the
@@ -133,7 +138,10 @@ with that (run eco-9) the synchronizer is 53.1 ps from the mean and 14 clock
 pins are over the limit, on the nets that the split skips or cuts beside its
 driver. Splitting those nets with repeaters in series (run eco-11) made the
 synchronizer later still (66.4 ps). A copy of the driving buffer on its input
-net, estimated 38 ps earlier than the unsplit net, has not been routed yet.
+net now takes such far clusters (run eco-15). The synchronizer is then no
+longer among the late registers, the worst port register is a gather queue
+register behind a repeater in series, 52.7 ps from the mean at SS, and 3
+clock pins are over the limit.
 Repeaters on slow data nets made setup worse halfway along their straight line
 (run eco-6) and crowded the foot of the band at the top of the channels
 (run eco-13, 30,434 router violations), so the slew misses stay with their

@@ -47,6 +47,7 @@ extracted parasitics.
 | eco-12 | eco-11's script with data repeaters, first round | stopped in its first ECO route attempt | -55.5 (ECO estimate) | | -21.8 (ECO estimate) | | not routed | | [eco.rst](eco.rst) |
 | eco-13 | eco-12's script with buffer copies, first round | stopped in its second ECO route attempt | -55.5 (ECO estimate) | | -36.8 (ECO estimate) | | 10,157 after two passes of the first attempt | | [eco.rst](eco.rst) |
 | eco-14 | margin and flavour swaps, second round on eco-7's first | partial sign-off (parasitics, slack) | -20.5 (extracted, SS) | -0.052 | +2.8 (FF) | | 0 after the ECO route | 21,217 | [eco.rst](eco.rst) |
+| eco-15 | extraction read again between setup passes, buffer copies for far clock clusters, drivers of slow nets sized up; both rounds on release-2's `8_final` | whole sign-off run and own checks | +5.1 (extracted, SS) | 0 | +12.4 at SS, +9.9 at TT, -3.4 at FF | | 0 after both ECO routes | 21,215 | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
