@@ -189,10 +189,12 @@ check-cells-bad:
 	grep '^FAIL SLVT share' $(LOGS)/check_cells_bad.log
 
 # Whole sign-off: the command, then the own checks
+# A release run passes SIGNOFF_ARGS=--record, which writes runs/signoff.csv.
 OWN_CHECKS := check-scan-shift check-power-ratio check-clock-tree check-cells
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	bash scripts/check_fourstate.sh || status=1; \
 	exit $$status
