@@ -178,7 +178,8 @@ check-clock-tree-bad:
 	! CLOCK_TREE_DB=$(BUILD)/$(FINAL).odb CLOCK_TREE_CASE=tests/cases/clock_tree_bad.tcl \
 	    $(OPENROAD) scripts/check_clock_tree.tcl \
 	    | tee $(LOGS)/check_clock_tree_bad.log
-	grep '^FAIL slow clk port registers' $(LOGS)/check_clock_tree_bad.log
+	flop=$$(sed -n 's/^clock tree fault: delaying the clock of //p' $(LOGS)/check_clock_tree_bad.log | tr -d '\\'); \
+	grep '^FAIL slow clk insertion' $(LOGS)/check_clock_tree_bad.log | grep -F "latest $$flop ("
 
 check-cells:
 	CELLS_DB=$(BUILD)/$(FINAL).odb $(OPENROAD) scripts/check_cells.tcl

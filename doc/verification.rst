@@ -204,10 +204,13 @@ Script                              What it checks                             B
                                     power at SS to 15% of full load, and
                                     reports TT and a breakdown by group,
                                     unit and clock gate beside it
-``scripts/check_clock_tree.tcl``    insertion delay and skew over every        eight buffers in front of one
-                                    register and macro at SS and FF, macros    port register's clock pin
-                                    against their read registers, and port
-                                    registers within 50 ps of their mean
+``scripts/check_clock_tree.tcl``    insertion delay of ``clk`` at most         eight buffers in front of one
+                                    400 ps and register spread at most         port register's clock pin,
+                                    100 ps at SS, with FF, the macros          which must be named as the
+                                    against their read registers and the       latest pin
+                                    port registers against the mean of
+                                    every register (judged by sign-off)
+                                    reported beside them
 ``scripts/check_cells.tcl``         SLVT share at most 25% of the standard     every third cell swapped to
                                     cells, aspect 1.5 to 2, starting           SLVT
                                     utilization 46%

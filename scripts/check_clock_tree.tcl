@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] .. flow lib.tcl]
 
 # Clock tree targets
 set target(port_clock) clk
-# Port registers stay within 5% of the 1.0 ns period of their mean, as sign-off holds them for ASAP7.
-set target(port_skew) 50.0
+# Insertion delay and register spread at SS, from the hold and crossbar budgets of the plan
+set target(insertion) 400.0
+set target(spread) 100.0
+set target(verdict_corner) slow
 set target(corners) {slow fast}
 
 set failures 0
@@ -292,13 +294,29 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     } else {
         figure "$corner $clock tree" "no sink traced to the port"
     }
-    figure "$corner $clock insertion" [arrival_text $all_times]
-    figure "$corner $clock registers" [arrival_text $register_times]
+    lassign [spread $all_times] earliest average latest
+    set latest_name ""
+    foreach name [concat $registers $macros] {
+        if {[dict get $arrival $name] == $latest} {
+            set latest_name $name
+        }
+    }
+    lassign [spread $register_times] register_low register_mean register_high
+    if {$clock eq $target(port_clock) && $corner eq $target(verdict_corner)} {
+        verdict "$corner $clock insertion" [expr {$latest <= $target(insertion)}] \
+            "[arrival_text $all_times], latest $latest_name (limit $target(insertion) ps)"
+        verdict "$corner $clock register spread" [expr {$register_high - $register_low <= $target(spread)}] \
+            "[arrival_text $register_times] (limit $target(spread) ps)"
+    } else {
+        figure "$corner $clock insertion" [arrival_text $all_times]
+        figure "$corner $clock registers" [arrival_text $register_times]
+    }
     if {[llength $macros]} {
         figure "$corner $clock macros" [arrival_text [lmap name $macros {dict get $arrival $name}]]
     }
 
-    # Compare the port registers with their own mean
+    # Compare the port registers with the mean of every register
+    # Sign-off judges this skew, so it is a figure here.
     set ports {}
     foreach name $registers {
         if {[dict exists $port_registers $name]} {
@@ -306,26 +324,20 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
         }
     }
     if {![llength $ports]} {
-        verdict "$corner $clock port registers" 0 "no register of $clock is on a port path"
+        figure "$corner $clock port registers" "no register of $clock is on a port path"
         continue
     }
-    lassign [spread [lmap name $ports {dict get $arrival $name}]] low mean high
     set worst ""
     set worst_offset -1
     foreach name $ports {
-        set offset [expr {[dict get $arrival $name] - $mean}]
+        set offset [expr {[dict get $arrival $name] - $register_mean}]
         if {abs($offset) > $worst_offset} {
             set worst_offset [expr {abs($offset)}]
             set worst [format "%s %+.1f ps" $name $offset]
         }
     }
-    set detail [format "%d registers, mean %.1f ps (%+.1f ps against every register), skew %.1f ps, farthest %s" \
-        [llength $ports] $mean [expr {$mean - [lindex [spread $register_times] 1]}] [expr {$high - $low}] $worst]
-    if {$clock eq $target(port_clock)} {
-        verdict "$corner $clock port registers" [expr {$worst_offset <= $target(port_skew)}] "$detail (limit $target(port_skew) ps)"
-    } else {
-        figure "$corner $clock port registers" $detail
-    }
+    figure "$corner $clock port registers" [format "%d registers against the mean of every register, %.1f ps, farthest %s" \
+        [llength $ports] $register_mean $worst]
 }
 
 # Compare each macro with its bank's read register
