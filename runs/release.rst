@@ -1,10 +1,94 @@
-Release 1.0 run
-===============
+Release runs
+============
 
-Release 1.0 is run release-2, a ``make signoff`` from a clean checkout of
-commit 01bb43b. The first attempt at the release, run release-1 on commit
-091f579, did not run the sign-off command inside make, so it is kept below as
-a record only.
+Release 1.1 is run release-3, a ``make signoff`` from a clean checkout of
+commit 0d57bf0. It replaces release 1.0, run release-2 on commit 01bb43b,
+whose layout missed setup by 24.7 ps at SS. The first attempt at release 1.0,
+run release-1 on commit 091f579, did not run the sign-off command inside make,
+so it is kept below as a record only.
+
+Run release-4 is ``make signoff`` of commit c1ce8b3, whose ECO first round
+is eco-22's, on release-3's ``8_final`` (see below).
+
+Run release-3
+-------------
+
+Run release-3 is ``make signoff`` from a clean checkout of commit 0d57bf0,
+whose flow is that of run eco-19, with ``build/`` empty. It ran
+``THREADS=8 make grt``, then ``THREADS=12 make finish``, then ``THREADS=8
+make signoff SIGNOFF_ARGS="--record -j 4"``, as rebuild-1 had run the first
+two, so that ``8_final`` could be compared with release-2's.
+
+=====  =====================================================================
+Time   Stage reached
+=====  =====================================================================
+19:28  Clean checkout of 0d57bf0, ``THREADS=8 make grt``
+19:36  ``5_place``
+19:42  ``6_cts``
+20:09  ``7_repair``, then ``THREADS=12 make finish``
+20:39  ``7_route``
+20:40  ``8_final``, then ``THREADS=8 make signoff SIGNOFF_ARGS="--record -j 4"``
+20:56  ``9_split``, the ECO's first round, routed clean in its first attempt
+21:37  ``9_eco``, routed clean in its second attempt
+21:47  ``9_final`` and the views
+22:21  Sign-off command finished
+22:29  Own checks finished, and ``make signoff`` exited with status 1
+=====  =====================================================================
+
+Every stage up to ``8_final`` repeated release-2 and rebuild-1 to the
+picosecond (setup -289.39 ps at the first global route, repair rounds ending
+at -108.8, -201.1 and -129.7 ps, and -53.52 ps at ``8_final``), and the ECO
+repeated eco-19: 30 clock nets split, 60 drivers sized up, setup passes
+ending at -22.8, -24.1, -16.9 and +7.5 ps on the extraction, and the same
+DRT-1231 stop on ``g_entry[3].data[186]_reg/SI`` in the second round's first
+attempt. The whole run took 3 hours 1 minute.
+
+Sign-off ran for 34 minutes and ended::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 55 pins over; worst _077956_/B 0.5832 ns (at most 0.32)
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.053023 ns (at most 0.05), u_gather_result.u_queue.g_entry[0].data[55]_reg/CLK at 0.4673, mean 0.4142; 2 of 2886 port registers over
+            fail slew/func/TT: 100.26 ps (at most 60), u_gather_result.assembly[217]_reg/CLK; 14 of 10099 pins over
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN minke_vxu (not signed off): 25 passed; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup passes in both modes at every corner (+12.7, +104.4 and +147.2 ps in
+``func`` at SS, TT and FF, +524.2 ps in ``shift`` at SS) and hold too (+14.0,
++13.4 and +7.2 ps). IR drop is 1.13%, power at TT 90.34 mW (47.04 mW of it in
+the macros, an estimate), and DRC, LVS, routing, equivalence, the bench,
+coverage and mutants pass. Every figure equals eco-19's. The ``--record``
+option wrote the run's 22 recorded figures to ``runs/signoff.csv``.
+
+The own checks ran on ``9_final`` in the same make. The clock-tree check of
+commit 0d57bf0 still judged the port registers against their own mean.
+
+==================  ==============================================================  =======
+Check               Result                                                          Verdict
+==================  ==============================================================  =======
+Scan shift          17 chains flush                                                 pass
+Idle power          21.73% at SS (7.822 of 36.001 mW), 18.99% at TT (8.191 of       fail
+                    43.133 mW)
+Clock tree          port registers up to 69.4 ps from their own mean at SS and      fail
+                    56.9 ps at FF (``g_entry[0].data[55]_reg``), on sign-off's
+                    parasitics
+Cells and outline   1,039 SLVT of 72,571 cells (1.4%), aspect 1.702, start 46.0%    pass
+Four-state reset    no control output unknown after reset                           pass
+==================  ==============================================================  =======
+
+The current clock-tree check, run afterwards on the same ``9_final`` with
+sign-off's parasitics, gives the latest ``clk`` pin at 487.3 ps at SS against
+400 ps and a register spread of 113.5 ps against 100 ps, both failing, and
+reports the farthest port register 53.0 ps after the mean of every register
+at SS, 46.9 ps at TT and 42.8 ps at FF, as sign-off does. ``make check-views``
+read every view back in fresh sessions and passed, with none left unread.
+
+The worst setup path at SS (``gwb_ready`` to ``lsu_gth_ready_reg``, +12.7 ps)
+and the worst hold path at FF (``u_scan.s2_data[81]_reg`` to
+``u_scan.s3_data[113]_reg``, +7.2 ps) are in ``worst_paths.txt``, cut from
+sign-off's timing reports. ``runs/layout.png`` is this run's ``9_final``, and
+``runs/congestion.png``, the map of its repaired global route, is the same as
+release-2's.
 
 Run release-2
 -------------
@@ -108,8 +192,8 @@ pending row that still stood for it (``nothing fails under the pending row
 minke_vxu:record: remove the row``), and the row is removed, so later runs
 compare their figures with release-2's.
 
-The worst setup and hold paths are cut from sign-off's reports into
-``worst_paths.txt``. The worst setup path is launched from
+The worst setup and hold paths were cut from sign-off's reports into
+``worst_paths.txt``, which now holds release-3's. The worst setup path was launched from
 ``bank_rdata[117]_reg`` in the first channel by the leaf buffer
 ``clkbuf_4_5__f_g_bank[0].u_bank.read_clk``, which stands at the edge of the
 second channel, so the register's clock arrives at 476.1 ps with 110.5 ps of

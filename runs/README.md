@@ -54,6 +54,9 @@ extracted parasitics.
 | eco-19 | constraints read after the extraction, no clock split in the second round, re-estimate after the driver swaps; both rounds on rebuild-1's `8_final` | whole sign-off run and own checks | +12.7 (extracted, SS) | 0 | +14.0 at SS, +13.4 at TT, +7.2 at FF | | 0 after both ECO routes | 21,216 | [eco.rst](eco.rst) |
 | eco-18 | eco-19's changes with gate moves and per-cluster buffer copies in the first round | partial sign-off (parasitics, slack, clocks, electrical) | +11.2 (extracted, SS) | 0 | +9.2 at SS, +14.5 at TT, +4.8 at FF | | 0 after both ECO routes | not read | [eco.rst](eco.rst) |
 | eco-20 | eco-18 with data repeaters on the nets left over the slew limit | stopped in its second ECO route attempt (memory) | -24.6 (ECO estimate on the extraction read again) | | | | 18 when stopped | | [eco.rst](eco.rst) |
+| release-3 | 0d57bf0 (RTL d3e0350), `make signoff` from a clean checkout, eco-19's flow, release 1.1 | whole sign-off run and own checks | +12.7 (extracted, SS) | 0 | +14.0 at SS, +13.4 at TT, +7.2 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,216 | [release.rst](release.rst) |
+| eco-21 | gate moves where no register is early, buffer moves with their last cluster, copies for every cluster; first round on rebuild-1's `8_final` | second ECO round's route, stopped in its third attempt | -35.4 (ECO estimate on the extraction read again) | | | | not finished | | [eco.rst](eco.rst) |
+| eco-22 | eco-21 with buffer moves only 20 um from every sink; first round on rebuild-1's `8_final` | first ECO round routed, clocks read on its extraction | not read | | | | 0 after the first ECO route | | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
@@ -62,5 +65,5 @@ The congestion map of route-2, from its repaired global route, is
 [congestion.png](congestion.png).
 
 [signoff.csv](signoff.csv) is written by `signoff run --record` and holds the
-figures of release-2's sign-off, which later runs are compared with. It
-records figures, not a pass: release-2 is not signed off.
+figures of release-3's sign-off, which later runs are compared with. It
+records figures, not a pass: release-3 is not signed off.
