@@ -236,3 +236,18 @@ balances it again after it. Neither form was carried past the tree stage, and
 the tree stage is unchanged. A next attempt must keep the parent's delay, for
 instance by sizing each copy and the parent to the new loads, and be judged on
 the same global-route figures.
+
+The clock-tree check after release 1.0
+--------------------------------------
+
+Up to run release-3 the clock-tree check judged the port registers against
+their own mean, while sign-off and the plan take the mean of every ``clk``
+register, so the check read 69.4 ps at SS where sign-off read 53.0 ps on the
+same layout (eco-19). Sign-off judges that skew, so the check now reports it
+as a figure against the mean of every register, and it gives sign-off's
+figures at all three corners on release-3 (53.0, 46.9 and 42.8 ps). Its
+verdicts are now the plan's insertion delay of at most 400 ps and register
+spread of at most 100 ps at SS, which sign-off does not measure. On release-3
+they fail at 487.3 ps and 113.5 ps. The bad case (eight buffers in front of
+an issue operand register's clock pin) fails with that register named as the
+latest pin, at 553.3 ps on eco-19's layout.

@@ -8,7 +8,8 @@ run release-1 on commit 091f579, did not run the sign-off command inside make,
 so it is kept below as a record only.
 
 Run release-4 is ``make signoff`` of commit c1ce8b3, whose ECO first round
-is eco-22's, on release-3's ``8_final`` (see below).
+is eco-22's, on release-3's ``8_final`` (see below). It missed setup, so its
+ECO was taken back and its layout is not released.
 
 Run release-3
 -------------
@@ -89,6 +90,49 @@ and the worst hold path at FF (``u_scan.s2_data[81]_reg`` to
 sign-off's timing reports. ``runs/layout.png`` is this run's ``9_final``, and
 ``runs/congestion.png``, the map of its repaired global route, is the same as
 release-2's.
+
+Run release-4
+-------------
+
+Run release-4 tested the ECO first round of run eco-22 (commit c1ce8b3)
+through the whole sign-off. It is not a clean-checkout run. Release-3's
+checkout was copied without its ECO stages, views and sign-off folders,
+moved to c1ce8b3 at 22:25, and ``THREADS=8 make signoff SIGNOFF_ARGS="--record
+-j 4"`` remade ``9_split`` and everything after it. No stage before the ECO
+depends on a file that differs between the two commits.
+
+The first round repeated eco-22 to the picosecond, although eco-22 had routed
+on four threads and release-4 on eight. The second round repaired setup to
+-45.0, -45.7, -34.6 and -34.0 ps on the extraction (release-3: +7.5 ps) and
+routed 1,256 nets. Its route stopped on pins without an access point in its
+first two attempts (``g_entry[3].data[186]_reg/SI``, then
+``g_entry[1].data[56]_reg/SI``) and was clean in the third, at 23:48. The
+final session read -11.73 ps of setup at SS (release-3: +12.74 ps).
+
+Sign-off agreed::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.011727 ns (at least 0), u_lsu_ports.u_drain.head_slot_reg/QN to g_bank[0].u_bank.u_sram.u_macro/wd_in[34]; 2 of 21359 endpoints miss, by 0.01244 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 55 pins over; worst _077956_/A 0.6115 ns (at most 0.32)
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row minke_vxu:clocks: remove the row
+
+Every clock item passed: the farthest port register is 47.5 ps ahead of the
+mean at SS (``g_entry[0].data[67]_reg``), 36.8 ps at TT and 33.8 ps at FF, and
+no clock pin is over 60 ps at TT (worst 55.8 ps). The run ended
+``SIGNOFF FAIL minke_vxu (not signed off): 24 passed; failed: slack, clocks;
+open: electrical``, the clocks item failing only on its pending row. Setup passes at TT and FF
+(+109.0 and +152.5 ps) and in ``shift`` (+524.2 ps), and hold at every corner
+(+16.3, +12.7 and +4.7 ps). Slew is 55, 48 and 59 pins at SS, TT and FF.
+
+The failing path runs from the drain request buffer at the east end to the
+write data of bank 0's macro at the west end. Why the second round's repair
+ended at -34.0 ps, against release-3's +7.5 ps, was not traced, and the clock
+arrivals at the path's two ends were not compared with release-3's. The first
+round's clock changes are kept in commit c1ce8b3 for a later attempt that
+repairs setup with them, and the flow's ECO is eco-19's again, so that
+``make signoff`` rebuilds release 1.1.
 
 Run release-2
 -------------

@@ -47,14 +47,17 @@ sessions of the same run.
 | Coverage | 90% of lines and branches | 100% and 100% | release-3 |
 | Mutants | 85% of all and 70% of control | 100% and 95% | release-3 |
 
-The current commit's ECO differs from release 1.1's in its first round only.
-It copies the driver for every cluster of slow clock sinks, moves a clock gate
-toward its subtree only when none of its registers is early, and moves a
-buffer that lies more than 20 um from all its sinks. On release 1.1's routed
-database before the ECO, that first round left the farthest port register
-48.1 ps from the mean at SS and no clock pin over 60 ps at TT, on its own
-extraction (run eco-22, `runs/eco.rst`). Its sign-off is run release-4
-(`runs/release.rst`).
+`make signoff` on the current commit rebuilds release 1.1. An ECO first round
+that copies the driver for every cluster of slow clock sinks and moves only
+the clock gates whose registers are all late (commit c1ce8b3) left the
+farthest port register 48.1 ps from the mean at SS and no clock pin over
+60 ps at TT on its own extraction (run eco-22), but in its whole sign-off
+(run release-4) setup missed by 11.7 ps at SS on two endpoints, so it was
+taken back (`runs/release.rst`, `runs/eco.rst`). With a copy of each
+broadcast buffer per channel added to its second round (run eco-23, commit
+2fbba71), a partial sign-off (parasitics, slack, clocks, electrical) passed
+setup and hold at every corner and both clock limits, and left 32 slew pins
+at SS. That ECO has had no whole sign-off run yet.
 
 ## Release 1.1
 

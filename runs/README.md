@@ -57,6 +57,8 @@ extracted parasitics.
 | release-3 | 0d57bf0 (RTL d3e0350), `make signoff` from a clean checkout, eco-19's flow, release 1.1 | whole sign-off run and own checks | +12.7 (extracted, SS) | 0 | +14.0 at SS, +13.4 at TT, +7.2 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,216 | [release.rst](release.rst) |
 | eco-21 | gate moves where no register is early, buffer moves with their last cluster, copies for every cluster; first round on rebuild-1's `8_final` | second ECO round's route, stopped in its third attempt | -35.4 (ECO estimate on the extraction read again) | | | | not finished | | [eco.rst](eco.rst) |
 | eco-22 | eco-21 with buffer moves only 20 um from every sink; first round on rebuild-1's `8_final` | first ECO round routed, clocks read on its extraction | not read | | | | 0 after the first ECO route | | [eco.rst](eco.rst) |
+| release-4 | c1ce8b3 (eco-22's first round) on release-3's `8_final`, `make signoff` in a copy of release-3's checkout | whole sign-off run and own checks | -11.7 (extracted, SS) | -0.012 | +16.3 at SS, +12.7 at TT, +4.7 at FF | | 0 after both ECO routes | 21,225 | [release.rst](release.rst) |
+| eco-23 | 2fbba71: eco-22's first round, broadcast buffers copied per channel in the second | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | | 0 after both ECO routes | 21,229 | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
