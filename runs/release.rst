@@ -122,7 +122,13 @@ Every clock item passed: the farthest port register is 47.5 ps ahead of the
 mean at SS (``g_entry[0].data[67]_reg``), 36.8 ps at TT and 33.8 ps at FF, and
 no clock pin is over 60 ps at TT (worst 55.8 ps). The run ended
 ``SIGNOFF FAIL minke_vxu (not signed off): 24 passed; failed: slack, clocks;
-open: electrical``, the clocks item failing only on its pending row. Setup passes at TT and FF
+open: electrical``, the clocks item failing only on its pending row.
+
+The own checks ran in the same make, which ended at 00:39. The scan shift,
+cells (1,131 SLVT of 72,652 cells, 1.6%) and four-state checks pass. Idle
+power is 21.83% at SS (7.866 of 36.038 mW) and 19.08% at TT, and the clock
+tree's latest ``clk`` pin is at 477.0 ps at SS with a register spread of
+115.6 ps, both failing as in release-3. Setup passes at TT and FF
 (+109.0 and +152.5 ps) and in ``shift`` (+524.2 ps), and hold at every corner
 (+16.3, +12.7 and +4.7 ps). Slew is 55, 48 and 59 pins at SS, TT and FF.
 
