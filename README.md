@@ -47,7 +47,7 @@ sessions of the same run.
 | Coverage | 90% of lines and branches | 100% and 100% | release-3 |
 | Mutants | 85% of all and 70% of control | 100% and 95% | release-3 |
 
-`make signoff` on the current commit rebuilds release 1.1. An ECO first round
+`make signoff` on the current commit rebuilds release 1.1's layout. An ECO first round
 that copies the driver for every cluster of slow clock sinks and moves only
 the clock gates whose registers are all late (commit c1ce8b3) left the
 farthest port register 48.1 ps from the mean at SS and no clock pin over
