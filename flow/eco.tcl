@@ -31,10 +31,15 @@ global_route -start_incremental
 # Read the extracted parasitics for each corner
 # The kit has one set of extraction rules, so both corners take the final stage's extraction. The
 # placement estimate underneath is what a net that a move changes falls back to.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$eco_input.spef
+proc read_extraction {} {
+    global build_dir eco_input
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$eco_input.spef
+    }
 }
+
+estimate_parasitics -placement
+read_extraction
 
 # Read the constraints on the extracted clock arrivals
 # The port budgets count from the register nearest the mean clock arrival, which is chosen when the
@@ -49,13 +54,13 @@ report_worst_slack -min
 # A clock leaf net is split just above the clock slew limit, since its slow edge also makes its registers
 # late. A clock net that feeds only buffers and gates is split only where its wire delay is larger than a
 # repeater's: the long gated nets from the root gates to their subtrees made the gather queue registers
-# 78 ps late at SS (run release-2). The far sinks move to a repeater halfway to the driver, or among them
-# where halfway lies on a macro, or else beside the macros, because the legalizer would otherwise put it
-# back beside the driver. Macro clock nets are left as they are, since their delay chains set the macros'
-# arrival, and so are the nets of repeaters and copies from an earlier round: in run eco-7 a second
-# repeater in series made the APB request synchronizer 26 ps later and the worst port register at SS
-# (79.0 ps from the mean). Data nets are not split: in run eco-6 their repeaters' input wires, routed
-# through the foot of the band, reached 571 ps of slew and setup fell to -168 ps.
+# 78 ps late at SS (run release-2). The far sinks move to a copy of the driver halfway to it, or among
+# them where halfway lies on a macro, or else beside the macros, because the legalizer would otherwise put
+# it back beside the driver. Macro clock nets are left as they are, since their delay chains set the
+# macros' arrival, and so are the nets of copies from an earlier round: in run eco-7 a second repeater in
+# series made the APB request synchronizer 26 ps later and the worst port register at SS (79.0 ps from
+# the mean). Data nets are not split: in run eco-6 their repeaters' input wires, routed through the foot
+# of the band, reached 571 ps of slew and setup fell to -168 ps.
 proc pin_slew {pin} {
     set slew 0
     foreach property {slew_max_rise slew_max_fall} {
@@ -161,6 +166,40 @@ proc off_macro {x y} {
     lrange $best 1 2
 }
 
+# Find the register clock pins below a clock net
+proc subtree_registers {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+proc clock_arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+# Take the mean clock arrival of the core registers
+# Sign-off holds every port register to 50 ps of this mean.
+set arrivals [lmap iterm [subtree_registers [[$block findBTerm clk] getNet]] {clock_arrival $iterm}]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "eco: %d core register clock pins, mean arrival %.1f ps" [llength $arrivals] $register_mean]
+
 set splits {}
 foreach net [expr {$eco_split ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
@@ -188,7 +227,25 @@ foreach net [expr {$eco_split ? [$block getNets] : {}}] {
     if {$worst <= $limit} continue
 
     # Keep the nearer half on the driver when every sink is slow
-    if {[llength $slow] == [llength $sinks] && [llength $sinks] > 1} {
+    # A buffer or a clock gate whose nearest sink is more than 20 um away moves itself with its last
+    # cluster instead: a gather lane buffer 40 um from every register kept five of them over the clock
+    # slew limit in run eco-18. A buffer among its sinks stays, since moved halfway toward its own driver
+    # it left 17 queue control registers of the root net over the limit (run eco-21).
+    set all_slow [expr {[llength $slow] == [llength $sinks]}]
+    set movable [regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]
+    if {$movable && [llength $sinks] > 1} {
+        lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
+        set nearest ""
+        foreach iterm $sinks {
+            lassign [box_centre [[$iterm getInst] getBBox]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set movable [expr {$nearest > 20 * $dbu}]
+    }
+    if {$all_slow && [llength $sinks] > 1 && !$movable} {
         lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
         set by_distance {}
         foreach iterm $sinks {
@@ -197,23 +254,50 @@ foreach net [expr {$eco_split ? [$block getNets] : {}}] {
         }
         set by_distance [lsort -real -index 0 $by_distance]
         set slow [lmap entry [lrange $by_distance [expr {[llength $sinks] / 2}] end] {lindex $entry 1}]
+        set all_slow 0
     }
-    set copy 0
-    if {[sink_spread $slow] > 50 * $dbu} {
-        set slow [slowest_cluster $slow]
-        set copy [string match BUF* [[[$driver getInst] getMaster] getName]]
+
+    # Move every cluster of slow sinks
+    # In run eco-15 only the slowest cluster moved, so the second round split a gather lane net again and
+    # repaired hold on its estimated arrivals, which missed by 3.4 ps at FF. Each cluster now moves in the
+    # first round, to a copy of a buffer or a clock gate, so that no register gets a stage more.
+    set copy [regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]
+    while {[llength $slow]} {
+        set cluster [expr {[sink_spread $slow] > 50 * $dbu ? [slowest_cluster $slow] : $slow}]
+        set rest {}
+        foreach iterm $slow {
+            if {$iterm ni $cluster} {
+                lappend rest $iterm
+            }
+        }
+        lappend splits [list $net $driver $cluster $worst $copy [expr {$all_slow && ![llength $rest]}]]
+        set slow $rest
     }
-    lappend splits [list $net $driver $slow $worst $copy]
 }
 
 set split_count 0
 set copy_count 0
 set moved_nets {}
 foreach split $splits {
-    lassign $split net driver slow worst copy
+    lassign $split net driver slow worst copy whole
+    set original [$driver getInst]
+    set output_pin [[$driver getMTerm] getName]
+
+    # Move a clock gate only when none of its registers is early
+    # A gate moved toward its subtree takes a repeater's delay and most of its input wire off every register
+    # below it. In run eco-18 the gather queue's output gate moved so, and a gather write-back register
+    # that had been 34 ps ahead of the mean of every register ended 65.3 ps ahead of it.
+    if {$copy && $whole && [string match ICG* [[$original getMaster] getName]]} {
+        set earliest [tcl::mathfunc::min {*}[lmap iterm [subtree_registers $net] {clock_arrival $iterm}]]
+        if {$earliest - $register_mean < -10} {
+            puts [format "eco: %s keeps its place, its earliest register is %+.1f ps from the mean" \
+                [$original getName] [expr {$earliest - $register_mean}]]
+            set copy 0
+        }
+    }
     if {$copy} {
-        set buffer [$driver getInst]
-        set parent [[$buffer findITerm A] getNet]
+        set clock_pin [expr {[string match ICG* [[$original getMaster] getName]] ? "CLK" : "A"}]
+        set parent [[$original findITerm $clock_pin] getNet]
         foreach iterm [$parent getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
@@ -244,27 +328,42 @@ foreach split $splits {
         continue
     }
 
-    # Copy the buffer for a far cluster instead of adding one in series
-    # The copy hangs on the buffer's input net, halfway between that net's driver and the cluster, so the
-    # cluster keeps its number of stages. In run eco-11 a repeater in series made the APB synchronizer 15 ps
-    # later than in eco-9, and after the first round of run eco-15 the copy had it 24 ps ahead of the mean of
-    # every register.
+    # Copy the driver for a cluster instead of adding a repeater in series
+    # The copy hangs on the driver's clock input net, halfway between that net's driver and the cluster,
+    # and a clock gate's copy shares its enables, so the cluster keeps its number of stages. In run eco-11 a
+    # repeater in series made the APB synchronizer 15 ps later than in eco-9.
+    # Move the driver itself when every sink goes
+    # Every clock gate drives a single buffer, the first of its subtree, so a copy would leave the gate
+    # unloaded. In run eco-15 a repeater in series on a gather queue entry's gate net made its port register
+    # 52.7 ps later than their mean.
+    if {$copy && $whole} {
+        $original setLocation [expr {int($x)}] [expr {int($y)}]
+        puts [format "eco: moved %s for %s (%.0f ps), %d sinks, to (%.1f, %.1f)" [$original getName] \
+            [$net getName] $worst [llength $slow] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr split_count
+        continue
+    }
     if {$copy} {
         set name "eco_clock_copy_$copy_count"
         incr copy_count
-        set copy_inst [odb::dbInst_create $block [$buffer getMaster] $name]
+        set copy_inst [odb::dbInst_create $block [$original getMaster] $name]
         set copy_net [odb::dbNet_create $block ${name}_net]
         $copy_net setSigType CLOCK
         $copy_inst setLocation [expr {int($x)}] [expr {int($y)}]
         $copy_inst setPlacementStatus PLACED
-        [$copy_inst findITerm A] connect $parent
-        [$copy_inst findITerm Y] connect $copy_net
+        foreach iterm [$original getITerms] {
+            set input_net [$iterm getNet]
+            if {[$iterm getIoType] eq "INPUT" && $input_net ne "NULL" && [$input_net getSigType] ni {POWER GROUND}} {
+                [$copy_inst findITerm [[$iterm getMTerm] getName]] connect $input_net
+            }
+        }
+        [$copy_inst findITerm $output_pin] connect $copy_net
         foreach iterm $slow {
             $iterm disconnect
             $iterm connect $copy_net
         }
         lappend moved_nets $net
-        puts [format "eco: copied %s for %s (%.0f ps), %d sinks to %s at (%.1f, %.1f)" [$buffer getName] \
+        puts [format "eco: copied %s for %s (%.0f ps), %d sinks to %s at (%.1f, %.1f)" [$original getName] \
             [$net getName] $worst [llength $slow] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
         incr split_count
         continue
@@ -285,6 +384,30 @@ puts "eco: $split_count clock nets split"
 # drivers take the strongest SLVT cell of their function on the extracted load, in the last round only.
 proc iterm_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc on_scan_enable {net} {
+    for {set level 0} {$level < 16} {incr level} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
 }
 
 set transition_limit 320
@@ -320,15 +443,139 @@ foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
 }
 puts "eco: $upsized drivers sized up for slew"
 
-# Estimate the parasitics again after the driver swaps
-# The swaps leave nets whose parasitics the resizer counts as invalid, and it then refuses to start
-# (EST-0104 in the second round of run eco-19). The extraction is read over the new estimate once more,
-# so only the new nets stay on their estimates.
-if {$upsized} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/$eco_input.spef
+# Give each channel its own copy of a broadcast buffer
+# A buffer that drives loads in several channels of the macro row, at the same height in each, reached
+# 390 to 583 ps of slew on up to 133 um of wire that climbs over the macros (run eco-19). Its loads are
+# grouped where they lie more than 20 um apart in x, every group but the nearest takes a copy of the
+# buffer among its loads on the buffer's input net, and that net's driver is sized up like the rest.
+# A net whose buffer is driven by a logic gate is left, since that gate's strongest cell (AOI21x1) would
+# then drive the longer input net.
+proc strongest_cell {master} {
+    global repair_flavor dont_use_cells
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_} $master -> function]} {
+        return ""
     }
+    foreach size {12f 12 8 6f 5 4 3 2 1} {
+        set stronger [[ord::get_db] findMaster ${function}x${size}_ASAP7_75t_$repair_flavor]
+        if {$stronger ne "NULL"} break
+    }
+    foreach pattern $dont_use_cells {
+        if {$stronger ne "NULL" && [string match $pattern [$stronger getName]]} {
+            return ""
+        }
+    }
+    expr {$stronger eq "NULL" || [$stronger getName] eq $master ? "" : [$stronger getName]}
+}
+
+set broadcast_copies 0
+foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set worst 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+            set worst [expr {max($worst, [pin_slew [iterm_pin $iterm]])}]
+        }
+    }
+    if {$driver eq "" || $worst <= $transition_limit || [llength $sinks] < 2} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [on_scan_enable $net]} continue
+
+    # Group the loads by x
+    set by_x [lsort -real -index 0 [lmap iterm $sinks {list [lindex [box_centre [[$iterm getInst] getBBox]] 0] $iterm}]]
+    set groups {}
+    set group {}
+    set last_x ""
+    foreach entry $by_x {
+        lassign $entry x iterm
+        if {$last_x ne "" && $x - $last_x > 20 * $dbu} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $iterm
+        set last_x $x
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} continue
+
+    # Keep the group nearest the buffer
+    lassign [box_centre [$buffer getBBox]] buffer_x buffer_y
+    set nearest ""
+    set nearest_distance ""
+    foreach group $groups {
+        foreach iterm $group {
+            lassign [box_centre [[$iterm getInst] getBBox]] x y
+            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest $group
+            }
+        }
+    }
+    # Copy only behind a buffer or an inverter, which can be sized up to drive the longer input net
+    set input_net [[$buffer findITerm A] getNet]
+    set upstream_cell ""
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set upstream_cell [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {![regexp {^(BUF|INV)} $upstream_cell]} continue
+    foreach group $groups {
+        if {$group eq $nearest} continue
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [box_centre [[$iterm getInst] getBBox]] sink_x sink_y
+            set x [expr {$x + $sink_x / double([llength $group])}]
+            set y [expr {$y + $sink_y / double([llength $group])}]
+        }
+        if {[on_macro $x $y]} {
+            lassign [off_macro $x $y] x y
+        }
+        if {$x eq ""} continue
+        set name "eco_broadcast_copy_$broadcast_copies"
+        incr broadcast_copies
+        set copy_inst [odb::dbInst_create $block [$buffer getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $copy_inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy_inst setPlacementStatus PLACED
+        [$copy_inst findITerm A] connect $input_net
+        [$copy_inst findITerm Y] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend moved_nets $net
+        puts [format "eco: copied %s for %s (%.0f ps), %d loads to %s at (%.1f, %.1f)" [$buffer getName] \
+            [$net getName] $worst [llength $group] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+
+    # Size up the input net's driver
+    foreach iterm [$input_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set upstream [$iterm getInst]
+        set stronger [strongest_cell [[$upstream getMaster] getName]]
+        if {$stronger ne ""} {
+            replace_cell [get_cells [$upstream getName]] [lindex [get_lib_cells */$stronger] 0]
+            puts "eco: [$input_net getName] driven by [$upstream getName] now $stronger"
+        }
+    }
+}
+puts "eco: $broadcast_copies broadcast buffers copied"
+incr upsized $broadcast_copies
+
+# Estimate the parasitics again after the edits
+# Cells moved, copied or swapped outside the resizer leave nets whose parasitics it counts as invalid,
+# and it then refuses to start (EST-0104). The extraction is read over the new estimate once more, so
+# only the new nets stay on their estimates.
+if {$split_count || $upsized} {
+    estimate_parasitics -placement
+    read_extraction
 }
 
 # Repair slew, capacitance, setup and hold
@@ -349,13 +596,6 @@ set_case_analysis 0 [get_ports scan_en]
 # eco-14's input one pass estimated +20.1 ps, the extraction read again gave -22.6 ps, and the route
 # gave -20.5 ps. Buffers are not removed, since the net that joins two routed ones would be timed on its
 # estimate until the next extraction.
-proc read_extraction {} {
-    global build_dir eco_input
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/$eco_input.spef
-    }
-}
-
 if {$eco_timing} {
     for {set pass 1} {$pass <= 4} {incr pass} {
         repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
