@@ -578,6 +578,103 @@ if {$split_count || $upsized} {
     read_extraction
 }
 
+# Put a repeater halfway along each net that stays over the slew limit
+# Sizing the driver and copying broadcast buffers left 11 nets over the limit at SS in run eco-23. Their
+# routes climb from one channel to the foot of the band and come down into another, at two to three
+# times their half perimeter, so halfway along that path lies at the band's foot or in a channel, where a
+# repeater splits the wire's delay in two. In run eco-6 repeaters halfway along the straight line landed
+# beside the macros, and their input wires were slower still.
+set row_top 0
+foreach macro [macro_instances] {
+    set row_top [expr {max($row_top, [[$macro getBBox] yMax] + $macro_halo)}]
+}
+
+proc macro_between {x1 x2} {
+    foreach macro [macro_instances] {
+        set box [$macro getBBox]
+        if {[$box xMin] >= min($x1, $x2) && [$box xMax] <= max($x1, $x2)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc route_path {driver_x driver_y x y} {
+    global row_top
+    if {$driver_y < $row_top && $y < $row_top && [macro_between $driver_x $x]} {
+        return [list [list $driver_x $driver_y] [list $driver_x $row_top] [list $x $row_top] [list $x $y]]
+    }
+    list [list $driver_x $driver_y] [list $x $driver_y] [list $x $y]
+}
+
+proc path_length {path} {
+    set length 0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+proc path_point {path distance} {
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$distance <= $step} {
+            set fraction [expr {$step > 0 ? $distance / double($step) : 0}]
+            return [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    lindex $path end
+}
+
+set slew_repeaters 0
+foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] || $net in $moved_nets} continue
+    set driver ""
+    set worst 0
+    set worst_iterm ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+            set slew [pin_slew [iterm_pin $iterm]]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_iterm $iterm
+            }
+        }
+    }
+    if {$driver eq "" || $worst <= $transition_limit} continue
+    lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
+    lassign [box_centre [[$worst_iterm getInst] getBBox]] worst_x worst_y
+    set path [route_path $driver_x $driver_y $worst_x $worst_y]
+    set half [expr {[path_length $path] / 2.0}]
+    lassign [path_point $path $half] x y
+    if {[on_macro $x $y]} {
+        lassign [off_macro $x $y] x y
+    }
+    if {$x eq ""} continue
+    set load_pins {}
+    foreach iterm $sinks {
+        lassign [box_centre [[$iterm getInst] getBBox]] sink_x sink_y
+        if {[path_length [route_path $driver_x $driver_y $sink_x $sink_y]] > $half} {
+            lappend load_pins [iterm_pin $iterm]
+        }
+    }
+    set name "eco_slew_repeater_$slew_repeaters"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$repair_flavor -load_pins $load_pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_net
+    puts [format "eco: %s (%.0f ps, %.0f um along its path) has %d of %d sinks behind %s at (%.1f, %.1f)" \
+        [$net getName] $worst [expr {2 * $half / $dbu}] [llength $load_pins] [llength $sinks] $name \
+        [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr slew_repeaters
+}
+puts "eco: $slew_repeaters repeaters on nets over the slew limit"
+
 # Repair slew, capacitance, setup and hold
 # A changed net is timed on its placement estimate until the extraction after the route. Slew is not
 # repaired past its limit: with a 20% slew margin beside a 20 ps setup margin (run eco-4) the repair
