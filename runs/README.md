@@ -59,6 +59,7 @@ extracted parasitics.
 | eco-22 | eco-21 with buffer moves only 20 um from every sink; first round on rebuild-1's `8_final` | first ECO round routed, clocks read on its extraction | not read | | | | 0 after the first ECO route | | [eco.rst](eco.rst) |
 | release-4 | c1ce8b3 (eco-22's first round) on release-3's `8_final`, `make signoff` in a copy of release-3's checkout | whole sign-off run and own checks | -11.7 (extracted, SS) | -0.012 | +16.3 at SS, +12.7 at TT, +4.7 at FF | | 0 after both ECO routes | 21,225 | [release.rst](release.rst) |
 | eco-23 | 2fbba71: eco-22's first round, broadcast buffers copied per channel in the second | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | | 0 after both ECO routes | 21,229 | [eco.rst](eco.rst) |
+| eco-24 | d9b5733: eco-23 with a repeater halfway along the modelled route of each net left over the slew limit, second round on eco-23's first | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.0 at SS, +12.2 at TT, +5.3 at FF | | 0 after the second ECO route | 21,232 | [eco.rst](eco.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
