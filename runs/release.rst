@@ -1,15 +1,93 @@
 Release runs
 ============
 
-Release 1.1 is run release-3, a ``make signoff`` from a clean checkout of
-commit 0d57bf0. It replaces release 1.0, run release-2 on commit 01bb43b,
-whose layout missed setup by 24.7 ps at SS. The first attempt at release 1.0,
-run release-1 on commit 091f579, did not run the sign-off command inside make,
-so it is kept below as a record only.
+Release 1.2 is run release-5, a ``make signoff`` from a clean checkout of
+commit 75ff0ab, whose ECO is that of run eco-23. It replaces release 1.1, run
+release-3 on commit 0d57bf0, which left the clock limits and 55 slew pins
+open. Release 1.0 was run release-2 on commit 01bb43b, whose layout missed
+setup by 24.7 ps at SS. The first attempt at release 1.0, run release-1 on
+commit 091f579, did not run the sign-off command inside make, so it is kept
+below as a record only.
 
 Run release-4 is ``make signoff`` of commit c1ce8b3, whose ECO first round
 is eco-22's, on release-3's ``8_final`` (see below). It missed setup, so its
 ECO was taken back and its layout is not released.
+
+Run release-5
+-------------
+
+Run release-5 is ``make signoff`` from a clean checkout of commit 75ff0ab,
+with ``build/`` empty, run as release-3 was: ``THREADS=8 make grt``, then
+``THREADS=12 make finish``, then ``THREADS=8 make signoff
+SIGNOFF_ARGS="--record -j 4"``.
+
+=====  =====================================================================
+Time   Stage reached
+=====  =====================================================================
+01:15  Clean checkout of 75ff0ab, ``THREADS=8 make grt``
+01:24  ``5_place``
+01:32  ``6_cts``
+02:10  ``7_repair``, then ``THREADS=12 make finish``
+02:48  ``7_route`` and ``8_final``, then ``THREADS=8 make signoff SIGNOFF_ARGS="--record -j 4"``
+03:09  ``9_split``, the ECO's first round, routed clean in its first attempt
+04:20  ``9_eco``, routed clean in its third attempt
+04:32  ``9_final`` and the views
+05:07  Sign-off command finished
+05:15  Own checks finished, and ``make signoff`` exited with status 1
+=====  =====================================================================
+
+Every stage up to ``8_final`` repeated release-3 to the picosecond (-53.52 ps
+of setup at ``8_final``), and the ECO repeated eco-23: 37 clock nets split in
+the first round, 59 drivers sized up and 7 broadcast buffers copied in the
+second, setup passes ending at -45.0, -45.7, -34.6 and -34.0 ps on the
+extraction, and the second round's route stopping on
+``g_entry[3].data[186]_reg/SI`` and then ``g_entry[1].data[56]_reg/SI``
+(DRT-1231) before its clean third attempt. The whole run took 4 hours.
+
+Sign-off ran for 35 minutes and ended::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 32 pins over; worst _056456_/A 0.4545 ns (at most 0.32), place15746/A 0.3659 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN minke_vxu (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup passes in both modes at every corner (+10.9, +108.2 and +151.6 ps in
+``func`` at SS, TT and FF, +524.2 ps in ``shift`` at SS) and hold too (+16.2,
++12.7 and +6.2 ps). Both clock limits pass: the farthest port register is
+47.3 ps ahead of the mean of every register at SS, and the slowest clock pin
+at TT has 55.8 ps of slew. Slew is left on 32 pins at SS (29 at TT, 38 at FF).
+IR drop is 1.13%, power at TT 90.39 mW (47.04 mW of it in the macros, an
+estimate), and DRC, LVS, routing, equivalence, the bench, coverage and
+mutants pass. Every sign-off figure equals eco-23's partial sign-off. The
+``--record`` option wrote the run's 22 recorded figures to
+``runs/signoff.csv``. The lock item reads ``not applicable`` because the
+clean checkout has no lock beside it, as in release-3.
+
+The own checks ran on ``9_final`` in the same make.
+
+==================  ==============================================================  =======
+Check               Result                                                          Verdict
+==================  ==============================================================  =======
+Scan shift          17 chains flush                                                 pass
+Idle power          21.86% at SS (7.881 of 36.057 mW), 19.10% at TT (8.249 of       fail
+                    43.185 mW)
+Clock tree          latest ``clk`` pin 476.5 ps at SS against 400 ps                fail
+                    (``u_gather_result.assembly[191]_reg``), registers 361.4 to
+                    476.5 ps (spread 115.1 ps against 100 ps); FF passes
+Cells and outline   1,142 SLVT of 72,674 cells (1.6%), aspect 1.702, start 46.0%    pass
+Four-state reset    no control output unknown after reset                           pass
+==================  ==============================================================  =======
+
+``make check-views`` read every view back in fresh sessions and passed, with
+none left unread.
+
+The worst setup path at SS and the worst hold path at FF are in
+``worst_paths.txt``, cut from sign-off's timing reports of this run.
+``runs/layout.png`` is this run's ``9_final``, and ``runs/congestion.png``,
+the map of its repaired global route, is the same as release-2's, since
+every stage up to it repeated release-2.
 
 Run release-3
 -------------

@@ -7,68 +7,64 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. Release 1.1 (sources at commit 0d57bf0) is
-the layout of run release-3, a `make signoff` from a clean checkout
-(`runs/release.rst`). Its sign-off ended with SIGNOFF OPEN: setup and hold
-pass in both modes at every corner, and every check passed except the two
-that stand in `signoff/pending`, slew on 55 pins and the clock tree (one port
-register 3.0 ps past its limit and 14 clock pins over the clock slew limit).
+The design is **not signed off**. Release 1.2 (sources at commit 75ff0ab) is
+the layout of run release-5, a `make signoff` from a clean checkout
+(`runs/release.rst`). Its sign-off ended with SIGNOFF OPEN: setup, hold and
+both clock limits pass in both modes at every corner, and every check passed
+except slew, which stands in `signoff/pending` with 32 pins over the limit.
 The project's own checks add two misses, idle power and the plan's clock
 insertion and spread targets. Figures through the SRAM macros are estimates,
 because the macro has a typical timing view and no power view.
 
-Rows marked release-3 are sign-off's figures and the project's own checks in
-that run, and rows marked release-3 with a stage name come from the flow's own
+Rows marked release-5 are sign-off's figures and the project's own checks in
+that run, and rows marked release-5 with a stage name come from the flow's own
 sessions of the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-3 |
-| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-3 |
-| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-3 |
-| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-3 |
-| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps), no overflow | release-3, `7_repair` |
-| Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-3, `8_final` |
-| Setup, `func`, SS | slack at least 0 | +12.7 ps | release-3 |
-| Setup, `func`, TT and FF; `shift` | slack at least 0 | +104.4 ps and +147.2 ps; +524.2 ps at SS | release-3 |
-| Hold, SS, TT and FF | slack at least 0 | +14.0, +13.4 and +7.2 ps | release-3 |
-| Slew | at most 320 ps | 55 pins over at SS, worst 583 ps (48 at TT, 56 at FF) | release-3 |
-| Router violations | none | 0 after detailed route and after both ECO rounds | release-3 |
-| Port-register skew | at most 50 ps from the mean of every register | 53.0 ps at SS (2 of 2,886 registers), 46.9 ps at TT, 42.8 ps at FF | release-3 |
-| Clock slew | at most 60 ps at TT | 14 of 10,099 clock pins over, worst 100.3 ps | release-3 |
-| Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 487.3 ps; registers 373.8 to 487.3 ps, spread 113.5 ps | `scripts/check_clock_tree.tcl` on release-3's `9_final` and sign-off's parasitics |
-| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-3 |
-| Starting utilization | 46% | 46.0% (50.0% final) | `scripts/check_cells.tcl`, release-3 |
-| Static IR drop | at most 3% per rail | 1.13% (estimate, fed over the M9 pins) | release-3 |
-| SLVT share | at most 25% of cells | 1.4% (1,039 of 72,571 cells) | `scripts/check_cells.tcl`, release-3 |
-| Idle power | at most 15% of full load at SS | 21.73% at SS (7.822 of 36.001 mW), 18.99% at TT (8.191 of 43.133 mW) | `scripts/check_power_ratio.sh`, release-3 |
-| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-3 |
-| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-3 |
-| Coverage | 90% of lines and branches | 100% and 100% | release-3 |
-| Mutants | 85% of all and 70% of control | 100% and 95% | release-3 |
+| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-5 |
+| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-5 |
+| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-5 |
+| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-5 |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps), no overflow | release-5, `7_repair` |
+| Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-5, `8_final` |
+| Setup, `func`, SS | slack at least 0 | +10.9 ps | release-5 |
+| Setup, `func`, TT and FF; `shift` | slack at least 0 | +108.2 ps and +151.6 ps; +524.2 ps at SS | release-5 |
+| Hold, SS, TT and FF | slack at least 0 | +16.2, +12.7 and +6.2 ps | release-5 |
+| Slew | at most 320 ps | 32 pins over at SS, worst 454.5 ps (29 at TT, 38 at FF) | release-5 |
+| Router violations | none | 0 after detailed route and after both ECO rounds | release-5 |
+| Port-register skew | at most 50 ps from the mean of every register | 47.3 ps at SS (ahead of the mean), 36.7 ps at TT, 33.8 ps at FF | release-5 |
+| Clock slew | at most 60 ps at TT | 0 clock pins over, worst 55.8 ps | release-5 |
+| Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 476.5 ps; registers 361.4 to 476.5 ps, spread 115.1 ps | `scripts/check_clock_tree.tcl`, release-5 |
+| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-5 |
+| Starting utilization | 46% | 46.0% (50.0% final) | `scripts/check_cells.tcl`, release-5 |
+| Static IR drop | at most 3% per rail | 1.13% (estimate, fed over the M9 pins) | release-5 |
+| SLVT share | at most 25% of cells | 1.6% (1,142 of 72,674 cells) | `scripts/check_cells.tcl`, release-5 |
+| Idle power | at most 15% of full load at SS | 21.86% at SS (7.881 of 36.057 mW), 19.10% at TT (8.249 of 43.185 mW) | `scripts/check_power_ratio.sh`, release-5 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-5 |
+| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-5 |
+| Coverage | 90% of lines and branches | 100% and 100% | release-5 |
+| Mutants | 85% of all and 70% of control | 100% and 95% | release-5 |
 
-`make signoff` on the current commit rebuilds release 1.1's layout. An ECO first round
-that copies the driver for every cluster of slow clock sinks and moves only
-the clock gates whose registers are all late (commit c1ce8b3) left the
-farthest port register 48.1 ps from the mean at SS and no clock pin over
-60 ps at TT on its own extraction (run eco-22), but in its whole sign-off
-(run release-4) setup missed by 11.7 ps at SS on two endpoints, so it was
-taken back (`runs/release.rst`, `runs/eco.rst`). With a copy of each
-broadcast buffer per channel added to its second round (run eco-23, commit
-2fbba71), a partial sign-off (parasitics, slack, clocks, electrical) passed
-setup and hold at every corner and both clock limits, and left 32 slew pins
-at SS. That ECO has had no whole sign-off run yet.
+`make signoff` on the current commit runs the ECO of run eco-24, which adds
+to release 1.2's second round a repeater halfway along the expected route of
+each net that stays over the slew limit (commit d9b5733). On release 1.2's
+first ECO round its partial sign-off (parasitics, slack, clocks, electrical)
+left 5 slew pins at SS, worst 339.7 ps, with setup (+10.9 ps), hold and both
+clock limits passing (`runs/eco.rst`). That ECO has had no whole sign-off run
+and no own checks yet.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 0d57bf0, built by run release-3 (`runs/release.rst`).
+Release 1.2 is commit 75ff0ab, built by run release-5 (`runs/release.rst`).
 Its hand-off views are built by `make views` from `9_final` and read back by
 `make check-views` (`doc/integration.rst`, section Views), which read every
-view of release-3 in fresh sessions and passed, with none left unread. It is
-not signed off: its sign-off ended with SIGNOFF OPEN on the misses above,
-which stand in `signoff/pending`. Release 1.0 (commit 01bb43b, run release-2)
-missed setup by 24.7 ps at SS on the same routed database before the ECO,
-and release 1.1 replaces it.
+view of release-5 in fresh sessions and passed, with none left unread. It is
+not signed off: its sign-off ended with SIGNOFF OPEN on the slew pins
+above, which stand in `signoff/pending` with the own checks' two misses.
+Release 1.1 (commit 0d57bf0, run release-3) also missed both clock limits and
+left 55 slew pins, and release 1.0 (commit 01bb43b, run release-2) missed
+setup by 24.7 ps at SS. Release 1.2 replaces them.
 
 ## RTL freeze
 
@@ -135,21 +131,19 @@ estimates that the failing paths' nets exceed two to three times once routed.
 The constraints are read after the extraction, so that the port budgets count
 from the same register as sign-off's.
 
-With that, run release-3 passes setup and hold in both modes at every corner
-(+12.7 ps setup at SS, +7.2 ps hold at FF). The clock tree misses in two
-places. Fourteen gather assembly registers stay on a lane buffer that stands
-40 to 70 um from all of them, and since every sink of that net was slow, the
-first ECO round kept the nearer half on it, so they are over the clock slew
-limit at TT. A gather queue entry register sits behind two clock repeaters in
-series and is 53.0 ps after the mean of every register at SS. The 55 slew
-pins are on 16 nets. Eleven are driven by a BUFx12f that broadcasts one
-signal to loads at the same height in several channels of the macro row, over
-77 to 133 um of wire that climbs over the macros, two by scan flops, and one
-by the scan-enable buffer of 65 scan flops and clock gates. Repeaters on such
-nets made setup worse halfway along their straight line (run eco-6), crowded
-the foot of the band at the top of the channels (run eco-13, 30,434 router
-violations), and on their modelled route (run eco-20) did not route within
-the session (`runs/eco.rst`).
+With that, run release-5 passes setup and hold in both modes at every corner
+(+10.9 ps setup at SS, +6.2 ps hold at FF) and both clock limits. Its first
+ECO round copies the driving buffer for every cluster of slow clock sinks and
+moves a clock gate toward its subtree only when none of its registers is
+early, and its second round gives each channel its own copy of a buffer that
+broadcasts one signal to loads in several channels of the macro row. The 32
+slew pins left are on 11 nets. Nine carry a signal from a buffer in one
+channel to loads in another, over wire that climbs to the foot of the band
+and down again, and two are scan flop outputs. Repeaters on such nets made
+setup worse halfway along their straight line (run eco-6) and crowded the
+foot of the band at the top of the channels (run eco-13, 30,434 router
+violations). On the path that their route is expected to take (run eco-24)
+they left 5 pins in a partial sign-off (`runs/eco.rst`).
 
 On release 1.0's layout (run release-2) sign-off found setup, slew and the
 clock tree open, all on nets and tree branches between cells in different
@@ -167,7 +161,7 @@ of the leaf buffers in the ECO (run eco-5) stopped its route on pins without
 an access point, so none of them was taken in (`runs/clock_tree.rst`,
 `runs/eco.rst`).
 
-Idle power is 21.73% of full load at SS on release 1.1's layout. Three attempts
+Idle power is 21.86% of full load at SS on release 1.2's layout. Three attempts
 missed it, and what limits it is the traffic that the idle window keeps: a
 random 128-bit drain crossing the block every cycle, the ungated clock trunk
 and leakage at SS (`runs/idle_power.rst`).

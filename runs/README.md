@@ -60,13 +60,15 @@ extracted parasitics.
 | release-4 | c1ce8b3 (eco-22's first round) on release-3's `8_final`, `make signoff` in a copy of release-3's checkout | whole sign-off run and own checks | -11.7 (extracted, SS) | -0.012 | +16.3 at SS, +12.7 at TT, +4.7 at FF | | 0 after both ECO routes | 21,225 | [release.rst](release.rst) |
 | eco-23 | 2fbba71: eco-22's first round, broadcast buffers copied per channel in the second | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | | 0 after both ECO routes | 21,229 | [eco.rst](eco.rst) |
 | eco-24 | d9b5733: eco-23 with a repeater halfway along the modelled route of each net left over the slew limit, second round on eco-23's first | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.0 at SS, +12.2 at TT, +5.3 at FF | | 0 after the second ECO route | 21,232 | [eco.rst](eco.rst) |
+| release-5 | 75ff0ab (RTL d3e0350), `make signoff` from a clean checkout, eco-23's flow, release 1.2 | whole sign-off run and own checks | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,229 | [release.rst](release.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
-[route-1_congestion.png](route-1_congestion.png) and its routed layout [layout.png](layout.png).
+[route-1_congestion.png](route-1_congestion.png), and [layout.png](layout.png) is
+release-5's routed layout.
 The congestion map of route-2, from its repaired global route, is
 [congestion.png](congestion.png).
 
 [signoff.csv](signoff.csv) is written by `signoff run --record` and holds the
-figures of release-3's sign-off, which later runs are compared with. It
-records figures, not a pass: release-3 is not signed off.
+figures of release-5's sign-off, which later runs are compared with. It
+records figures, not a pass: release-5 is not signed off.
