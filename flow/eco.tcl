@@ -378,16 +378,6 @@ foreach split $splits {
 }
 puts "eco: $split_count clock nets split"
 
-# Read a cell's drive from its name (BUFx24 is 24, NAND2x1p5 is 1.5)
-# The strongest cell that the swaps use is x12f, so a stronger one (BUFx24 or INVx13 of the scan-enable
-# tree) is left: in run eco-23 two BUFx24 of that tree became BUFx12f.
-proc drive_size {master} {
-    if {![regexp {x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_} $master -> whole fraction]} {
-        return 0
-    }
-    expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}
-}
-
 # Size up the drivers of nets over the slew limit
 # These nets run from one channel to another through the foot of the band, at two to three times their
 # half perimeter, and repair_design leaves them, because it buffers a net by its placement length. Their
@@ -446,7 +436,7 @@ foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
             set stronger NULL
         }
     }
-    if {$stronger eq "NULL" || [$stronger getName] eq $master || [drive_size $master] > [drive_size [$stronger getName]]} continue
+    if {$stronger eq "NULL" || [$stronger getName] eq $master} continue
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$stronger getName]] 0]
     puts [format "eco: %s (%.0f ps) driven by %s %s now %s" [$net getName] $worst [$inst getName] $master [$stronger getName]]
     incr upsized
@@ -474,13 +464,9 @@ proc strongest_cell {master} {
             return ""
         }
     }
-    expr {$stronger eq "NULL" || [$stronger getName] eq $master || [drive_size $master] > [drive_size [$stronger getName]] ? "" : [$stronger getName]}
+    expr {$stronger eq "NULL" || [$stronger getName] eq $master ? "" : [$stronger getName]}
 }
 
-# Copy and split nets from 20 ps under the limit
-# A net whose driver was just sized up is read on its old route. In run eco-24 three such nets read
-# under 320 ps in the ECO session and reached 323 to 340 ps once routed again.
-set slew_margin 20
 set broadcast_copies 0
 foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
@@ -495,7 +481,7 @@ foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
             set worst [expr {max($worst, [pin_slew [iterm_pin $iterm]])}]
         }
     }
-    if {$driver eq "" || $worst <= $transition_limit - $slew_margin || [llength $sinks] < 2} continue
+    if {$driver eq "" || $worst <= $transition_limit || [llength $sinks] < 2} continue
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]] || [on_scan_enable $net]} continue
 
@@ -662,7 +648,7 @@ foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
             }
         }
     }
-    if {$driver eq "" || $worst <= $transition_limit - $slew_margin} continue
+    if {$driver eq "" || $worst <= $transition_limit} continue
     lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
     lassign [box_centre [[$worst_iterm getInst] getBBox]] worst_x worst_y
     set path [route_path $driver_x $driver_y $worst_x $worst_y]
