@@ -60,6 +60,7 @@ extracted parasitics.
 | release-4 | c1ce8b3 (eco-22's first round) on release-3's `8_final`, `make signoff` in a copy of release-3's checkout | whole sign-off run and own checks | -11.7 (extracted, SS) | -0.012 | +16.3 at SS, +12.7 at TT, +4.7 at FF | | 0 after both ECO routes | 21,225 | [release.rst](release.rst) |
 | eco-23 | 2fbba71: eco-22's first round, broadcast buffers copied per channel in the second | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | | 0 after both ECO routes | 21,229 | [eco.rst](eco.rst) |
 | eco-24 | d9b5733: eco-23 with a repeater halfway along the modelled route of each net left over the slew limit, second round on eco-23's first | partial sign-off (parasitics, slack, clocks, electrical) | +10.9 (extracted, SS) | 0 | +16.0 at SS, +12.2 at TT, +5.3 at FF | | 0 after the second ECO route | 21,232 | [eco.rst](eco.rst) |
+| eco-25 | 1ba7a0f: eco-24 with copies and repeaters from 20 ps under the slew limit, no swap to a weaker cell; second round on eco-23's first | partial sign-off (parasitics, slack, electrical) | -15.1 (extracted, SS) | -0.023 | +15.9 at SS, +13.4 at TT, +4.8 at FF | | 0 after the second ECO route | 21,253 | [eco.rst](eco.rst) |
 | release-5 | 75ff0ab (RTL d3e0350), `make signoff` from a clean checkout, eco-23's flow, release 1.2 | whole sign-off run and own checks | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,229 | [release.rst](release.rst) |
 
 Trial synthesis at each slot setting is recorded in
