@@ -52,7 +52,8 @@ each net that stays over the slew limit (commit d9b5733). On release 1.2's
 first ECO round its partial sign-off (parasitics, slack, clocks, electrical)
 left 5 slew pins at SS, worst 339.7 ps, with setup (+10.9 ps), hold and both
 clock limits passing (`runs/eco.rst`). That ECO has had no whole sign-off run
-and no own checks yet.
+and no own checks yet. Taking copies and repeaters from 20 ps under the limit
+(run eco-25) missed setup by 15.1 ps at SS and was taken back.
 
 ## Release 1.2
 
