@@ -37,7 +37,7 @@ sessions of the same run.
 | Clock slew | at most 60 ps at TT | 0 clock pins over, worst 55.8 ps | release-5 |
 | Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 476.5 ps; registers 361.4 to 476.5 ps, spread 115.1 ps | `scripts/check_clock_tree.tcl`, release-5 |
 | Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-5 |
-| Starting utilization | 46% | 46.0% (50.0% final) | `scripts/check_cells.tcl`, release-5 |
+| Starting utilization | 46% | 46.0% (49.7% final) | `scripts/check_cells.tcl`, release-5 |
 | Static IR drop | at most 3% per rail | 1.13% (estimate, fed over the M9 pins) | release-5 |
 | SLVT share | at most 25% of cells | 1.6% (1,142 of 72,674 cells) | `scripts/check_cells.tcl`, release-5 |
 | Idle power | at most 15% of full load at SS | 21.86% at SS (7.881 of 36.057 mW), 19.10% at TT (8.249 of 43.185 mW) | `scripts/check_power_ratio.sh`, release-5 |
