@@ -268,6 +268,8 @@ module minke_vxu_tb;
   vxu_model  model;
   logic [7:0] next_op_tag;
   logic [7:0] next_gather_tag;
+  real       clk_shift_ns;
+  realtime   watchdog_ns;
 
   event drive_point;
 
@@ -334,6 +336,7 @@ module minke_vxu_tb;
     bit           abandoned;
     int           cycles;
     realtime      setup_time;
+    realtime      end_time;
   } apb_result_t;
 
   apb_request_t apb_requests [$];
@@ -349,6 +352,11 @@ module minke_vxu_tb;
 
   localparam int MODE_FULL       = 0;
   localparam int MODE_NO_GATHERS = 1;
+
+  // Counter accesses that start later than this after a core reset must be served
+  localparam int      COUNTER_WINDOW_PCLK = 16;
+  localparam int      COUNTER_WINDOW_CLK  = 16;
+  localparam realtime PCLK_PERIOD_NS      = 10.0;
 
   // Bench procedures, kept in a class so that Verilator compiles each one once
   // instead of inlining it into every caller
@@ -1963,6 +1971,37 @@ module minke_vxu_tb;
       cycle();
     endtask
 
+    static function realtime counter_window_ns();
+      return COUNTER_WINDOW_PCLK * PCLK_PERIOD_NS + COUNTER_WINDOW_CLK * period_ns;
+    endfunction
+
+    // Wait until a counter access queued now starts outside the window after edge R1
+    static task wait_counter_window(realtime reset_end);
+      while ($realtime < reset_end + counter_window_ns()) cycle();
+    endtask
+
+    // Move clk so that it has a rising edge at target, which must be at least two clk periods ahead
+    static task align_clk(realtime target);
+      real shift;
+      @(posedge clk);
+      shift = target - $realtime;
+      shift = shift - period_ns * $floor(shift / period_ns);
+      if (shift > 0.001 && shift < period_ns - 0.001) clk_shift_ns = shift;
+    endtask
+
+    // Hold rst_n low for the edges from r0, a future clk edge, for length cycles
+    static task core_reset_at(realtime r0, int length);
+      if (r0 - 0.5 * period_ns < $realtime) fail($sformatf("core reset at %0.3f ns planned too late", r0));
+      fork
+        begin
+          #(r0 - 0.5 * period_ns - $realtime);
+          rst_n = 1'b0;
+          #(length * period_ns);
+          rst_n = 1'b1;
+        end
+      join_none
+    endtask
+
     static task test_core_reset();
       logic [127:0] old_value;
       logic [127:0] new_value;
@@ -2098,6 +2137,7 @@ module minke_vxu_tb;
         end
         rst_n = 1'b1;
         cycle();
+        release_time = edge_time;
         offer_everything();
         cycle();
         expect_true(acc_iss && acc_gth && acc_fill && acc_drn && acc_ld && acc_ev, "every port accepts in the first cycle after the reset");
@@ -2110,6 +2150,7 @@ module minke_vxu_tb;
         lsu_gth_valid = 1'b0;
         quiesce();
       end
+      wait_counter_window(release_time);
       check_counters("after mid-traffic resets");
 
       // Counters clear on reset
@@ -2117,6 +2158,7 @@ module minke_vxu_tb;
       write_counter(ADDR_CONFLICTS, 32'h0000_1234);
       write_counter(ADDR_MERGES, 32'h0000_5678);
       core_reset(4);
+      wait_counter_window(edge_time);
       check_counters("after a core reset");
 
       // A counter read in flight when the core reset starts
@@ -2132,10 +2174,12 @@ module minke_vxu_tb;
         cycles(4);
         rst_n = 1'b1;
         cycle();
+        release_time = edge_time;
         apb_wait(result);
         if (result.error) expect_true(result.data == '0, "counter read ended by a core reset returns 0");
         else expect_equal("counter read before the core reset", 512'(result.data), 512'(32'h0000_1234 + 32'(delay)));
         quiesce();
+        wait_counter_window(release_time);
       end
 
       // Accesses that start during the reset fail and change nothing
@@ -2148,12 +2192,14 @@ module minke_vxu_tb;
       for (int count = 0; count < 400 && apb_results.size() < 3; count++) cycle();
       rst_n = 1'b1;
       cycle();
+      release_time = edge_time;
       apb_wait(result);
       expect_true(result.error, "counter write during a core reset returns pslverr");
       apb_wait(result);
       expect_true(result.error && result.data == '0, "counter read during a core reset returns pslverr and 0");
       apb_wait(result);
       check_id(result, "ID read during a core reset");
+      wait_counter_window(release_time);
       check_counters("after accesses during a core reset");
 
       // Reads that start in the first pclk cycles after the reset ends
@@ -2175,7 +2221,7 @@ module minke_vxu_tb;
           end
         join_none
         apb_wait(result);
-        allowed_error = (result.setup_time - release_time) < 40.0;
+        allowed_error = (result.setup_time - release_time) <= counter_window_ns();
         if (result.error) begin
           expect_true(allowed_error, $sformatf("MERGES read with setup %0.1f ns after the reset ends returned pslverr",
                                                result.setup_time - release_time));
@@ -2437,6 +2483,253 @@ module minke_vxu_tb;
       check_counters("at the end of the random run");
     endtask
 
+    //--------------------------------------------------------------------------
+    // Counter accesses against core resets
+    //--------------------------------------------------------------------------
+
+    static function string signed_ns(real value);
+      if (value < 0.0) return $sformatf("-%0.1f", -value);
+      return $sformatf("+%0.1f", value);
+    endfunction
+
+    // One CONFLICTS access with a core reset placed against its setup edge S
+    // CONFLICTS holds 0x5555 before the access and again after it.
+    static task counter_reset_trial(bit write, real offset, int length, output bit past_end);
+      apb_result_t result;
+      apb_result_t check;
+      realtime start;
+      realtime setup;
+      realtime r0;
+      realtime r1;
+      string where;
+      string kind;
+      bit reset_first;
+      bit access_first;
+
+      @(posedge apb_pclk);
+      start = $realtime;
+      setup = start + 2.0 * PCLK_PERIOD_NS;
+      r0 = setup + offset;
+      r1 = r0 + length * period_ns;
+      kind = "read";
+      if (write) kind = "write";
+      where = $sformatf("%s, %0d-cycle core reset, R0 at S%s ns, R1 at S%s ns", kind, length, signed_ns(offset),
+                        signed_ns(offset + length * period_ns));
+      align_clk(r0);
+      core_reset_at(r0, length);
+
+      // Queue the access so that the server drives its setup phase after the next pclk edge
+      #(start + PCLK_PERIOD_NS + 1.0 - $realtime);
+      apb_request(write, ADDR_CONFLICTS, 32'h0000_ABC0);
+      apb_wait(result);
+      expect_true(result.setup_time > setup - 0.01 && result.setup_time < setup + 0.01,
+                  $sformatf("%s: setup sampled at %0.3f ns, planned %0.3f ns", where, result.setup_time, setup));
+      if (result.error) expect_true(result.data == '0, $sformatf("%s: pslverr with data 0x%08h", where, result.data));
+      reset_first = r1 < result.setup_time;
+      access_first = r0 > result.end_time;
+      past_end = access_first;
+      wait_counter_window(r1);
+
+      if (write) begin
+        apb_read(ADDR_CONFLICTS, check);
+        expect_true(!check.error, $sformatf("%s: CONFLICTS read after the window returned pslverr", where));
+        if (reset_first && !result.error) begin
+          expect_equal($sformatf("%s: CONFLICTS after a write served after the reset", where), 512'(check.data), 512'(32'h0000_ABC0));
+        end else if (reset_first) begin
+          expect_equal($sformatf("%s: CONFLICTS after a write that ended with pslverr", where), 512'(check.data), 512'(32'h0));
+        end else begin
+          expect_equal($sformatf("%s: CONFLICTS after a write that overlaps the reset (pslverr %b)", where, result.error),
+                       512'(check.data), 512'(32'h0));
+        end
+      end else if (reset_first) begin
+        expect_equal($sformatf("%s: CONFLICTS read after the reset (pslverr %b)", where, result.error), 512'(result.data), 512'(32'h0));
+      end else if (access_first) begin
+        expect_true(!result.error && result.data == 32'h0000_5555,
+                    $sformatf("%s: read before the reset returned 0x%08h with pslverr %b", where, result.data, result.error));
+      end else begin
+        expect_true(result.error || result.data == 32'h0000_5555,
+                    $sformatf("%s: read that overlaps the reset returned 0x%08h without pslverr, expected 0x5555 or pslverr",
+                              where, result.data));
+      end
+      write_counter(ADDR_CONFLICTS, 32'h0000_5555);
+    endtask
+
+    // Sweep R0 from 2 ns before S to past the end of the access
+    static task test_core_reset_access();
+      bit past_end;
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 150000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_5555);
+      for (int write = 1; write >= 0; write--) begin
+        if (write) note("one-cycle core resets against a CONFLICTS write");
+        else note("one-cycle core resets against a CONFLICTS read");
+        past_end = 0;
+        for (int step = 0; !past_end; step++) counter_reset_trial(write, -1.9 + 0.5 * step, 1, past_end);
+      end
+      check_counters("after the sweep");
+    endtask
+
+    // Resets of 1 to 9 cycles that end from 3.4 ns before S to 8.6 ns after it
+    static task test_core_reset_length();
+      bit past_end;
+      real end_offset;
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 200000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_5555);
+      for (int length = 1; length <= 9; length++) begin
+        note($sformatf("%0d-cycle core resets ending near the setup edge of a CONFLICTS write and read", length));
+        for (int step = 0; step <= 24; step++) begin
+          end_offset = -3.4 + 0.5 * step;
+          counter_reset_trial(1, end_offset - length * period_ns, length, past_end);
+          counter_reset_trial(0, end_offset - length * period_ns, length, past_end);
+        end
+      end
+      check_counters("after the sweep");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // APB reset during a counter read, then an access at once
+    //--------------------------------------------------------------------------
+
+    // Drive one transfer by hand, starting 2 ns after a pclk edge
+    // With cut above 0, presetn is sampled low at the cut-th edge after the setup edge, and psel drops
+    // with it, since psel must be low during an APB reset. The task then returns as presetn rises.
+    static task apb_drive(bit write, logic [11:0] addr, logic [31:0] wdata, int cut, output apb_result_t result);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = write ? wdata : '0;
+      result.write = write;
+      result.addr = addr;
+      result.data = '0;
+      result.error = 0;
+      result.abandoned = 0;
+      result.cycles = 0;
+      @(posedge apb_pclk);
+      result.setup_time = $realtime;
+      #2.0;
+      apb_penable = 1'b1;
+
+      forever begin
+        result.cycles++;
+        if (result.cycles == cut) begin
+          apb_presetn = 1'b0;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          result.abandoned = 1;
+          @(posedge apb_pclk);
+          result.end_time = $realtime;
+          #2.0;
+          apb_presetn = 1'b1;
+          return;
+        end
+        #6.0;
+        if (apb_pready) begin
+          result.data = apb_prdata;
+          result.error = apb_pslverr;
+          @(posedge apb_pclk);
+          result.end_time = $realtime;
+          #2.0;
+          drive_apb_idle();
+          return;
+        end
+        if (result.cycles > 60) begin
+          fail($sformatf("APB access to 0x%03h did not complete in 60 pclk cycles", addr));
+          result.abandoned = 1;
+          drive_apb_idle();
+          return;
+        end
+        @(posedge apb_pclk);
+        #2.0;
+      end
+    endtask
+
+    // Cut a MERGES read at its cut-th edge and follow it with a CONFLICTS access
+    // The follow-up is set up one cycle after presetn rises, so that its setup phase is sampled in the
+    // first cycle after the reset, that is, two edges after the one that samples presetn low.
+    static task cut_trial(real phase, int cut, bit write, output bit completed);
+      apb_result_t result;
+      apb_result_t follow;
+      realtime setup;
+      string where;
+      string kind;
+
+      @(posedge apb_pclk);
+      setup = $realtime + PCLK_PERIOD_NS * $ceil((2.0 * period_ns + 12.0) / PCLK_PERIOD_NS);
+      align_clk(setup + phase);
+      #(setup - PCLK_PERIOD_NS + 2.0 - $realtime);
+      kind = "read";
+      if (write) kind = "write";
+      where = $sformatf("clk %0.0f ns, clk edge at S+%0.2f ns, APB reset at S+%0d ns, CONFLICTS %s", period_ns, phase,
+                        cut * 10, kind);
+
+      apb_drive(0, ADDR_MERGES, '0, cut, result);
+      completed = !result.abandoned;
+      if (completed) begin
+        expect_true(!result.error && result.data == 32'h0000_2222,
+                    $sformatf("%s: MERGES read returned 0x%08h with pslverr %b", where, result.data, result.error));
+        drive_apb_idle();
+        return;
+      end
+
+      @(posedge apb_pclk);
+      #2.0;
+      apb_drive(write, ADDR_CONFLICTS, 32'h0000_3333, 0, follow);
+      expect_true(!follow.abandoned && !follow.error, $sformatf("%s: pslverr in the first access after the APB reset", where));
+      if (write) begin
+        model.conflicts = 32'h0000_3333;
+        repeat (2) @(posedge apb_pclk);
+        #2.0;
+        apb_drive(0, ADDR_CONFLICTS, '0, 0, follow);
+        expect_true(!follow.error, $sformatf("%s: read after the write returned pslverr", where));
+        expect_equal($sformatf("%s: CONFLICTS after the write", where), 512'(follow.data), 512'(32'h0000_3333));
+        apb_drive(1, ADDR_CONFLICTS, 32'h0000_1111, 0, follow);
+        expect_true(!follow.error, $sformatf("%s: CONFLICTS write of 0x1111 returned pslverr", where));
+        model.conflicts = 32'h0000_1111;
+      end else begin
+        expect_equal($sformatf("%s: CONFLICTS read (%0d access cycles)", where, follow.cycles), 512'(follow.data),
+                     512'(32'h0000_1111));
+      end
+    endtask
+
+    // Sweep the cut over the read, clk against pclk, and the clk period
+    static task test_apb_reset_cut();
+      real periods [4] = '{25.0, 8.0, 10.0, 40.0};
+      int phase_counts [4] = '{12, 4, 6, 3};
+      int phases;
+      bit completed;
+      int positions;
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 600000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_1111);
+      write_counter(ADDR_MERGES, 32'h0000_2222);
+
+      foreach (periods[p]) begin
+        period_ns = periods[p];
+        cycles(4);
+        phases = phase_counts[p];
+        positions = 0;
+        for (int phase = 0; phase < phases; phase++) begin
+          completed = 0;
+          for (int cut = 1; !completed; cut++) begin
+            cut_trial(0.13 + period_ns * phase / phases, cut, 0, completed);
+            if (!completed) cut_trial(0.13 + period_ns * phase / phases, cut, 1, completed);
+            if (!completed) positions++;
+          end
+        end
+        note($sformatf("clk %0.0f ns: %0d cut positions over %0d clk phases, each with a read and a write after it",
+                       period_ns, positions, phases));
+        check_counters($sformatf("after the cuts at clk %0.0f ns", period_ns));
+      end
+      period_ns = 1.0;
+      cycles(4);
+    endtask
+
   endclass
 
   // Port sampling, checks and the APB requester stay outside the class: Verilator does not
@@ -2693,6 +2986,7 @@ module minke_vxu_tb;
           #2.0;
         end
         @(posedge apb_pclk);
+        result.end_time = $realtime;
         #2.0;
         apb_results.push_back(result);
 
@@ -2728,7 +3022,8 @@ module minke_vxu_tb;
             bench::fail($sformatf("APB outputs not 0 during APB reset (pready %b pslverr %b prdata 0x%08h)", apb_pready, apb_pslverr, apb_prdata));
           end
         end else begin
-          completing_read = apb_psel && apb_penable && apb_pready && !apb_pwrite && !apb_pslverr;
+          // A read that the master drops for an APB reset may still show its data in that cycle
+          completing_read = (apb_psel && apb_penable || !apb_presetn) && apb_pready && !apb_pwrite && !apb_pslverr;
           if (!completing_read && apb_prdata !== 32'd0) begin
             bench::fail($sformatf("apb_prdata is 0x%08h outside a completing read", apb_prdata));
           end
@@ -2760,6 +3055,8 @@ module minke_vxu_tb;
     snapshot_valid = 0;
     next_op_tag = '0;
     next_gather_tag = '0;
+    clk_shift_ns = 0.0;
+    watchdog_ns = 20000.0 * period_ns + 10000.0;
     count_iss = 0;
     count_gth = 0;
     count_ld = 0;
@@ -2796,17 +3093,26 @@ module minke_vxu_tb;
     $display("[%s] start, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
     // Clocks: apb_pclk starts late so that its edges never meet those of clk
+    // A test can delay the clk edges by clk_shift_ns once, to move clk against apb_pclk
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        real shift;
+        forever begin
+          shift = clk_shift_ns;
+          clk_shift_ns = 0.0;
+          #(period_ns / 2.0 + shift);
+          clk = ~clk;
+        end
+      end
       begin
         #0.37;
-        forever #5.0 apb_pclk = ~apb_pclk;
+        forever #(PCLK_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
       end
       cycle_engine();
       apb_server();
       apb_monitor();
       begin
-        #(20000.0 * period_ns + 10000.0);
+        while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
         bench::fail("watchdog: run did not finish in time");
         bench::finish_run();
       end
@@ -2820,8 +3126,15 @@ module minke_vxu_tb;
       "array":        bench::test_array();
       "order":        bench::test_order();
       "backpressure": bench::test_backpressure();
-      "core_reset":   bench::test_core_reset();
-      "apb_reset":    bench::test_apb_reset();
+      "core_reset": begin
+        bench::test_core_reset();
+        bench::test_core_reset_access();
+        bench::test_core_reset_length();
+      end
+      "apb_reset": begin
+        bench::test_apb_reset();
+        bench::test_apb_reset_cut();
+      end
       "apb":          bench::test_apb();
       "random":       bench::test_random();
       default:        bench::fail($sformatf("unknown test %s", test_name));
