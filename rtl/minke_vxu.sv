@@ -505,7 +505,6 @@ module minke_vxu #(
   // Registers and counters
   vxu_apb #(.GATHER_SLOTS(GATHER_SLOTS)) u_apb (
     .clk          (clk),
-    .rst_n        (rst_n),
     .rst_n_q      (rst_n_q),
     .scan_en      (scan_en),
     .count_valid  (count_valid),

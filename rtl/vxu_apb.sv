@@ -5,7 +5,6 @@ module vxu_apb #(
 ) (
   // Core domain
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        rst_n_q,
   input  logic        scan_en,
   input  logic        count_valid,
@@ -33,18 +32,29 @@ module vxu_apb #(
   logic        access;
   logic        counter_access;
   logic        id_read;
+  logic        handshake_idle;
+  logic        raise;
   logic        request;
-  logic        request_idle;
   logic        hold_merges;
   logic        hold_write;
   logic [31:0] hold_wdata;
-  logic        ack_sync;
-  logic        available_sync;
+  logic        notice_seen;
+  logic        flush;
+  logic        done_sync;
+  logic        notice_sync;
+  logic        flush_done_sync;
 
-  logic        idle_sync;
-  logic        core_available;
-  logic        ack;
+  logic        request_sync;
+  logic        seen_sync;
+  logic        flush_sync;
+  logic        respond;
+  logic        blocked;
   logic        perform;
+  logic        done;
+  logic        answer_error;
+  logic        reset_pending;
+  logic        reset_notice;
+  logic        flush_done;
   logic [31:0] core_rdata;
   logic [31:0] conflicts;
   logic [31:0] merges;
@@ -56,30 +66,39 @@ module vxu_apb #(
   assign counter_access = (apb_paddr == CONFLICTS_OFFSET) | (apb_paddr == MERGES_OFFSET);
   assign id_read = (apb_paddr == ID_OFFSET) & ~apb_pwrite;
 
-  // Bring the core state into the APB domain
-  vxu_sync u_ack_sync (
+  // Bring the core's answers into the APB domain
+  vxu_sync u_done_sync (
     .clk   (apb_pclk),
     .rst_n (apb_presetn),
-    .d     (ack),
-    .q     (ack_sync)
+    .d     (done),
+    .q     (done_sync)
   );
 
-  vxu_sync u_available_sync (
+  vxu_sync u_notice_sync (
     .clk   (apb_pclk),
     .rst_n (apb_presetn),
-    .d     (core_available),
-    .q     (available_sync)
+    .d     (reset_notice),
+    .q     (notice_sync)
+  );
+
+  vxu_sync u_flush_done_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_presetn),
+    .d     (flush_done),
+    .q     (flush_done_sync)
   );
 
   // Run the APB side of the handshake
-  // A counter access ends with an error as soon as the core is seen unavailable, which also drops a
-  // request that a core reset has cut off. The request flop is kept inverted, so that the core's
-  // synchronizer resets to the safe value of a request being present.
-  assign request = ~request_idle;
+  // The core alone decides the outcome of a raised request. The APB side ends an access with an error
+  // on its own only while no request is raised for it, so nothing that ends with an error is performed.
+  // No request is raised while a flush after an APB reset, the last answer or a core reset notice is
+  // still crossing.
+  assign handshake_idle = ~request & ~done_sync & ~flush & ~flush_done_sync;
+  assign raise = access & counter_access & handshake_idle & ~notice_seen & ~notice_sync;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_presetn) begin
-      request_idle <= 1'b1;
+      request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
@@ -91,55 +110,110 @@ module vxu_apb #(
       apb_pready <= 1'b1;
       apb_pslverr <= ~id_read;
       apb_prdata <= id_read ? ID_VALUE : '0;
-    end else if (access & ~available_sync) begin
-      request_idle <= 1'b1;
+    end else if (access & request & done_sync) begin
+      request <= 1'b0;
+      apb_pready <= 1'b1;
+      apb_pslverr <= answer_error;
+      apb_prdata <= (answer_error | hold_write) ? '0 : core_rdata;
+    end else if (access & ~request & notice_sync) begin
       apb_pready <= 1'b1;
       apb_pslverr <= 1'b1;
-    end else if (access & request & ack_sync) begin
-      request_idle <= 1'b1;
-      apb_pready <= 1'b1;
-      apb_prdata <= hold_write ? '0 : core_rdata;
-    end else if (access & ~request & ~ack_sync) begin
-      request_idle <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
     end
   end
 
   // Hold the access while it crosses
   always_ff @(posedge apb_pclk) begin
-    if (access & counter_access & ~request) begin
+    if (apb_presetn & raise) begin
       hold_merges <= apb_paddr[2];
       hold_write <= apb_pwrite;
       hold_wdata <= apb_pwdata;
     end
   end
 
-  // Bring the request into the core domain
+  // Acknowledge a core reset notice once no request is outstanding
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      notice_seen <= 1'b0;
+    end else if (!notice_sync) begin
+      notice_seen <= 1'b0;
+    end else if (handshake_idle) begin
+      notice_seen <= 1'b1;
+    end
+  end
+
+  // Flush after an APB reset
+  // A request cut by the reset can still reach the core, so no new request is raised until the core
+  // reports that it has seen the request low with its answer dropped.
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      flush <= 1'b1;
+    end else if (flush_done_sync) begin
+      flush <= 1'b0;
+    end
+  end
+
+  // Bring the APB side into the core domain
+  // These synchronizers take no core reset, so that the core answers a request during its reset.
   vxu_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (request_idle),
-    .q     (idle_sync)
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_sync)
   );
 
-  // Run the core side of the handshake
-  // After a core reset the core waits to see the request low, so a request raised before the reset
-  // is never performed.
-  assign perform = ~idle_sync & ~ack & core_available;
+  vxu_sync u_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (notice_seen),
+    .q     (seen_sync)
+  );
+
+  vxu_sync u_flush_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (flush),
+    .q     (flush_sync)
+  );
+
+  // Answer each request once
+  // The answer flops take no core reset, so an answer given before a reset stands. A request seen while
+  // a core reset notice is raised or pending is answered with an error and not performed.
+  assign blocked = reset_pending | reset_notice;
+  assign respond = request_sync & ~done;
+  assign perform = respond & ~blocked;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      core_available <= 1'b0;
-      ack <= 1'b0;
-    end else begin
-      if (idle_sync) begin
-        core_available <= 1'b1;
-      end
-      if (perform) begin
-        ack <= 1'b1;
-      end else if (idle_sync) begin
-        ack <= 1'b0;
-      end
+    if (respond) begin
+      done <= 1'b1;
+      answer_error <= blocked;
+    end else if (!request_sync) begin
+      done <= 1'b0;
     end
+  end
+
+  // Tell the APB side about a core reset
+  // The notice is a four-phase handshake with notice_seen, and it stays raised until the reset has
+  // ended. A reset that meets a notice still returning sets reset_pending, which raises a new notice
+  // once the last one has completed. The OR in reset gives the notice a value at power-up.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      reset_notice <= reset_notice | ~seen_sync;
+      reset_pending <= ~reset_notice & seen_sync;
+    end else if (reset_notice) begin
+      if (seen_sync) begin
+        reset_notice <= 1'b0;
+      end
+    end else if (reset_pending & ~seen_sync) begin
+      reset_notice <= 1'b1;
+      reset_pending <= 1'b0;
+    end
+  end
+
+  // Report a flush once the cut request and its answer are gone
+  always_ff @(posedge clk) begin
+    flush_done <= flush_sync & ~request_sync & ~done;
   end
 
   // Capture read data for the APB side
@@ -158,7 +232,7 @@ module vxu_apb #(
   // A counter write takes the place of that cycle's increment.
   vxu_clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (count_valid | ~idle_sync | ~rst_n_q),
+    .enable      (count_valid | perform | ~rst_n_q),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );

@@ -37,23 +37,23 @@ reason = "scan flops replace plain flops after synthesis and the chains are stit
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_idle_reg"]
-reason = "APB request, kept inverted, into the core through u_request_sync"
+from = ["u_apb.request_reg", "u_apb.notice_seen_reg", "u_apb.flush_reg"]
+reason = "APB request, core reset acknowledge and flush request into the core through u_request_sync, u_seen_sync and u_flush_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.ack_reg", "u_apb.core_available_reg"]
-reason = "core acknowledge and core availability into the APB domain through u_ack_sync and u_available_sync"
+from = ["u_apb.done_reg", "u_apb.reset_notice_reg", "u_apb.flush_done_reg"]
+reason = "core answer, core reset notice and flush completion into the APB domain through u_done_sync, u_notice_sync and u_flush_done_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hold_merges_reg", "u_apb.hold_write_reg", "u_apb.hold_wdata*"]
-reason = "held while the request is raised; the core reads them only when the synchronized request allows perform"
+reason = "loaded only in the cycle that raises the request and held while it is raised; the core reads them only when the synchronized request allows perform"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.core_rdata*"]
-reason = "held from perform until the APB side sees the synchronized acknowledge and loads apb_prdata"
+from = ["u_apb.core_rdata*", "u_apb.answer_error_reg"]
+reason = "set when the core answers a request and held until the next request, which the APB side raises only after it has used them and seen the answer drop"
 
 # Power of the full-load window of the workload run
 [power]
