@@ -101,8 +101,9 @@ than the case needs, or failing.
      - An APB access waiting on the core hung for as long as the core stayed
        in reset.
      - medium
-     - The APB side ends the access with ``apb_pslverr`` once it sees the
-       core unavailable, and the core's acknowledge is held low in reset.
+     - The core answers a request also while in reset, with an error, and
+       the APB side ends an access that has no request raised with
+       ``apb_pslverr`` while it sees the core reset notice.
      - ``test=core_reset`` (core reset during a counter read, reads just
        after it)
      - Passes.

@@ -147,7 +147,8 @@ Latency and credits
 The execution latency is fixed at 6 cycles: an operation accepted at edge A is
 offered with ``wb_valid`` high in the cycle after edge A + 5, so with
 ``wb_ready`` high its transfer completes at edge A + 6. When ``wb_ready`` is
-low, results wait in a result queue of 8 entries and leave in order.
+low, results wait in a result queue of 8 entries and leave in order. A
+waiting result is offered in the cycle after the previous result is taken.
 
 ``iss_ready`` is high in the cycle after an edge exactly when fewer than 8
 operations are outstanding after that edge. An operation is outstanding from
@@ -206,7 +207,8 @@ Let edge P be the edge that ends a gather's last pass. The result is offered in
 the cycle after edge P + 3 and, with ``gwb_ready`` high, its transfer completes
 at edge P + 4. A conflict-free gather that no older request delays has P = A + 1
 and a latency of 5 cycles. Each further pass adds one cycle. Results wait in a
-gather result queue of 7 entries and leave in acceptance order.
+gather result queue of 7 entries and leave in acceptance order. A waiting
+result is offered in the cycle after the previous result is taken.
 
 A gather holds its entry in the gather request buffer until the edge that ends
 its last pass. ``lsu_gth_ready`` is high in the cycle after an edge exactly
@@ -341,8 +343,10 @@ completes without an error.
 
 An access to ``CONFLICTS`` or ``MERGES`` crosses into the core domain through a
 four-phase request and acknowledge handshake, with the address and data held
-stable while they cross, and ``apb_pready`` stays low until it completes. It
-takes about five ``pclk`` cycles. A write loads the counter with
+stable while they cross, and ``apb_pready`` stays low until it completes. With
+``clk`` at 1.0 GHz it completes in the fifth cycle of its access phase. At any
+clock ratio, and with no reset, it completes within 7 ``apb_pclk`` cycles plus
+8 ``clk`` cycles from the start of its access phase. A write loads the counter with
 ``apb_pwdata``. A read returns the counter's value at the core edge at which the
 access is performed. When a write and a counter increment fall in the same core
 cycle, the write wins and that cycle's increment is lost.
@@ -363,7 +367,8 @@ An element that waits several passes counts once in each. Below 8 slots, an
 element on a bank that reads another set counts as a conflict even when the
 slot limit would also have held it back, and when the slot limit holds back the
 lowest waiting element of a bank, the bank is not read and its other waiting
-elements count as conflicts.
+elements with another set count as conflicts. A pass that ends at edge P adds
+to the counters at edge P + 1.
 
 Resets
 ------
@@ -388,23 +393,36 @@ first edge after it at which ``rst_n`` is sampled high.
 - In the cycle after R1 every ready output is high, so a transfer can complete
   at edge R1 + 1. A reset of one cycle (R1 = R0 + 1) behaves the same way.
 
-While the core is in reset the APB side keeps running. An APB access to
-``CONFLICTS`` or ``MERGES`` that is waiting, or that starts, while the core is
-in reset completes with ``apb_pslverr`` high and ``apb_prdata`` 0, and a write
-then has no effect. Such an access can also complete with an error if it starts
-within three ``pclk`` cycles after the core reset ends, because the core's
-state reaches the APB side through a synchronizer. A write that completes with
-an error leaves the counter unchanged. An access to ``ID`` is not affected.
+While the core is in reset the APB side keeps running, and an access to ``ID``
+is not affected. In the rules for ``CONFLICTS`` and ``MERGES`` below, an access
+starts at the ``apb_pclk`` edge that samples its setup phase.
+
+- An access that is in progress at any time from R0 to R1, or that starts in
+  that time, completes with ``apb_pslverr`` high and ``apb_prdata`` 0, and a
+  write then has no effect. The access completes even while the core stays in
+  reset.
+- The exception is an access that the core performed at edge R0 + 1 or
+  earlier, whose answer can reach the APB side before the news of the reset.
+  It completes without an error. A read returns the value from before the
+  reset, and a written value is cleared by the reset.
+- After R1, an access can still complete with an error while the news of the
+  reset crosses. An access that starts more than 16 ``apb_pclk`` cycles plus
+  16 ``clk`` cycles after R1 is served normally.
+- An access that completes with an error was never performed, so it leaves the
+  counter unchanged.
 
 APB reset
 ~~~~~~~~~
 
 While ``apb_presetn`` is sampled low, ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are 0, an access in progress is abandoned and no register is
-written by it. The core keeps running, and the counters keep their values and
-keep counting. An access whose setup phase is in the first cycle after the
-reset ends is served normally. A write to a counter that the APB reset
-interrupts may or may not take effect.
+``apb_prdata`` are 0, and an access in progress is abandoned. ``apb_psel`` must
+be low while ``apb_presetn`` is low. The core keeps running, and the counters
+keep their values and keep counting. A write to a counter that the APB reset
+interrupts may or may not take effect. An access whose setup phase is in the
+first cycle after the reset ends is served normally. A counter access then
+waits until the core has finished its part of the interrupted access, and it
+completes within 12 ``apb_pclk`` cycles plus 13 ``clk`` cycles from the start
+of its access phase.
 
 Scan
 ----

@@ -221,13 +221,31 @@ Clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The APB block runs on ``pclk``. The counters and the control bits that they use
-run on ``clk``. A counter access crosses by a four-phase request and acknowledge
-handshake through ``vxu_sync``, with the address and data held stable while they
-cross. The core's availability crosses back the same way. It is low in reset and
-stays low after reset until the core has seen the request low, so that a request
-raised before or during a core reset is never performed after it, and the APB
-side completes it with an error. Crossing paths are bounded by
-``set_max_delay`` of 1.0 ns with ``set_false_path -hold``.
+run on ``clk``. Three four-phase handshakes cross through ``vxu_sync``:
+
+- Counter access. The APB side raises a request at the first edge of the
+  access phase and holds the address and data stable while it is raised. The
+  core answers each request once, with a done flag and an error flag. It
+  performs the request only while no core reset notice is raised or pending,
+  and answers with an error otherwise. The APB side completes the access with
+  the answer, and raises no new request until it has seen the done flag drop.
+  The request synchronizer and the answer flops take no core reset, so a
+  request is answered while the core is in reset, and an answer given before a
+  reset stands.
+- Core reset notice. A core reset raises a notice that stays raised until the
+  reset has ended and the APB side has acknowledged it. The APB side
+  acknowledges only with no request outstanding, ends every access that has
+  no request raised with an error while it sees the notice, and raises no
+  request until the notice has dropped. A reset that meets a notice that is
+  still returning sets a pending flag, which raises a new notice afterwards.
+- Flush. An APB reset drops the request, which can still reach the core. The
+  APB side then raises a flush, which the core answers once it sees the
+  request low with its answer dropped, and no request is raised until the
+  flush has returned.
+
+The error and the completion of an access therefore come from one decision in
+the core, and an access that ends with an error was never performed. Crossing
+paths are bounded by ``set_max_delay`` of 1.0 ns with ``set_false_path -hold``.
 
 Resets
 ------

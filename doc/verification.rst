@@ -69,10 +69,18 @@ Plusargs                           Contents
                                    released, then toggled in several patterns.
 ``+test=core_reset``               Core resets alone, in mid-traffic, of 1 to 12 cycles, and an
                                    access on every port in the first cycle after each. APB
-                                   accesses during and just after a core reset.
+                                   accesses during and just after a core reset. Then two sweeps
+                                   at ``clk`` 1 ns: a one-cycle reset stepped in 0.5 ns from 1.9 ns
+                                   before the setup edge of a ``CONFLICTS`` write, and of a read,
+                                   to past its completion, and resets of 1 to 9 cycles ending
+                                   from 3.4 ns before to 8.6 ns after it. Each access is checked
+                                   against the core reset rules for counter accesses.
 ``+test=apb_reset``                APB resets alone, with core traffic running, during ID reads,
                                    counter reads and counter writes. An access in the first cycle
-                                   after each.
+                                   after each. Then a one-cycle APB reset at every pclk edge of a
+                                   ``MERGES`` read, followed in the first cycle after it by a
+                                   ``CONFLICTS`` read or write, with ``clk`` at 8, 10, 25 and 40 ns
+                                   in 3 to 12 phases against pclk.
 ``+test=apb``                      ID timing, errors for writes to ``ID`` and for unmapped offsets,
                                    counter writes and reads, back-to-back accesses, wrap at 2^32,
                                    and chained counter accesses with the core clock at 25 ns,
@@ -138,25 +146,6 @@ Choices where the specification is not explicit
 The bench takes these readings. Change the model if the specification is
 later made explicit in another way.
 
-- A gather holds its entry in the gather request buffer until the edge that
-  ends its last pass.
-- In a pass below 8 slots, an element that its bank cannot serve because the
-  bank reads another set counts as a conflict even when the slot limit would
-  also have held it back. If the slot limit holds back the lowest element on a
-  bank, so that the bank is not read, the other-set elements on that bank
-  still count as conflicts.
-- After a core reset, the hold values of ``gwb_``, ``lsu_ld_rdata`` and
-  ``lsu_ev_rdata`` are not checked until the next result or return, as for
-  ``wb_``.
-- An offset that is not word-aligned (0x012) is not in the register table, so
-  the access ends with ``apb_pslverr``.
-- A counter access may end with ``apb_pslverr`` after a core reset only when
-  its setup cycle begins at one of the first three pclk edges after R1. A
-  counter read in progress when the core reset starts may end with an error
-  and 0, or with the value before the reset. It must complete while the core
-  is still in reset.
-- An APB reset in the first access cycle of an ``ID`` read abandons it. A
-  counter write cut by an APB reset leaves the old or the new value.
 - Outside the access phase only ``apb_prdata`` is checked, since APB leaves
   ``apb_pready`` and ``apb_pslverr`` free there.
 
@@ -230,15 +219,21 @@ Mutants
 -------
 
 ``signoff run signoff/minke_vxu.toml --only mutants`` draws 30 mutants over all
-modules and 20 more in control logic. The first run caught 48 of the 50. One
-survivor was answered by the
-slow-clock phase of ``+test=apb``: it let a counter access complete on a stale
-acknowledge, which can only be seen when the core clock is slower than pclk.
-The one survivor left, ``~apb_pready`` stuck at 1 in the APB access decode, is
-equivalent. With ``apb_pready`` high the state machine takes its first branch
-whatever the decode gives, and the only other reader, the capture of a counter
-access, then sees the same address and data that it already holds, because APB
-keeps them stable through the completing cycle. No test can see it.
+modules and 20 more in control logic. On the current RTL the bench catches 29
+of the 30 and 19 of the 20. Both survivors are in ``vxu_apb`` and no test that
+keeps to the specification and to APB can see them:
+
+- ``~apb_pready`` stuck at 1 in the access decode. With ``apb_pready`` high
+  the state machine takes its first branch whatever the decode gives. The only
+  other reader, the load of the hold registers, needs a request to be raised,
+  and in that cycle the previous answer or a reset notice is still crossing,
+  or the address is not a counter. Only an address that changes while
+  ``apb_pready`` is high would show it, which APB does not allow.
+- ``done`` stuck at 0 in the flush answer. ``done`` clears at the first clk
+  edge at which the synchronized request is low, so the mutant ends the flush
+  after an APB reset at most one clk edge sooner, when the answer is already
+  falling. Only the length of the first counter access after an APB reset
+  changes, and the specification bounds that length without fixing it.
 
 Running the bench locally
 -------------------------
