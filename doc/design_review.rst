@@ -6,7 +6,10 @@ through the plan as it stood and showed a fault, and the plan was changed for
 each fault that held. Cases 1 to 10 come from the first reading and cases 11
 to 15 from a second one. Cases 16 to 18 come from the reading of the floorplan
 change that took the cells out of the end strips beside the macro row, split
-the east pins and sized the clock gates.
+the east pins and sized the clock gates. Cases 19 to 22 come from the reading
+of the counter-access crossing with three handshakes, worked through a cycle
+model of the plan with synchronizers that resolve on their second or third
+edge.
 
 Bench runs are named by their plusargs. In run signoff-2 every bench run
 passed on the RTL, and on the routed netlist of route-2 from an all-ones start
@@ -216,3 +219,43 @@ than the case needs, or failing.
      - Passes. Run signoff-2 measures 0.99% on ``VDD`` and 1.15% on ``VSS``
        at TT. The analysis feeds each rail at all 14 M9 straps as ideal
        sources, which reads low.
+   * - 19
+     - An APB reset that overlaps a core reset, or outlasts it, holds back the
+       acknowledgement of the core reset notice, so the first counter access
+       after the APB reset ends with an error although the plan served it
+       normally. Both resets released together at power-up do the same.
+     - high
+     - The interface states the error window from the later of R1 and the
+       end of the APB reset. The APB side cannot tell a notice raised before
+       its own reset from a new one, so the logic is unchanged.
+     - ``test=core_reset`` waits out the window after both resets of
+       ``start_up``
+     - Weaker than the case needs. No run releases the core reset long before
+       the APB reset and checks an access just inside or just outside the
+       window.
+   * - 20
+     - Both resets low together for three cycles of the slower clock can end
+       before the core's copy of the notice acknowledgement is known, so the
+       notice and ``apb_pready`` stay unknown in a four-state simulation.
+     - medium
+     - The interface requires both resets low together for at least 2
+       ``apb_pclk`` cycles plus 6 ``clk`` cycles at power-up.
+     - Four-state check, which holds both resets for 30 ``clk`` cycles (3
+       ``apb_pclk`` cycles)
+     - Passes on the RTL. The check does not run the shortest allowed reset.
+   * - 21
+     - With ``apb_pclk`` more than 17 times slower than ``clk``, a notice that
+       must wait for the previous one and for an outstanding request leaves
+       ``notice_sync`` high until 17 ``apb_pclk`` cycles less one ``clk``
+       cycle after R1, past a window of 16 plus 16.
+     - low
+     - The window is 17 ``apb_pclk`` cycles plus 16 ``clk`` cycles.
+     - ``test=core_reset`` uses the window of the interface
+     - Passes. The bench runs ratios of 0.25 to 10 only.
+   * - 22
+     - At 1.0 GHz a counter access completes in the sixth access cycle when a
+       synchronizer resolves on its third edge, not always in the fifth.
+     - low
+     - The interface says the fifth or the sixth.
+     - ``test=apb`` prints the access cycles of a counter read
+     - Printed, not checked against the fifth or sixth cycle.

@@ -344,7 +344,8 @@ completes without an error.
 An access to ``CONFLICTS`` or ``MERGES`` crosses into the core domain through a
 four-phase request and acknowledge handshake, with the address and data held
 stable while they cross, and ``apb_pready`` stays low until it completes. With
-``clk`` at 1.0 GHz it completes in the fifth cycle of its access phase. At any
+``clk`` at 1.0 GHz it completes in the fifth cycle of its access phase, or in
+the sixth when a synchronizer resolves late. At any
 clock ratio, and with no reset, it completes within 7 ``apb_pclk`` cycles plus
 8 ``clk`` cycles from the start of its access phase. A write loads the counter with
 ``apb_pwdata``. A read returns the counter's value at the core edge at which the
@@ -372,6 +373,11 @@ to the counters at edge P + 1.
 
 Resets
 ------
+
+Each reset can be asserted alone, at any time, for any number of cycles. At
+power-up both resets must be low together, with both clocks running, for at
+least 2 ``apb_pclk`` cycles plus 6 ``clk`` cycles, so that the handshake
+between the two domains starts from known values.
 
 Core reset
 ~~~~~~~~~~
@@ -406,8 +412,11 @@ starts at the ``apb_pclk`` edge that samples its setup phase.
   It completes without an error. A read returns the value from before the
   reset, and a written value is cleared by the reset.
 - After R1, an access can still complete with an error while the news of the
-  reset crosses. An access that starts more than 16 ``apb_pclk`` cycles plus
-  16 ``clk`` cycles after R1 is served normally.
+  reset crosses. An access that starts more than 17 ``apb_pclk`` cycles plus
+  16 ``clk`` cycles after R1 is served normally. When an APB reset is also
+  asserted, the window runs from the later of R1 and the end of the APB reset,
+  because the news of the core reset is not acknowledged while the APB side is
+  in reset.
 - An access that completes with an error was never performed, so it leaves the
   counter unchanged.
 
@@ -419,7 +428,8 @@ While ``apb_presetn`` is sampled low, ``apb_pready``, ``apb_pslverr`` and
 be low while ``apb_presetn`` is low. The core keeps running, and the counters
 keep their values and keep counting. A write to a counter that the APB reset
 interrupts may or may not take effect. An access whose setup phase is in the
-first cycle after the reset ends is served normally. A counter access then
+first cycle after the reset ends is served normally, unless it falls in the
+window after a core reset (see `Core reset`_). A counter access then
 waits until the core has finished its part of the interrupted access, and it
 completes within 12 ``apb_pclk`` cycles plus 13 ``clk`` cycles from the start
 of its access phase.

@@ -354,7 +354,7 @@ module minke_vxu_tb;
   localparam int MODE_NO_GATHERS = 1;
 
   // Counter accesses that start later than this after a core reset must be served
-  localparam int      COUNTER_WINDOW_PCLK = 16;
+  localparam int      COUNTER_WINDOW_PCLK = 17;
   localparam int      COUNTER_WINDOW_CLK  = 16;
   localparam realtime PCLK_PERIOD_NS      = 10.0;
 
