@@ -1,9 +1,12 @@
 Release runs
 ============
 
-Release 1.2 is run release-5, a ``make signoff`` from a clean checkout of
-commit 75ff0ab, whose ECO is that of run eco-23. It replaces release 1.1, run
-release-3 on commit 0d57bf0, which left the clock limits and 55 slew pins
+Release 1.3 is run release-6, a ``make signoff`` from a clean checkout of
+the counter-access crossing that takes every core and APB reset into account
+(RTL commit 11de2e5, signed off at commit 4d17bdf). It replaces release 1.2,
+run release-5 on commit 75ff0ab, whose RTL still had the crossing that missed
+short core resets and forgot a request cut by an APB reset. Release 1.1 was
+run release-3 on commit 0d57bf0, which left the clock limits and 55 slew pins
 open. Release 1.0 was run release-2 on commit 01bb43b, whose layout missed
 setup by 24.7 ps at SS. The first attempt at release 1.0, run release-1 on
 commit 091f579, did not run the sign-off command inside make, so it is kept
@@ -12,6 +15,108 @@ below as a record only.
 Run release-4 is ``make signoff`` of commit c1ce8b3, whose ECO first round
 is eco-22's, on release-3's ``8_final`` (see below). It missed setup, so its
 ECO was taken back and its layout is not released.
+
+Run release-6
+-------------
+
+Run release-6 is the first layout of the new ``vxu_apb``. A copy of the work
+tree with the RTL of commit 11de2e5, with ``build/`` empty, ran
+``THREADS=8 make grt``, then ``THREADS=12 make finish``, then
+``THREADS=8 make views``. The copy was then moved to commit 4d17bdf, whose
+RTL, constraints and flow are the same, with the file dates of every
+unchanged file kept, and ran ``THREADS=8 make signoff SIGNOFF_ARGS="--record
+-j 4"``, which rebuilt nothing and ran the sign-off command and the own checks
+on that ``9_final``.
+
+=====  =====================================================================
+Time   Stage reached
+=====  =====================================================================
+15:13  ``THREADS=8 make grt`` from synthesis (55,443 logic cells)
+15:23  ``5_place``
+15:31  ``6_cts``
+16:08  ``7_repair``, then ``THREADS=12 make finish``
+16:55  ``7_route`` (0 violations) and ``8_final``, then ``THREADS=8 make views``
+17:01  ``9_split``, 37 clock nets split, routed clean in its first attempt
+17:36  ``9_eco``, routed clean in its second attempt
+17:45  ``9_final`` and the views, then the move to 4d17bdf and ``make signoff``
+18:32  Sign-off command finished
+18:51  Own checks finished, and ``make signoff`` exited with status 2
+=====  =====================================================================
+
+The flow sessions read::
+
+    7_repair: func, global-route parasitics, propagated clocks
+    worst slack max -17.54
+    worst slack min -49.62
+    8_final: worst slack max -43.33, worst slack min -15.65 (extracted, flow session)
+    eco: 44 drivers sized up for slew
+    eco: 7 broadcast buffers copied
+    eco: 18 repeaters on nets over the slew limit
+    eco: setup pass 4 leaves -16.2 ps on the extraction
+
+The second ECO round's first route attempt stopped on
+``u_scan.s4_level_data[84]_reg/SE`` (DRT-1231), and the second was clean.
+
+Sign-off ended::
+
+    FAIL  electrical   1 of 13 items passed
+            fail capacitance/func/SS: 1 pins over; worst _073712_/Y 24.37 fF (at most 23.04)
+            fail slew/func/SS: 5 pins over; worst _068351_/B2 0.3343 ns (at most 0.32) [open: ...]
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.056952 ns (at most 0.05), u_lsu_ports.u_drain.g_slot[1].data[130]_reg/CLK at 0.3444, mean 0.4014; 119 of 2884 port registers over
+    SIGNOFF FAIL minke_vxu (not signed off): 25 passed; failed: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup passes in both modes at every corner (+1.2, +108.5 and +163.0 ps in
+``func`` at SS, TT and FF, +509.3 ps in ``shift`` at SS) and hold too (+27.8,
++16.8 and +7.9 ps). The worst setup path runs from ``gather_head_slot_reg``
+to the address of bank 1's macro, so it rests on the SRAM model and is an
+estimate. Slew is left on 5 pins at SS (5 at TT, 17 at FF), against 32 in
+release-5, and the row keyed on the slew items covers them. Two misses are
+new and had no row, so the verdict is FAIL. One capacitance pin, the output
+of an AOI21x1 that drives two buffers 46 um away, is 1.3 fF over at every
+corner. The port registers of the LSU drain buffer are 57.0 ps ahead of the
+register mean at SS, against 50 ps. Both now stand in their own rows in
+``signoff/pending``, with no repair tried yet. The crossings check passed with
+the new handshake entries, and DRC, LVS, routing, equivalence, the bench on
+the RTL and on both netlists from four starts, coverage and mutants (96.7% and
+95%) pass. IR drop is 1.05%, and power at TT 90.58 mW (47.11 mW of it in the
+macros, an estimate).
+
+The own checks ran on ``9_final`` in the same make.
+
+==================  ==============================================================  =======
+Check               Result                                                          Verdict
+==================  ==============================================================  =======
+Scan shift          17 chains flush (chain 16 on ``apb_pclk`` holds 77 flops)       pass
+Idle power          22.30% at SS (8.065 of 36.173 mW), 19.52% at TT (8.453 of       fail
+                    43.297 mW)
+Clock tree          latest ``clk`` pin 471.2 ps at SS against 400 ps                fail
+                    (``bank_rdata[380]_reg``), registers 344.4 to 471.2 ps (spread
+                    126.7 ps against 100 ps); FF passes
+Cells and outline   1,388 SLVT of 73,022 cells (1.9%), aspect 1.702, start 46.0%    pass
+Four-state reset    no control output unknown after reset                           pass
+==================  ==============================================================  =======
+
+Against release-5 the new layout has the same outline and flow, 149 more
+logic cells, a clock mean 11.2 ps earlier at SS (401.4 against 412.6 ps) and
+a setup margin of 1.2 ps where release-5 had 10.9 ps. ``make check-views``
+read every view back in fresh sessions and passed, with none left unread.
+``worst_paths.txt`` and ``runs/layout.png`` are
+from this run.
+
+=========================  ===============  ===============
+Figure                     release-5        release-6
+=========================  ===============  ===============
+Setup, ``func``, SS        +10.9 ps         +1.2 ps
+Hold, FF                   +6.2 ps          +7.9 ps
+Slew pins, SS / TT / FF    32 / 29 / 38     5 / 5 / 17
+Capacitance pins           0                1
+Port skew, SS              47.3 ps          57.0 ps
+Clock slew, TT             55.8 ps          54.0 ps
+Idle power, SS             21.86%           22.30%
+Cells and macros           21,100 um2       21,128 um2
+=========================  ===============  ===============
 
 Run release-5
 -------------

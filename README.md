@@ -7,72 +7,76 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. Release 1.2 (sources at commit 75ff0ab) is
-the layout of run release-5, a `make signoff` from a clean checkout
-(`runs/release.rst`). Its sign-off ended with SIGNOFF OPEN: setup, hold and
-both clock limits pass in both modes at every corner, and every check passed
-except slew, which stands in `signoff/pending` with 32 pins over the limit.
-The project's own checks add two misses, idle power and the plan's clock
-insertion and spread targets. Figures through the SRAM macros are estimates,
-because the macro has a typical timing view and no power view.
+The design is **not signed off**. Release 1.3 (sources at commit 4d17bdf) is
+the layout of run release-6, the first of the counter-access crossing that
+takes every core and APB reset into account (`runs/release.rst`). Its
+sign-off ended with SIGNOFF FAIL: setup and hold pass in both modes at every
+corner, and every check passed except electrical and clocks. Slew is left on
+5 pins, which the slew row of `signoff/pending` covers. One capacitance pin
+and the port-register skew at SS failed with no row, and each now stands in
+a row of its own. The project's own checks add two misses, idle power and the
+plan's clock insertion and spread targets. Figures through the SRAM macros
+are estimates, because the macro has a typical timing view and no power view.
 
-Rows marked release-5 are sign-off's figures and the project's own checks in
-that run, and rows marked release-5 with a stage name come from the flow's own
+Rows marked release-6 are sign-off's figures and the project's own checks in
+that run, and rows marked release-6 with a stage name come from the flow's own
 sessions of the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-5 |
-| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-5 |
-| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-5 |
-| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-5 |
-| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | +0.1 ps (hold -9.2 ps), no overflow | release-5, `7_repair` |
-| Setup, `func`, SS, before the ECO | slack at least 0 | -53.5 ps (flow session, extracted) | release-5, `8_final` |
-| Setup, `func`, SS | slack at least 0 | +10.9 ps | release-5 |
-| Setup, `func`, TT and FF; `shift` | slack at least 0 | +108.2 ps and +151.6 ps; +524.2 ps at SS | release-5 |
-| Hold, SS, TT and FF | slack at least 0 | +16.2, +12.7 and +6.2 ps | release-5 |
-| Slew | at most 320 ps | 32 pins over at SS, worst 454.5 ps (29 at TT, 38 at FF) | release-5 |
-| Router violations | none | 0 after detailed route and after both ECO rounds | release-5 |
-| Port-register skew | at most 50 ps from the mean of every register | 47.3 ps at SS (ahead of the mean), 36.7 ps at TT, 33.8 ps at FF | release-5 |
-| Clock slew | at most 60 ps at TT | 0 clock pins over, worst 55.8 ps | release-5 |
-| Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 476.5 ps; registers 361.4 to 476.5 ps, spread 115.1 ps | `scripts/check_clock_tree.tcl`, release-5 |
-| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-5 |
-| Starting utilization | 46% | 46.0% (49.7% final) | `scripts/check_cells.tcl`, release-5 |
-| Static IR drop | at most 3% per rail | 1.13% (estimate, fed over the M9 pins) | release-5 |
-| SLVT share | at most 25% of cells | 1.6% (1,142 of 72,674 cells) | `scripts/check_cells.tcl`, release-5 |
-| Idle power | at most 15% of full load at SS | 21.86% at SS (7.881 of 36.057 mW), 19.10% at TT (8.249 of 43.185 mW) | `scripts/check_power_ratio.sh`, release-5 |
-| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-5 |
-| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-5 |
-| Coverage | 90% of lines and branches | 100% and 100% | release-5 |
-| Mutants | 85% of all and 70% of control | 100% and 95% | release-5 |
+| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-6 |
+| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-6 |
+| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-6 |
+| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-6 |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -17.5 ps (hold -49.6 ps), no overflow | release-6, `7_repair` |
+| Setup, `func`, SS, before the ECO | slack at least 0 | -43.3 ps (flow session, extracted) | release-6, `8_final` |
+| Setup, `func`, SS | slack at least 0 | +1.2 ps (estimate, into a macro) | release-6 |
+| Setup, `func`, TT and FF; `shift` | slack at least 0 | +108.5 ps and +163.0 ps; +509.3 ps at SS | release-6 |
+| Hold, SS, TT and FF | slack at least 0 | +27.8, +16.8 and +7.9 ps | release-6 |
+| Slew | at most 320 ps | 5 pins over at SS, worst 334.3 ps (5 at TT, 17 at FF) | release-6 |
+| Capacitance | within each pin's limit | 1 pin over at every corner, 24.37 fF against 23.04 fF at SS | release-6 |
+| Router violations | none | 0 after detailed route and after both ECO rounds | release-6 |
+| Port-register skew | at most 50 ps from the mean of every register | 57.0 ps at SS (ahead of the mean, 119 of 2,884 port registers over) | release-6 |
+| Clock slew | at most 60 ps at TT | 0 clock pins over, worst 54.0 ps | release-6 |
+| Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 471.2 ps; registers 344.4 to 471.2 ps, spread 126.7 ps | `scripts/check_clock_tree.tcl`, release-6 |
+| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-6 |
+| Starting utilization | 46% | 46.0% (50.1% final) | `scripts/check_cells.tcl`, release-6 |
+| Static IR drop | at most 3% per rail | 1.05% (estimate, fed over the M9 pins) | release-6 |
+| SLVT share | at most 25% of cells | 1.9% (1,388 of 73,022 cells) | `scripts/check_cells.tcl`, release-6 |
+| Idle power | at most 15% of full load at SS | 22.30% at SS (8.065 of 36.173 mW), 19.52% at TT (8.453 of 43.297 mW) | `scripts/check_power_ratio.sh`, release-6 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-6 |
+| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-6 |
+| Coverage | 90% of lines and branches | 100% and 100% | release-6 |
+| Mutants | 85% of all and 70% of control | 96.7% and 95% | release-6 |
 
-`make signoff` on the current commit runs the ECO of run eco-24, which adds
-to release 1.2's second round a repeater halfway along the expected route of
-each net that stays over the slew limit (commit d9b5733). On release 1.2's
-first ECO round its partial sign-off (parasitics, slack, clocks, electrical)
-left 5 slew pins at SS, worst 339.7 ps, with setup (+10.9 ps), hold and both
-clock limits passing (`runs/eco.rst`). That ECO has had no whole sign-off run
-and no own checks yet. Taking copies and repeaters from 20 ps under the limit
-(run eco-25) missed setup by 15.1 ps at SS and was taken back.
+`make signoff` on the current commit rebuilds release 1.3. Its ECO is that of
+run eco-24 (commit d9b5733), which adds a repeater halfway along the expected
+route of each net that stays over the slew limit, and release-6 is that ECO's
+first whole sign-off run.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 75ff0ab, built by run release-5 (`runs/release.rst`).
-Its hand-off views are built by `make views` from `9_final` and read back by
-`make check-views` (`doc/integration.rst`, section Views), which read every
-view of release-5 in fresh sessions and passed, with none left unread. It is
-not signed off: its sign-off ended with SIGNOFF OPEN on the slew pins
-above, which stand in `signoff/pending` with the own checks' two misses.
-Release 1.1 (commit 0d57bf0, run release-3) also missed both clock limits and
-left 55 slew pins, and release 1.0 (commit 01bb43b, run release-2) missed
-setup by 24.7 ps at SS. Release 1.2 replaces them.
+Release 1.3 is commit 4d17bdf, built by run release-6 (`runs/release.rst`).
+Its hand-off views are built by `make views` from `9_final`, and `make
+check-views` reads them back (`doc/integration.rst`, section Views). It is not
+signed off: its sign-off ended with SIGNOFF FAIL on the capacitance pin and
+the port skew above, which now stand in `signoff/pending` beside the slew row
+and the own checks' two misses. Release 1.2 (commit 75ff0ab, run release-5)
+had the crossing that missed short core resets and forgot a request cut by an
+APB reset, and left 32 slew pins. Release 1.1 (commit 0d57bf0, run release-3)
+also missed both clock limits and left 55 slew pins, and release 1.0 (commit
+01bb43b, run release-2) missed setup by 24.7 ps at SS. Release 1.3 replaces
+them.
 
 ## RTL freeze
 
-The RTL is frozen at commit d3e0350, with `GATHER_SLOTS` = 4. The frozen design
-has 55,294 logic cells at synthesis (59,118 with buffers, ties and the eight
-macros) on a die of 273.08 x 162.27 um. Every later RTL change needs a reason
-from a report, a review or a failing test, stated in its commit.
+The RTL was frozen at commit d3e0350, with `GATHER_SLOTS` = 4, at 55,294 logic
+cells at synthesis (59,118 with buffers, ties and the eight macros) on a die
+of 273.08 x 162.27 um. Commit 11de2e5 changed `vxu_apb` alone, for the failing
+reset sweeps of `+test=core_reset` and `+test=apb_reset`, and the design now
+has 55,443 logic cells at synthesis (59,302 in all). Every later RTL change
+needs a reason from a report, a review or a failing test, stated in its
+commit.
 
 ## Layout of the repository
 
@@ -132,19 +136,18 @@ estimates that the failing paths' nets exceed two to three times once routed.
 The constraints are read after the extraction, so that the port budgets count
 from the same register as sign-off's.
 
-With that, run release-5 passes setup and hold in both modes at every corner
-(+10.9 ps setup at SS, +6.2 ps hold at FF) and both clock limits. Its first
-ECO round copies the driving buffer for every cluster of slow clock sinks and
-moves a clock gate toward its subtree only when none of its registers is
-early, and its second round gives each channel its own copy of a buffer that
-broadcasts one signal to loads in several channels of the macro row. The 32
-slew pins left are on 11 nets. Nine carry a signal from a buffer in one
-channel to loads in another, over wire that climbs to the foot of the band
-and down again, and two are scan flop outputs. Repeaters on such nets made
-setup worse halfway along their straight line (run eco-6) and crowded the
-foot of the band at the top of the channels (run eco-13, 30,434 router
-violations). On the path that their route is expected to take (run eco-24)
-they left 5 pins in a partial sign-off (`runs/eco.rst`).
+With that, run release-6 passes setup and hold in both modes at every corner
+(+1.2 ps setup at SS, +7.9 ps hold at FF). Its first ECO round copies the
+driving buffer for every cluster of slow clock sinks and moves a clock gate
+toward its subtree only when none of its registers is early, and its second
+round sizes the drivers of slow nets up, gives each channel its own copy of a
+buffer that broadcasts one signal to loads in several channels of the macro
+row, and puts a repeater halfway along the expected route of each net still
+over the slew limit. That leaves 5 slew pins at SS, against 32 on release-5's
+layout. Repeaters on such nets made setup worse halfway along their straight
+line (run eco-6) and crowded the foot of the band at the top of the channels
+(run eco-13, 30,434 router violations). The capacitance pin and the port skew
+are new on this layout and have had no repair yet (`runs/release.rst`).
 
 On release 1.0's layout (run release-2) sign-off found setup, slew and the
 clock tree open, all on nets and tree branches between cells in different
@@ -162,7 +165,7 @@ of the leaf buffers in the ECO (run eco-5) stopped its route on pins without
 an access point, so none of them was taken in (`runs/clock_tree.rst`,
 `runs/eco.rst`).
 
-Idle power is 21.86% of full load at SS on release 1.2's layout. Three attempts
+Idle power is 22.30% of full load at SS on release 1.3's layout. Three attempts
 missed it, and what limits it is the traffic that the idle window keeps: a
 random 128-bit drain crossing the block every cycle, the ungated clock trunk
 and leakage at SS (`runs/idle_power.rst`).
