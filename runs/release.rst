@@ -77,7 +77,16 @@ new and had no row, so the verdict is FAIL. One capacitance pin, the output
 of an AOI21x1 that drives two buffers 46 um away, is 1.3 fF over at every
 corner. The port registers of the LSU drain buffer are 57.0 ps ahead of the
 register mean at SS, against 50 ps. Both now stand in their own rows in
-``signoff/pending``, with no repair tried yet. The crossings check passed with
+``signoff/pending``, with no repair tried yet. With those rows in place, a
+second sign-off session on the same ``9_final`` (``--only
+parasitics,electrical,clocks`` with its own output folder) read both checks
+as open::
+
+    OPEN  electrical   1 of 13 items passed
+    OPEN  clocks       15 of 16 items passed
+    SIGNOFF PARTIAL minke_vxu (not signed off): 1 passed; open: clocks, electrical; ...
+
+so every miss of release-6 now stands in a row of its own. The crossings check passed with
 the new handshake entries, and DRC, LVS, routing, equivalence, the bench on
 the RTL and on both netlists from four starts, coverage and mutants (96.7% and
 95%) pass. IR drop is 1.05%, and power at TT 90.58 mW (47.11 mW of it in the
