@@ -74,13 +74,24 @@ Plusargs                           Contents
                                    before the setup edge of a ``CONFLICTS`` write, and of a read,
                                    to past its completion, and resets of 1 to 9 cycles ending
                                    from 3.4 ns before to 8.6 ns after it. Each access is checked
-                                   against the core reset rules for counter accesses.
+                                   against the core reset rules for counter accesses. Then the
+                                   window after R1: a one-cycle reset 13.2 ns after the setup edge
+                                   of a ``MERGES`` read, resets of 1 to 12 cycles during a counter
+                                   read, both resets released together, a core reset inside an APB
+                                   reset and an APB reset that ends inside a core reset, each
+                                   followed by reads that must be served from the first setup edge
+                                   outside the window, in the fifth or sixth access cycle at
+                                   ``clk`` 1 ns, and again at 8, 10, 25 and 40 ns.
 ``+test=apb_reset``                APB resets alone, with core traffic running, during ID reads,
                                    counter reads and counter writes. An access in the first cycle
                                    after each. Then a one-cycle APB reset at every pclk edge of a
                                    ``MERGES`` read, followed in the first cycle after it by a
                                    ``CONFLICTS`` read or write, with ``clk`` at 8, 10, 25 and 40 ns
-                                   in 3 to 12 phases against pclk.
+                                   in 3 to 12 phases against pclk, each within the stated bound.
+                                   At ``clk`` 1 ns, a one-edge APB reset with no access and one at
+                                   each cycle of a cut counter read or write, each followed by a
+                                   ``CONFLICTS`` read set up in the first cycle after it, which must
+                                   complete in its fifth or sixth access cycle.
 ``+test=apb``                      ID timing, errors for writes to ``ID`` and for unmapped offsets,
                                    counter writes and reads, back-to-back accesses, wrap at 2^32,
                                    and chained counter accesses with the core clock at 25 ns,

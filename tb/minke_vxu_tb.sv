@@ -344,6 +344,13 @@ module minke_vxu_tb;
   bit           apb_started;
   bit           apb_reset_sampled;
 
+  // Sweep tally
+  // These live outside the class because Verilator 5.046 returned stale values of a task's own counters
+  // after a loop of timed trials.
+  int           sweep_trials;
+  int           sweep_failures;
+  string        sweep_first_failure;
+
   // Background traffic
   int  traffic_mode;
   bit  background_stop;
@@ -354,9 +361,15 @@ module minke_vxu_tb;
   localparam int MODE_NO_GATHERS = 1;
 
   // Counter accesses that start later than this after a core reset must be served
-  localparam int      COUNTER_WINDOW_PCLK = 17;
-  localparam int      COUNTER_WINDOW_CLK  = 16;
+  // With the clk period at most half the pclk period the clk term drops out.
+  localparam int      COUNTER_WINDOW_PCLK = 3;
+  localparam int      COUNTER_WINDOW_CLK  = 3;
   localparam realtime PCLK_PERIOD_NS      = 10.0;
+  localparam realtime PCLK_START_NS       = 0.37;
+
+  // First access after an APB reset completes within this from its setup edge
+  localparam int      APB_RESET_BOUND_PCLK = 7;
+  localparam int      APB_RESET_BOUND_CLK  = 13;
 
   // Bench procedures, kept in a class so that Verilator compiles each one once
   // instead of inlining it into every caller
@@ -2590,6 +2603,279 @@ module minke_vxu_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Counter accesses soon after a core reset
+    //--------------------------------------------------------------------------
+
+    // Give the count-th pclk edge after mark
+    // A mark within 10 fs of an edge counts as that edge, so that rounding cannot move an edge time to the edge before.
+    static function realtime pclk_edge_after(realtime mark, int count);
+      realtime first_edge;
+      first_edge = PCLK_START_NS + PCLK_PERIOD_NS / 2.0;
+      return first_edge + PCLK_PERIOD_NS * ($floor((mark - first_edge) / PCLK_PERIOD_NS + 0.000001) + count);
+    endfunction
+
+    // Give the first setup edge at which a counter access must be served after R1
+    static function realtime served_edge(realtime r1);
+      if (period_ns <= PCLK_PERIOD_NS / 2.0) return pclk_edge_after(r1 + COUNTER_WINDOW_PCLK * PCLK_PERIOD_NS, 1);
+      return pclk_edge_after(r1 + counter_window_ns(), 1);
+    endfunction
+
+    static function string counter_name(logic [11:0] addr);
+      if (addr == ADDR_CONFLICTS) return "CONFLICTS";
+      if (addr == ADDR_MERGES) return "MERGES";
+      return $sformatf("0x%03h", addr);
+    endfunction
+
+    // Drive an access by hand with its setup phase sampled at the pclk edge setup_edge
+    static task drive_at(realtime setup_edge, bit write, logic [11:0] addr, logic [31:0] wdata, int cut,
+                         output apb_result_t result);
+      realtime start;
+      start = setup_edge - PCLK_PERIOD_NS + 2.0;
+      if (start < $realtime - 0.001) fail($sformatf("access to 0x%03h set up at %0.3f ns planned too late", addr, setup_edge));
+      else #(start - $realtime);
+      apb_drive(write, addr, wdata, cut, result);
+    endtask
+
+    // Describe how a counter access missed being served, or give an empty string
+    // At clk 1 ns it must complete in its fifth or sixth access cycle, and a read must return wanted.
+    static function string unserved(apb_result_t result, logic [31:0] wanted);
+      string kind;
+      string timing;
+      bit timed;
+      kind = "read";
+      if (result.write) kind = "write";
+      timing = (period_ns == 1.0) ? " in cycle 5 or 6" : "";
+      timed = (period_ns != 1.0) || (result.cycles == 5 || result.cycles == 6);
+      if (result.abandoned) return $sformatf("%s %s abandoned", counter_name(result.addr), kind);
+      if (!result.error && timed && (result.write || result.data === wanted)) return "";
+      if (result.write) begin
+        return $sformatf("%s write ended in access cycle %0d with pslverr %b, expected no pslverr%s",
+                         counter_name(result.addr), result.cycles, result.error, timing);
+      end
+      return $sformatf("%s read ended in access cycle %0d with pslverr %b and 0x%08h, expected 0x%08h without pslverr%s",
+                       counter_name(result.addr), result.cycles, result.error, result.data, wanted, timing);
+    endfunction
+
+    static function void expect_served(apb_result_t result, logic [31:0] wanted, string what);
+      string problem;
+      problem = unserved(result, wanted);
+      if (problem != "") fail({what, ": ", problem});
+    endfunction
+
+    // Give the setup edge as a count of pclk edges after R1
+    static function string after_r1(realtime setup_edge, realtime r1);
+      return $sformatf("set up at the pclk edge %0d after R1 (R1 + %0.1f ns)",
+                       int'($floor((setup_edge - r1) / PCLK_PERIOD_NS + 0.000001)) + 1, setup_edge - r1);
+    endfunction
+
+    // Read first_addr with a core reset from S + offset for length cycles, then read the other counter
+    // at the first pclk edge that follows the read and is also a served edge after R1
+    static task window_trial(logic [11:0] first_addr, real offset, int length, output string problem);
+      apb_result_t first;
+      apb_result_t follow;
+      logic [11:0] follow_addr;
+      logic [31:0] earlier;
+      realtime setup;
+      realtime r0;
+      realtime r1;
+      realtime follow_setup;
+      string where;
+
+      follow_addr = (first_addr == ADDR_MERGES) ? ADDR_CONFLICTS : ADDR_MERGES;
+      earlier = (first_addr == ADDR_MERGES) ? model.merges : model.conflicts;
+      @(posedge apb_pclk);
+      setup = $realtime + PCLK_PERIOD_NS * $ceil((2.0 * period_ns + 12.0) / PCLK_PERIOD_NS);
+      r0 = setup + offset;
+      r1 = r0 + length * period_ns;
+      where = $sformatf("clk %0.0f ns, %0d-cycle core reset from S+%0.1f ns during a %s read", period_ns, length, offset,
+                        counter_name(first_addr));
+      align_clk(r0);
+      core_reset_at(r0, length);
+
+      drive_at(setup, 0, first_addr, '0, 0, first);
+      problem = "";
+      if (first.abandoned) begin
+        problem = $sformatf("%s read abandoned", counter_name(first_addr));
+      end else if (first.error && first.data !== '0) begin
+        problem = $sformatf("%s read with pslverr returned 0x%08h", counter_name(first_addr), first.data);
+      end else if (!first.error && first.data !== earlier) begin
+        problem = $sformatf("%s read without pslverr returned 0x%08h, expected 0x%08h from before the reset",
+                            counter_name(first_addr), first.data, earlier);
+      end
+
+      follow_setup = served_edge(r1);
+      if (follow_setup < first.end_time + PCLK_PERIOD_NS) follow_setup = first.end_time + PCLK_PERIOD_NS;
+      drive_at(follow_setup, 0, follow_addr, '0, 0, follow);
+      if (problem != "") problem = {where, ": ", problem};
+      else if (unserved(follow, '0) != "") problem = {where, ", next read ", after_r1(follow.setup_time, r1), ": ", unserved(follow, '0)};
+      wait_counter_window(r1);
+    endtask
+
+    static function void start_tally();
+      sweep_trials = 0;
+      sweep_failures = 0;
+      sweep_first_failure = "";
+    endfunction
+
+    static function void tally(string problem);
+      sweep_trials++;
+      if (problem == "") return;
+      sweep_failures++;
+      if (sweep_first_failure == "") sweep_first_failure = problem;
+    endfunction
+
+    static function void report_tally(string what);
+      if (sweep_failures == 0) note($sformatf("%s: %0d trials passed", what, sweep_trials));
+      else fail($sformatf("%s: %0d of %0d trials failed, the first with %s", what, sweep_failures, sweep_trials, sweep_first_failure));
+    endfunction
+
+    // Run window trials over clk periods, lengths and offsets, and report the failures once
+    static task window_sweep(real periods [], int longest, real offsets [], string what);
+      string problem;
+      start_tally();
+      foreach (periods[p]) begin
+        period_ns = periods[p];
+        cycles(4);
+        for (int length = 1; length <= longest; length++) begin
+          foreach (offsets[o]) begin
+            for (int read_merges = 0; read_merges <= 1; read_merges++) begin
+              write_counter(ADDR_CONFLICTS, 32'h0000_0C00 + 32'(sweep_trials));
+              write_counter(ADDR_MERGES, 32'h0000_0E00 + 32'(sweep_trials));
+              window_trial(read_merges ? ADDR_MERGES : ADDR_CONFLICTS, offsets[o], length, problem);
+              tally(problem);
+            end
+          end
+        end
+        check_counters($sformatf("after the core resets at clk %0.0f ns", period_ns));
+      end
+      report_tally(what);
+    endtask
+
+    static task test_core_reset_window();
+      apb_result_t result;
+      apb_result_t follow;
+      realtime setup;
+      realtime pclk_edge;
+      realtime r0;
+      realtime r1;
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 150000.0;
+
+      // One-cycle reset late in a MERGES read
+      note("one-cycle core reset at S+13.2 ns of a MERGES read, CONFLICTS read straight after it");
+      write_counter(ADDR_CONFLICTS, 32'h0000_0A11);
+      write_counter(ADDR_MERGES, 32'h0000_0A22);
+      @(posedge apb_pclk);
+      setup = $realtime + 2.0 * PCLK_PERIOD_NS;
+      r0 = setup + 13.2;
+      r1 = r0 + period_ns;
+      align_clk(r0);
+      core_reset_at(r0, 1);
+      drive_at(setup, 0, ADDR_MERGES, '0, 0, result);
+      expect_true(!result.abandoned, "MERGES read with a core reset at S+13.2 ns abandoned");
+      if (result.error) expect_true(result.data == '0, $sformatf("MERGES read with pslverr returned 0x%08h", result.data));
+      else expect_equal("MERGES read served across a core reset at S+13.2 ns", 512'(result.data), 512'(32'h0000_0A22));
+      drive_at(result.end_time + PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, follow);
+      note($sformatf("MERGES read ended in access cycle %0d (pslverr %b), CONFLICTS read %s ended in cycle %0d (pslverr %b)",
+                     result.cycles, result.error, after_r1(follow.setup_time, r1), follow.cycles, follow.error));
+      expect_served(follow, '0, $sformatf("one-cycle core reset at S+13.2 ns of a MERGES read, CONFLICTS read %s",
+                                          after_r1(follow.setup_time, r1)));
+      wait_counter_window(r1);
+      check_counters("after the reset late in a MERGES read");
+
+      // Sweep lengths and offsets at clk 1 ns
+      note("core resets of 1 to 12 cycles during a counter read, each followed by a read of the other counter");
+      window_sweep('{1.0}, 12, '{3.2, 13.2, 31.7}, "core resets during a counter read");
+
+      // Both resets together in mid-run, R1 1.2 ns after a pclk edge
+      note("both resets for 40 clk cycles, CONFLICTS read set up 40 ns after the pclk edge before R1");
+      write_counter(ADDR_CONFLICTS, 32'h0000_0B11);
+      write_counter(ADDR_MERGES, 32'h0000_0B22);
+      @(posedge apb_pclk);
+      pclk_edge = $realtime + 6.0 * PCLK_PERIOD_NS;
+      r1 = pclk_edge + 1.2;
+      r0 = r1 - 40.0 * period_ns;
+      align_clk(r0);
+      core_reset_at(r0, 40);
+      #(r0 - 0.5 * period_ns - $realtime);
+      apb_presetn = 1'b0;
+      #(r1 - 0.5 * period_ns - $realtime);
+      apb_presetn = 1'b1;
+      drive_at(pclk_edge + 40.0, 0, ADDR_CONFLICTS, '0, 0, result);
+      expect_served(result, '0, $sformatf("both resets released together, CONFLICTS read %s", after_r1(result.setup_time, r1)));
+      apb_drive(0, ADDR_MERGES, '0, 0, result);
+      expect_served(result, '0, $sformatf("both resets released together, MERGES read %s", after_r1(result.setup_time, r1)));
+      wait_counter_window(r1);
+      check_counters("after both resets together");
+
+      // Core reset inside an APB reset that ends at the seventh pclk edge after R1
+      note("20-cycle core reset inside an APB reset, CONFLICTS reads in the first cycles after the APB reset");
+      write_counter(ADDR_CONFLICTS, 32'h0000_0C11);
+      write_counter(ADDR_MERGES, 32'h0000_0C22);
+      @(posedge apb_pclk);
+      #2.0;
+      apb_presetn = 1'b0;
+      cycles(3);
+      core_reset(20);
+      r1 = edge_time;
+      #(pclk_edge_after(r1, 6) + 2.0 - $realtime);
+      apb_presetn = 1'b1;
+      drive_at(pclk_edge_after(r1, 8), 0, ADDR_CONFLICTS, '0, 0, result);
+      expect_served(result, '0, $sformatf("first CONFLICTS read after an APB reset around a core reset, %s",
+                                          after_r1(result.setup_time, r1)));
+      apb_drive(0, ADDR_CONFLICTS, '0, 0, result);
+      expect_served(result, '0, $sformatf("second CONFLICTS read after an APB reset around a core reset, %s",
+                                          after_r1(result.setup_time, r1)));
+      wait_counter_window(r1);
+      check_counters("after the APB reset around a core reset");
+
+      // APB reset that ends while the core reset goes on
+      note("APB reset ending inside a 120-cycle core reset, counter accesses from then on");
+      write_counter(ADDR_CONFLICTS, 32'h0000_0D11);
+      write_counter(ADDR_MERGES, 32'h0000_0D22);
+      @(posedge apb_pclk);
+      pclk_edge = $realtime;
+      r0 = pclk_edge + 5.2;
+      r1 = r0 + 120.0 * period_ns;
+      align_clk(r0);
+      core_reset_at(r0, 120);
+      #(pclk_edge + 2.0 - $realtime);
+      apb_presetn = 1'b0;
+      #(3.0 * PCLK_PERIOD_NS);
+      apb_presetn = 1'b1;
+      drive_at(pclk_edge + 5.0 * PCLK_PERIOD_NS, 1, ADDR_CONFLICTS, 32'h0000_0BAD, 0, result);
+      expect_true(!result.abandoned && result.error, $sformatf("CONFLICTS write set up during a core reset, %0.1f ns before R1, ended without pslverr",
+                                                               r1 - result.setup_time));
+      apb_drive(0, ADDR_MERGES, '0, 0, result);
+      expect_true(!result.abandoned && result.error && result.data == '0,
+                  $sformatf("MERGES read set up during a core reset ended with pslverr %b and 0x%08h", result.error, result.data));
+      apb_drive(0, ADDR_CONFLICTS, '0, 0, result);
+      while (result.setup_time < served_edge(r1)) begin
+        note($sformatf("CONFLICTS read %0.1f ns after R1 ended in access cycle %0d with pslverr %b",
+                       result.setup_time - r1, result.cycles, result.error));
+        if (result.setup_time < r1) begin
+          expect_true(!result.abandoned && result.error && result.data == '0,
+                      $sformatf("CONFLICTS read set up during a core reset ended with pslverr %b and 0x%08h", result.error, result.data));
+        end else if (!result.error) begin
+          expect_equal("CONFLICTS read served early after R1", 512'(result.data), 512'(32'h0));
+        end
+        apb_drive(0, ADDR_CONFLICTS, '0, 0, result);
+      end
+      expect_served(result, '0, $sformatf("first CONFLICTS read after an APB reset that ended inside a core reset, %s",
+                                          after_r1(result.setup_time, r1)));
+      wait_counter_window(r1);
+      check_counters("after the APB reset that ended inside a core reset");
+
+      // Other clk periods against the provisional window
+      note("core resets of 1 and 2 cycles during a counter read at clk 8, 10, 25 and 40 ns");
+      window_sweep('{8.0, 10.0, 25.0, 40.0}, 2, '{13.2}, "core resets during a counter read at other clk periods");
+      period_ns = 1.0;
+      cycles(4);
+    endtask
+
+    //--------------------------------------------------------------------------
     // APB reset during a counter read, then an access at once
     //--------------------------------------------------------------------------
 
@@ -2654,6 +2940,7 @@ module minke_vxu_tb;
       apb_result_t result;
       apb_result_t follow;
       realtime setup;
+      realtime bound;
       string where;
       string kind;
 
@@ -2679,6 +2966,10 @@ module minke_vxu_tb;
       #2.0;
       apb_drive(write, ADDR_CONFLICTS, 32'h0000_3333, 0, follow);
       expect_true(!follow.abandoned && !follow.error, $sformatf("%s: pslverr in the first access after the APB reset", where));
+      bound = APB_RESET_BOUND_PCLK * PCLK_PERIOD_NS + APB_RESET_BOUND_CLK * period_ns;
+      expect_true(follow.end_time - follow.setup_time < bound + 0.001,
+                  $sformatf("%s: first access after the APB reset took %0.1f ns from its setup edge, bound %0.1f ns", where,
+                            follow.end_time - follow.setup_time, bound));
       if (write) begin
         model.conflicts = 32'h0000_3333;
         repeat (2) @(posedge apb_pclk);
@@ -2728,6 +3019,111 @@ module minke_vxu_tb;
       end
       period_ns = 1.0;
       cycles(4);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // First counter access after a one-edge APB reset, at clk 1 ns
+    //--------------------------------------------------------------------------
+
+    // Cut a counter access at its cut-th access cycle with presetn low at that edge E alone, then read
+    // CONFLICTS with its setup phase sampled at E + 20 ns
+    static task first_access_trial(bit write, logic [11:0] addr, real phase, int cut, output bit completed,
+                                   output string problem);
+      apb_result_t result;
+      apb_result_t follow;
+      apb_result_t check;
+      realtime setup;
+      realtime reset_edge;
+      logic [31:0] earlier;
+      logic [31:0] written;
+      string where;
+      string kind;
+
+      @(posedge apb_pclk);
+      setup = $realtime + 2.0 * PCLK_PERIOD_NS;
+      align_clk(setup + phase);
+      earlier = (addr == ADDR_MERGES) ? model.merges : model.conflicts;
+      written = 32'h0000_4E00 | 32'($urandom_range(0, 255));
+      kind = "read";
+      if (write) kind = "write";
+      where = $sformatf("clk edge at S+%0.2f ns, APB reset at S+%0d ns of a %s %s", phase, cut * 10, counter_name(addr), kind);
+      drive_at(setup, write, addr, written, cut, result);
+      completed = !result.abandoned;
+      problem = "";
+
+      if (completed) begin
+        if (unserved(result, earlier) != "") problem = {where, ", uncut: ", unserved(result, earlier)};
+        else if (write && addr == ADDR_MERGES) model.merges = written;
+        else if (write) model.conflicts = written;
+        return;
+      end
+
+      reset_edge = result.end_time;
+      drive_at(reset_edge + 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, follow);
+      if (unserved(follow, model.conflicts) != "") begin
+        problem = $sformatf("%s, CONFLICTS read set up at E+20 ns with pready at E+%0.0f ns: %s", where,
+                            follow.end_time - reset_edge, unserved(follow, model.conflicts));
+      end
+
+      // Read an interrupted write back, which may or may not have taken effect
+      if (write) begin
+        apb_drive(0, addr, '0, 0, check);
+        if (check.error || (check.data !== earlier && check.data !== written)) begin
+          if (problem == "") begin
+            problem = $sformatf("%s: read back 0x%08h with pslverr %b, expected 0x%08h or 0x%08h", where, check.data,
+                                check.error, earlier, written);
+          end
+        end else if (addr == ADDR_MERGES) begin
+          model.merges = check.data;
+        end else begin
+          model.conflicts = check.data;
+        end
+      end
+    endtask
+
+    static task test_apb_reset_first_access();
+      apb_result_t result;
+      realtime reset_edge;
+      bit completed;
+      string problem;
+      logic [11:0] addresses [3] = '{ADDR_CONFLICTS, ADDR_MERGES, ADDR_MERGES};
+      bit writes [3] = '{0, 0, 1};
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 100000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_3C11);
+      write_counter(ADDR_MERGES, 32'h0000_3E22);
+
+      // One-edge APB reset with no access in progress
+      note("APB reset at one pclk edge E, CONFLICTS read set up at E+20 ns");
+      @(posedge apb_pclk);
+      #2.0;
+      apb_presetn = 1'b0;
+      @(posedge apb_pclk);
+      reset_edge = $realtime;
+      #2.0;
+      apb_presetn = 1'b1;
+      drive_at(reset_edge + 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, result);
+      note($sformatf("CONFLICTS read after the APB reset: pready at E+%0.0f ns, pslverr %b", result.end_time - reset_edge,
+                     result.error));
+      expect_served(result, 32'h0000_3C11, $sformatf("CONFLICTS read set up at E+20 ns after a one-edge APB reset, pready at E+%0.0f ns",
+                                                     result.end_time - reset_edge));
+
+      // One-edge APB reset at every access cycle of a counter access
+      note("one-edge APB reset at each access cycle of a CONFLICTS read, a MERGES read and a MERGES write");
+      start_tally();
+      foreach (addresses[k]) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          completed = 0;
+          for (int cut = 1; !completed; cut++) begin
+            first_access_trial(writes[k], addresses[k], 0.13 + 0.25 * phase, cut, completed, problem);
+            if (!completed || problem != "") tally(problem);
+          end
+        end
+      end
+      report_tally("first CONFLICTS read after a one-edge APB reset that cuts a counter access");
+      check_counters("after the one-edge APB resets");
     endtask
 
   endclass
@@ -3105,7 +3501,7 @@ module minke_vxu_tb;
         end
       end
       begin
-        #0.37;
+        #PCLK_START_NS;
         forever #(PCLK_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
       end
       cycle_engine();
@@ -3128,11 +3524,13 @@ module minke_vxu_tb;
       "backpressure": bench::test_backpressure();
       "core_reset": begin
         bench::test_core_reset();
+        bench::test_core_reset_window();
         bench::test_core_reset_access();
         bench::test_core_reset_length();
       end
       "apb_reset": begin
         bench::test_apb_reset();
+        bench::test_apb_reset_first_access();
         bench::test_apb_reset_cut();
       end
       "apb":          bench::test_apb();
