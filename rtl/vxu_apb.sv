@@ -32,16 +32,23 @@ module vxu_apb #(
   logic        access;
   logic        counter_access;
   logic        id_read;
-  logic        handshake_idle;
+  logic        notice_new;
+  logic        core_stale;
+  logic        flush_clear;
   logic        raise;
   logic        request;
   logic        hold_merges;
   logic        hold_write;
   logic [31:0] hold_wdata;
   logic        notice_seen;
+  logic        flush_owed;
+  logic        flush_owed_next;
+  logic        flush_low_seen;
+  logic        flush_low_seen_next;
   logic        flush;
   logic        done_sync;
   logic        notice_sync;
+  logic        core_reset_sync;
   logic        flush_done_sync;
 
   logic        request_sync;
@@ -54,6 +61,7 @@ module vxu_apb #(
   logic        answer_error;
   logic        reset_pending;
   logic        reset_notice;
+  logic        core_reset;
   logic        flush_done;
   logic [31:0] core_rdata;
   logic [31:0] conflicts;
@@ -67,6 +75,8 @@ module vxu_apb #(
   assign id_read = (apb_paddr == ID_OFFSET) & ~apb_pwrite;
 
   // Bring the core's answers into the APB domain
+  // Only the answer synchronizer takes the APB reset. The others keep running through it, so that the
+  // news of a core reset and the flush completion are not held back by an APB reset.
   vxu_sync u_done_sync (
     .clk   (apb_pclk),
     .rst_n (apb_presetn),
@@ -76,25 +86,34 @@ module vxu_apb #(
 
   vxu_sync u_notice_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_presetn),
+    .rst_n (1'b1),
     .d     (reset_notice),
     .q     (notice_sync)
   );
 
+  vxu_sync u_core_reset_sync (
+    .clk   (apb_pclk),
+    .rst_n (1'b1),
+    .d     (core_reset),
+    .q     (core_reset_sync)
+  );
+
   vxu_sync u_flush_done_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_presetn),
+    .rst_n (1'b1),
     .d     (flush_done),
     .q     (flush_done_sync)
   );
 
   // Run the APB side of the handshake
-  // The core alone decides the outcome of a raised request. The APB side ends an access with an error
-  // on its own only while no request is raised for it, so nothing that ends with an error is performed.
-  // No request is raised while a flush after an APB reset, the last answer or a core reset notice is
-  // still crossing.
-  assign handshake_idle = ~request & ~done_sync & ~flush & ~flush_done_sync;
-  assign raise = access & counter_access & handshake_idle & ~notice_seen & ~notice_sync;
+  // The APB side ends an access with an error on its own only while no request is raised for it, so
+  // nothing that ends with an error is performed. It does so when the core is seen in reset, or in the
+  // cycle in which a new core reset notice arrives: that notice is acknowledged in the same cycle, and
+  // a request raised with it could reach the core after the acknowledge.
+  assign notice_new = notice_sync & ~notice_seen;
+  assign core_stale = notice_new | core_reset_sync;
+  assign flush_clear = ~flush_owed | (flush & flush_done_sync);
+  assign raise = access & counter_access & ~request & ~done_sync & ~core_stale & flush_clear;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_presetn) begin
@@ -115,7 +134,7 @@ module vxu_apb #(
       apb_pready <= 1'b1;
       apb_pslverr <= answer_error;
       apb_prdata <= (answer_error | hold_write) ? '0 : core_rdata;
-    end else if (access & ~request & notice_sync) begin
+    end else if (access & ~request & core_stale) begin
       apb_pready <= 1'b1;
       apb_pslverr <= 1'b1;
     end else if (raise) begin
@@ -132,26 +151,23 @@ module vxu_apb #(
     end
   end
 
-  // Acknowledge a core reset notice once no request is outstanding
+  // Acknowledge a core reset notice at once
+  // The acknowledge is held low while the core is seen in reset, which also gives it a value at power-up.
   always_ff @(posedge apb_pclk) begin
-    if (!apb_presetn) begin
-      notice_seen <= 1'b0;
-    end else if (!notice_sync) begin
-      notice_seen <= 1'b0;
-    end else if (handshake_idle) begin
-      notice_seen <= 1'b1;
-    end
+    notice_seen <= notice_sync & ~core_reset_sync;
   end
 
   // Flush after an APB reset
   // A request cut by the reset can still reach the core, so no new request is raised until the core
-  // reports that it has seen the request low with its answer dropped.
+  // reports that it has seen the request low with its answer dropped. The flush is raised only after
+  // the completion of the last one has been seen to drop, so that a stale completion is never taken.
+  assign flush_owed_next = ~apb_presetn | (flush_owed & ~(flush & flush_done_sync));
+  assign flush_low_seen_next = ~flush_done_sync | (flush_low_seen & flush_owed);
+
   always_ff @(posedge apb_pclk) begin
-    if (!apb_presetn) begin
-      flush <= 1'b1;
-    end else if (flush_done_sync) begin
-      flush <= 1'b0;
-    end
+    flush_owed <= flush_owed_next;
+    flush_low_seen <= flush_low_seen_next;
+    flush <= flush_owed_next & flush_low_seen_next;
   end
 
   // Bring the APB side into the core domain
@@ -196,7 +212,11 @@ module vxu_apb #(
   // Tell the APB side about a core reset
   // The notice is a four-phase handshake with notice_seen, and it stays raised until the reset has
   // ended. A reset that meets a notice still returning sets reset_pending, which raises a new notice
-  // once the last one has completed. The OR in reset gives the notice a value at power-up.
+  // once the last one has completed.
+  always_ff @(posedge clk) begin
+    core_reset <= ~rst_n_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       reset_notice <= reset_notice | ~seen_sync;
@@ -212,8 +232,9 @@ module vxu_apb #(
   end
 
   // Report a flush once the cut request and its answer are gone
+  // No flush completes during a core reset, which also gives flush_done a value at power-up.
   always_ff @(posedge clk) begin
-    flush_done <= flush_sync & ~request_sync & ~done;
+    flush_done <= flush_sync & ~request_sync & ~done & rst_n_q;
   end
 
   // Capture read data for the APB side

@@ -42,8 +42,8 @@ reason = "APB request, core reset acknowledge and flush request into the core th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.done_reg", "u_apb.reset_notice_reg", "u_apb.flush_done_reg"]
-reason = "core answer, core reset notice and flush completion into the APB domain through u_done_sync, u_notice_sync and u_flush_done_sync"
+from = ["u_apb.done_reg", "u_apb.reset_notice_reg", "u_apb.core_reset_reg", "u_apb.flush_done_reg"]
+reason = "core answer, core reset notice, core reset state and flush completion into the APB domain through u_done_sync, u_notice_sync, u_core_reset_sync and u_flush_done_sync"
 
 [[crossing]]
 scheme = "qualified"
