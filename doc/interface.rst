@@ -376,7 +376,7 @@ Resets
 
 Each reset can be asserted alone, at any time, for any number of cycles. At
 power-up both resets must be low together, with both clocks running, for at
-least 2 ``apb_pclk`` cycles plus 6 ``clk`` cycles, so that the handshake
+least 3 ``apb_pclk`` cycles plus 4 ``clk`` cycles, so that the handshake
 between the two domains starts from known values.
 
 Core reset
@@ -412,11 +412,17 @@ starts at the ``apb_pclk`` edge that samples its setup phase.
   It completes without an error. A read returns the value from before the
   reset, and a written value is cleared by the reset.
 - After R1, an access can still complete with an error while the news of the
-  reset crosses. An access that starts more than 17 ``apb_pclk`` cycles plus
-  16 ``clk`` cycles after R1 is served normally. When an APB reset is also
-  asserted, the window runs from the later of R1 and the end of the APB reset,
-  because the news of the core reset is not acknowledged while the APB side is
-  in reset.
+  reset crosses. When the ``clk`` period is at most half the ``apb_pclk``
+  period, as at 1.0 GHz against 100 MHz, an access that starts more than 3
+  ``apb_pclk`` cycles after R1 is served normally, whatever access was in
+  progress during the reset. At any other ratio the window is 3 ``apb_pclk``
+  cycles plus 3 ``clk`` cycles. The window counts from R1 also when an APB
+  reset overlaps the core reset, and an access that starts after both resets
+  have ended and outside the window is served normally.
+- A core reset that begins within 8 ``apb_pclk`` cycles plus 9 ``clk`` cycles
+  after the R1 of the previous one can find the news of that one still
+  crossing. Its window can then reach 8 ``apb_pclk`` cycles plus 8 ``clk``
+  cycles after its own R1.
 - An access that completes with an error was never performed, so it leaves the
   counter unchanged.
 
@@ -428,11 +434,13 @@ While ``apb_presetn`` is sampled low, ``apb_pready``, ``apb_pslverr`` and
 be low while ``apb_presetn`` is low. The core keeps running, and the counters
 keep their values and keep counting. A write to a counter that the APB reset
 interrupts may or may not take effect. An access whose setup phase is in the
-first cycle after the reset ends is served normally, unless it falls in the
-window after a core reset (see `Core reset`_). A counter access then
-waits until the core has finished its part of the interrupted access, and it
-completes within 12 ``apb_pclk`` cycles plus 13 ``clk`` cycles from the start
-of its access phase.
+first cycle after the reset ends is served normally. A counter access then
+waits until the core has finished its part of the interrupted access. With
+``clk`` at 1.0 GHz it still completes in the fifth or sixth cycle of its
+access phase, and at any ratio within 7 ``apb_pclk`` cycles plus 13 ``clk``
+cycles from the start of its access phase. An APB reset that begins within 7
+``apb_pclk`` cycles plus 9 ``clk`` cycles after the end of the previous one
+can add up to 3 ``apb_pclk`` cycles plus 5 ``clk`` cycles to that.
 
 Scan
 ----
