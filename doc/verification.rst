@@ -89,9 +89,10 @@ Plusargs                           Contents
                                    ``CONFLICTS`` read or write, with ``clk`` at 8, 10, 25 and 40 ns
                                    in 3 to 12 phases against pclk, each within the stated bound.
                                    At ``clk`` 1 ns, a one-edge APB reset with no access and one at
-                                   each cycle of a cut counter read or write, each followed by a
-                                   ``CONFLICTS`` read set up in the first cycle after it, which must
-                                   complete in its fifth or sixth access cycle.
+                                   each cycle of a cut counter read or write, and APB resets of 2
+                                   to 17 edges with the bus idle or cutting a read, each followed
+                                   by a ``CONFLICTS`` read set up in the first cycle after it, which
+                                   must complete in its fifth or sixth access cycle.
 ``+test=apb``                      ID timing, errors for writes to ``ID`` and for unmapped offsets,
                                    counter writes and reads, back-to-back accesses, wrap at 2^32,
                                    and chained counter accesses with the core clock at 25 ns,
@@ -174,10 +175,11 @@ Four-state check
 
 ``scripts/check_fourstate.sh`` simulates the RTL with Icarus Verilog, where every
 register starts at x. Both resets are
-held for 30 clk cycles with every input at 0. The script then checks the
+held for 80 clk cycles with every input at 0. The script then checks the
 readies, valids, ``lsu_ld_rvalid``, ``lsu_ev_rvalid``, ``apb_pready``,
 ``apb_pslverr`` and ``scan_out``, both during reset and for 40 clk cycles after
-release. ``wb_pred_we`` is a result field, which the interface leaves undefined
+release, and then during a ``CONFLICTS`` read, whose answer crosses both clock
+domains and must complete within 40 pclk cycles. ``wb_pred_we`` is a result field, which the interface leaves undefined
 before the first result, so it is not checked. The script exits non-zero on an unknown
 output or on any tool error. ``scripts/check_fourstate.sh --bad`` applies a patch
 from ``tests/cases`` to a copy of the RTL, which removes the reset

@@ -190,8 +190,8 @@ module fourstate_tb;
 
   initial begin
     foreach (reports[i]) reports[i] = 0;
-    $display("fourstate: both resets for 30 clk cycles with every input at 0");
-    repeat (30) @(posedge clk);
+    $display("fourstate: both resets for 80 clk cycles with every input at 0");
+    repeat (80) @(posedge clk);
 
     // Outputs the specification defines during reset, after the reset has acted
     #0.8;
@@ -212,6 +212,34 @@ module fourstate_tb;
       #0.8;
       check_controls("after reset");
     end
+
+    // Read a counter, whose answer crosses both domains
+    @(posedge apb_pclk);
+    #2.0;
+    apb_psel = 1'b1;
+    apb_paddr = 12'h010;
+    @(posedge apb_pclk);
+    #2.0;
+    apb_penable = 1'b1;
+    begin : counter_read
+      int waited;
+      waited = 0;
+      while (waited < 40) begin
+        @(posedge apb_pclk);
+        waited++;
+        check_controls("counter read");
+        if (apb_pready === 1'b1) break;
+      end
+      if (apb_pready !== 1'b1) begin
+        unknown_count++;
+        $display("FOURSTATE FAIL the CONFLICTS read did not complete in 40 pclk cycles (apb_pready = %b)", apb_pready);
+      end else begin
+        $display("fourstate: CONFLICTS read completed in access cycle %0d, pslverr %b", waited, apb_pslverr);
+      end
+    end
+    #2.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
 
     if (unknown_count == 0) begin
       $display("fourstate: no control output unknown");

@@ -371,6 +371,13 @@ module minke_vxu_tb;
   localparam int      APB_RESET_BOUND_PCLK = 7;
   localparam int      APB_RESET_BOUND_CLK  = 13;
 
+  // Both resets low together at power-up for 6 pclk cycles plus 5 clk cycles at clk 1 ns, with margin
+  localparam int      POWER_UP_CYCLES = 80;
+
+  // Spacing from the end of one APB reset to the start of the next
+  localparam int      APB_RESET_GAP_PCLK = 12;
+  localparam int      APB_RESET_GAP_CLK  = 10;
+
   // Bench procedures, kept in a class so that Verilator compiles each one once
   // instead of inlining it into every caller
   class bench;
@@ -825,7 +832,7 @@ module minke_vxu_tb;
       note("both resets");
       rst_n = 1'b0;
       apb_presetn = 1'b0;
-      cycles(32);
+      cycles(POWER_UP_CYCLES);
 
       // Release the APB reset just after a pclk edge
       fork
@@ -2628,12 +2635,12 @@ module minke_vxu_tb;
 
     // Drive an access by hand with its setup phase sampled at the pclk edge setup_edge
     static task drive_at(realtime setup_edge, bit write, logic [11:0] addr, logic [31:0] wdata, int cut,
-                         output apb_result_t result);
+                         output apb_result_t result, input int reset_edges = 1);
       realtime start;
       start = setup_edge - PCLK_PERIOD_NS + 2.0;
       if (start < $realtime - 0.001) fail($sformatf("access to 0x%03h set up at %0.3f ns planned too late", addr, setup_edge));
       else #(start - $realtime);
-      apb_drive(write, addr, wdata, cut, result);
+      apb_drive(write, addr, wdata, cut, result, reset_edges);
     endtask
 
     // Describe how a counter access missed being served, or give an empty string
@@ -2880,9 +2887,11 @@ module minke_vxu_tb;
     //--------------------------------------------------------------------------
 
     // Drive one transfer by hand, starting 2 ns after a pclk edge
-    // With cut above 0, presetn is sampled low at the cut-th edge after the setup edge, and psel drops
-    // with it, since psel must be low during an APB reset. The task then returns as presetn rises.
-    static task apb_drive(bit write, logic [11:0] addr, logic [31:0] wdata, int cut, output apb_result_t result);
+    // With cut above 0, presetn is sampled low from the cut-th edge after the setup edge for reset_edges
+    // edges, and psel drops with it, since psel must be low during an APB reset. The task then returns as
+    // presetn rises, with end_time at the last edge that samples it low.
+    static task apb_drive(bit write, logic [11:0] addr, logic [31:0] wdata, int cut, output apb_result_t result,
+                          input int reset_edges = 1);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = write;
@@ -2906,7 +2915,7 @@ module minke_vxu_tb;
           apb_psel = 1'b0;
           apb_penable = 1'b0;
           result.abandoned = 1;
-          @(posedge apb_pclk);
+          repeat (reset_edges) @(posedge apb_pclk);
           result.end_time = $realtime;
           #2.0;
           apb_presetn = 1'b1;
@@ -3022,7 +3031,7 @@ module minke_vxu_tb;
     endtask
 
     //--------------------------------------------------------------------------
-    // First counter access after a one-edge APB reset, at clk 1 ns
+    // First counter access after an APB reset, at clk 1 ns
     //--------------------------------------------------------------------------
 
     // Cut a counter access at its cut-th access cycle with presetn low at that edge E alone, then read
@@ -3081,6 +3090,54 @@ module minke_vxu_tb;
       end
     endtask
 
+    // Hold presetn low for edges pclk edges, either with the bus idle or from the second access cycle of a
+    // CONFLICTS read, then read CONFLICTS with its setup phase in the first cycle after the reset
+    // reset_end carries the first edge that samples presetn high after the previous reset.
+    static task reset_length_trial(int edges, bit cut, real phase, inout realtime reset_end, output string problem);
+      apb_result_t result;
+      apb_result_t follow;
+      realtime first_low;
+      realtime last_low;
+      realtime lead;
+      string where;
+
+      // Place the first low edge clear of the previous reset
+      // An idle reset starts 5 ns ahead of its edge, so that it can come at the closest spacing allowed.
+      first_low = pclk_edge_after(reset_end + APB_RESET_GAP_PCLK * PCLK_PERIOD_NS + APB_RESET_GAP_CLK * period_ns, 1);
+      lead = cut ? 3.0 * PCLK_PERIOD_NS : 7.0;
+      if (first_low < $realtime + lead) first_low = pclk_edge_after($realtime + lead, 1);
+      align_clk(first_low + phase);
+      where = $sformatf("clk edge at E+%0.2f ns, %0d-edge APB reset from E", phase, edges);
+      if (cut) where = {where, " in the second access cycle of a CONFLICTS read"};
+      else where = {where, " with the bus idle"};
+      problem = "";
+
+      // Reset across a read or on its own
+      if (cut) begin
+        drive_at(first_low - 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 2, result, edges);
+        if (!result.abandoned) begin
+          problem = $sformatf("%s: CONFLICTS read ended in access cycle %0d before the reset", where, result.cycles);
+          return;
+        end
+        last_low = result.end_time;
+      end else begin
+        #(first_low - 5.0 - $realtime);
+        apb_presetn = 1'b0;
+        repeat (edges) @(posedge apb_pclk);
+        last_low = $realtime;
+        #2.0;
+        apb_presetn = 1'b1;
+      end
+      reset_end = last_low + PCLK_PERIOD_NS;
+
+      // Read in the first cycle after the reset
+      drive_at(last_low + 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, follow);
+      if (unserved(follow, model.conflicts) != "") begin
+        problem = $sformatf("%s, CONFLICTS read set up %0.0f ns after the last low edge with pready at E+%0.0f ns: %s", where,
+                            follow.setup_time - last_low, follow.end_time - first_low, unserved(follow, model.conflicts));
+      end
+    endtask
+
     static task test_apb_reset_first_access();
       apb_result_t result;
       realtime reset_edge;
@@ -3088,6 +3145,8 @@ module minke_vxu_tb;
       string problem;
       logic [11:0] addresses [3] = '{ADDR_CONFLICTS, ADDR_MERGES, ADDR_MERGES};
       bit writes [3] = '{0, 0, 1};
+      int lengths [9] = '{2, 3, 4, 5, 6, 8, 10, 13, 17};
+      realtime reset_end;
 
       start_up();
       wait_counter_window($realtime);
@@ -3123,7 +3182,22 @@ module minke_vxu_tb;
         end
       end
       report_tally("first CONFLICTS read after a one-edge APB reset that cuts a counter access");
-      check_counters("after the one-edge APB resets");
+
+      // Longer APB resets, alone and across a CONFLICTS read
+      watchdog_ns = $realtime + 100000.0;
+      reset_end = $realtime;
+      foreach (lengths[n]) begin
+        note($sformatf("%0d-edge APB resets, alone and from the second access cycle of a CONFLICTS read", lengths[n]));
+        start_tally();
+        for (int phase = 0; phase < 4; phase++) begin
+          for (int cut = 0; cut < 2; cut++) begin
+            reset_length_trial(lengths[n], cut, 0.13 + 0.25 * phase, reset_end, problem);
+            tally(problem);
+          end
+        end
+        report_tally($sformatf("first CONFLICTS read after a %0d-edge APB reset", lengths[n]));
+      end
+      check_counters("after the APB resets");
     endtask
 
   endclass
