@@ -37,17 +37,17 @@ reason = "scan flops replace plain flops after synthesis and the chains are stit
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_reg", "u_apb.notice_seen_reg", "u_apb.flush_reg"]
-reason = "APB request, core reset acknowledge and flush request into the core through u_request_sync, u_seen_sync and u_flush_sync"
+from = ["u_apb.request_reg", "u_apb.flush_reg", "u_apb.overlap_request_reg"]
+reason = "APB request, flush request and the report of both resets into the core through u_request_sync, u_flush_sync and u_overlap_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.done_reg", "u_apb.reset_notice_reg", "u_apb.core_reset_reg", "u_apb.flush_done_reg"]
-reason = "core answer, core reset notice, core reset state and flush completion into the APB domain through u_done_sync, u_notice_sync, u_core_reset_sync and u_flush_done_sync"
+from = ["u_apb.done_reg", "u_apb.epoch_reg*", "u_apb.core_reset_reg", "u_apb.overlap_echo_reg", "u_apb.flush_done_reg"]
+reason = "core answer, Gray-coded core reset count, core reset state, echo of the both-resets report and flush echo into the APB domain through u_done_sync, u_epoch_sync, u_core_reset_sync, u_overlap_echo_sync and u_flush_done_sync; the count steps one bit at a time, at most once every two clk cycles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_merges_reg", "u_apb.hold_write_reg", "u_apb.hold_wdata*"]
+from = ["u_apb.hold_merges_reg", "u_apb.hold_write_reg", "u_apb.hold_wdata*", "u_apb.hold_epoch*"]
 reason = "loaded only in the cycle that raises the request and held while it is raised; the core reads them only when the synchronized request allows perform"
 
 [[crossing]]
