@@ -9,7 +9,9 @@ change that took the cells out of the end strips beside the macro row, split
 the east pins and sized the clock gates. Cases 19 to 22 come from the reading
 of the counter-access crossing with three handshakes, worked through a cycle
 model of the plan with synchronizers that resolve on their second or third
-edge.
+edge, and their fixes and cases 23 and 24 from the reading of its
+replacement, with random simulations of ``vxu_apb`` in which a synchronizer
+resolves to either value when its input changes near an edge.
 
 Bench runs are named by their plusargs. In run signoff-2 every bench run
 passed on the RTL, and on the routed netlist of route-2 from an all-ones start
@@ -225,33 +227,41 @@ than the case needs, or failing.
        after the APB reset ends with an error although the plan served it
        normally. Both resets released together at power-up do the same.
      - high
-     - The interface states the error window from the later of R1 and the
-       end of the APB reset. The APB side cannot tell a notice raised before
-       its own reset from a new one, so the logic is unchanged.
-     - ``test=core_reset`` waits out the window after both resets of
-       ``start_up``
-     - Weaker than the case needs. No run releases the core reset long before
-       the APB reset and checks an access just inside or just outside the
-       window.
+     - The notice and its acknowledgement are gone. The core counts its
+       resets, the count crosses to the APB side also during an APB reset,
+       and each access carries the count that it found in its first access
+       cycle. The core performs a request only if no core reset has ended
+       since.
+     - ``test=core_reset``: both resets released together, a core reset
+       inside an APB reset, and an APB reset that ends inside a core reset,
+       each followed by reads that must be served from the first setup edge
+       outside the window
+     - Passes on the RTL of this change. The layout of this RTL has not been
+       run.
    * - 20
-     - Both resets low together for three cycles of the slower clock can end
-       before the core's copy of the notice acknowledgement is known, so the
-       notice and ``apb_pready`` stay unknown in a four-state simulation.
+     - The crossing's handshake flops take no reset, so that the news of a
+       core reset keeps crossing during an APB reset, and at power-up they
+       would stay unknown in a four-state simulation.
      - medium
-     - The interface requires both resets low together for at least 2
-       ``apb_pclk`` cycles plus 6 ``clk`` cycles at power-up.
-     - Four-state check, which holds both resets for 30 ``clk`` cycles (3
-       ``apb_pclk`` cycles)
+     - The core clears its reset count, and holds its flush echo low, while
+       both resets are seen together. The interface requires both resets low
+       together for at least 6 ``apb_pclk`` cycles plus 5 ``clk`` cycles.
+     - Four-state check, which holds both resets for 80 ``clk`` cycles and
+       then reads ``CONFLICTS``
      - Passes on the RTL. The check does not run the shortest allowed reset.
    * - 21
-     - With ``apb_pclk`` more than 17 times slower than ``clk``, a notice that
-       must wait for the previous one and for an outstanding request leaves
-       ``notice_sync`` high until 17 ``apb_pclk`` cycles less one ``clk``
-       cycle after R1, past a window of 16 plus 16.
-     - low
-     - The window is 17 ``apb_pclk`` cycles plus 16 ``clk`` cycles.
-     - ``test=core_reset`` uses the window of the interface
-     - Passes. The bench runs ratios of 0.25 to 10 only.
+     - The core's reset count is clearing while both resets are seen together,
+       and the core sees the end of that with a delay. A count that an access
+       takes in that time could match the count after a later reset.
+     - medium
+     - Clearing the count is reported back by a four-phase handshake, and no
+       count is trusted until it has returned. An access that starts within 7
+       ``apb_pclk`` cycles plus 8 ``clk`` cycles after an APB reset asserted
+       while the core was seen in reset can therefore end with an error, and
+       the interface says so.
+     - ``test=core_reset`` (both resets together), by the window it allows
+     - Weaker than the case needs. No bench run places an access in that
+       time and checks that it is not performed.
    * - 22
      - At 1.0 GHz a counter access completes in the sixth access cycle when a
        synchronizer resolves on its third edge, not always in the fifth.
@@ -259,3 +269,31 @@ than the case needs, or failing.
      - The interface says the fifth or the sixth.
      - ``test=apb`` prints the access cycles of a counter read
      - Printed, not checked against the fifth or sixth cycle.
+   * - 23
+     - With the notice design, a second core reset that begins while the
+       acknowledgement of the first is on its way had its notice cleared by
+       that acknowledgement, so a write in progress during the second reset
+       was performed. A one-cycle second reset at rated clocks shows it.
+     - high
+     - The notice is replaced by the reset count of case 19, which steps at
+       the end of every core reset, so each reset is counted.
+     - ``test=core_reset`` (resets of 1 to 12 cycles during a counter read)
+     - Weaker than the case needs. No bench run places a second reset in
+       the flight time of the first one's news.
+   * - 24
+     - With two APB resets close together at a slow ``clk``, the APB side took
+       the flush echo of the first as that of the second, raised the next
+       request while the cut one was still crossing, and the next access
+       completed with the cut access's answer.
+     - high
+     - The core's flush echo changes only while no request or answer is
+       outstanding, and the APB side raises a flush only after it has seen
+       the echo of the last one low.
+     - ``test=apb_reset`` (APB resets of 1 to 17 cycles, cut accesses at
+       ``clk`` 8 to 40 ns)
+     - Failing in a random simulation of ``vxu_apb`` alone, kept outside the
+       repository, with APB resets every 15 ``apb_pclk`` cycles at ``clk``
+       60 ns: one access of 8,236 was served without being performed. The
+       crossing of release 1.3 fails the same simulation at ``clk`` 31 and
+       60 ns. The bench does not reach it.
+

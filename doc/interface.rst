@@ -376,7 +376,7 @@ Resets
 
 Each reset can be asserted alone, at any time, for any number of cycles. At
 power-up both resets must be low together, with both clocks running, for at
-least 3 ``apb_pclk`` cycles plus 4 ``clk`` cycles, so that the handshake
+least 6 ``apb_pclk`` cycles plus 5 ``clk`` cycles, so that the handshake
 between the two domains starts from known values.
 
 Core reset
@@ -416,13 +416,17 @@ starts at the ``apb_pclk`` edge that samples its setup phase.
   period, as at 1.0 GHz against 100 MHz, an access that starts more than 3
   ``apb_pclk`` cycles after R1 is served normally, whatever access was in
   progress during the reset. At any other ratio the window is 3 ``apb_pclk``
-  cycles plus 3 ``clk`` cycles. The window counts from R1 also when an APB
-  reset overlaps the core reset, and an access that starts after both resets
-  have ended and outside the window is served normally.
-- A core reset that begins within 8 ``apb_pclk`` cycles plus 9 ``clk`` cycles
-  after the R1 of the previous one can find the news of that one still
-  crossing. Its window can then reach 8 ``apb_pclk`` cycles plus 8 ``clk``
-  cycles after its own R1.
+  cycles plus 3 ``clk`` cycles. The window counts from R1 of the last core
+  reset, also after several resets in a row, and also when an APB reset
+  overlaps the core reset.
+- An APB reset can be asserted while the APB side still sees the core in
+  reset, which is from about 2 ``apb_pclk`` cycles after R0 until 3
+  ``apb_pclk`` cycles after R1. An access that starts within 7 ``apb_pclk``
+  cycles plus 8 ``clk`` cycles after such an APB reset ends can then also end
+  with an error.
+- A counter access is told apart from the core resets that it meets by a
+  6-bit count of them, so at most 63 core resets may end between the start
+  of one counter access and its completion.
 - An access that completes with an error was never performed, so it leaves the
   counter unchanged.
 
@@ -438,9 +442,10 @@ first cycle after the reset ends is served normally. A counter access then
 waits until the core has finished its part of the interrupted access. With
 ``clk`` at 1.0 GHz it still completes in the fifth or sixth cycle of its
 access phase, and at any ratio within 7 ``apb_pclk`` cycles plus 13 ``clk``
-cycles from the start of its access phase. An APB reset that begins within 7
-``apb_pclk`` cycles plus 9 ``clk`` cycles after the end of the previous one
-can add up to 3 ``apb_pclk`` cycles plus 5 ``clk`` cycles to that.
+cycles from the start of its access phase. An APB reset that begins within 12
+``apb_pclk`` cycles plus 10 ``clk`` cycles after the end of the previous one
+can add up to 4 ``apb_pclk`` cycles plus 5 ``clk`` cycles to that. The window
+after a core reset (see `Core reset`_) applies as well.
 
 Scan
 ----
