@@ -275,6 +275,36 @@ foreach net [expr {$eco_split ? [$block getNets] : {}}] {
     }
 }
 
+# Delay the early port registers
+# Sign-off holds every port register to 50 ps of the mean of every register, and the splits above only
+# make registers earlier. In run release-6 the registers of one drain buffer slot, on a leaf gate beside
+# the east pins, reached their clock 57.0 ps ahead of the mean at SS. The early port registers of each
+# clock net move behind a repeater among them, which adds its own delay and no long wire. Nets that a
+# split changed are left, since their arrivals are not known until they are routed.
+set early_limit -40
+set clk_registers {}
+foreach iterm [subtree_registers [[$block findBTerm clk] getNet]] {
+    dict set clk_registers [[$iterm getInst] getName] $iterm
+}
+set port_pins {}
+foreach port [all_inputs -no_clocks] {
+    lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+}
+foreach port [all_outputs] {
+    lappend port_pins {*}[get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+}
+set split_nets [lmap split $splits {lindex $split 0}]
+set early_groups {}
+foreach pin $port_pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![dict exists $clk_registers [$inst getName]]} continue
+    set iterm [dict get $clk_registers [$inst getName]]
+    set net [$iterm getNet]
+    if {$net in $split_nets} continue
+    set offset [expr {[clock_arrival $iterm] - $register_mean}]
+    if {$offset >= $early_limit} continue
+    dict set early_groups [$net getName] [$inst getName] [list $iterm $offset]
+}
 set split_count 0
 set copy_count 0
 set moved_nets {}
@@ -377,6 +407,34 @@ foreach split $splits {
     incr split_count
 }
 puts "eco: $split_count clock nets split"
+
+set early_repeaters 0
+foreach {net_name members} [expr {$eco_split ? $early_groups : {}}] {
+    set load_pins {}
+    set x 0
+    set y 0
+    set earliest 0
+    dict for {inst_name member} $members {
+        lassign $member iterm offset
+        lassign [box_centre [[$iterm getInst] getBBox]] sink_x sink_y
+        set x [expr {$x + $sink_x / double([dict size $members])}]
+        set y [expr {$y + $sink_y / double([dict size $members])}]
+        set earliest [expr {min($earliest, $offset)}]
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[on_macro $x $y]} {
+        lassign [off_macro $x $y] x y
+    }
+    if {$x eq ""} continue
+    set name "eco_clock_delay_$early_repeaters"
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_net]]
+    [[$repeater findITerm Y] getNet] setSigType CLOCK
+    puts [format "eco: %d port registers of %s, earliest %+.1f ps from the mean, behind %s at (%.1f, %.1f)" \
+        [llength $load_pins] $net_name $earliest $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr early_repeaters
+}
+puts "eco: $early_repeaters repeaters for early port registers"
 
 # Size up the drivers of nets over the slew limit
 # These nets run from one channel to another through the foot of the band, at two to three times their
@@ -573,7 +631,7 @@ incr upsized $broadcast_copies
 # Cells moved, copied or swapped outside the resizer leave nets whose parasitics it counts as invalid,
 # and it then refuses to start (EST-0104). The extraction is read over the new estimate once more, so
 # only the new nets stay on their estimates.
-if {$split_count || $upsized} {
+if {$split_count || $early_repeaters || $upsized} {
     estimate_parasitics -placement
     read_extraction
 }
@@ -629,6 +687,29 @@ proc path_point {path distance} {
     lindex $path end
 }
 
+# Take the nets over their drivers' capacitance limit as well
+# A logic gate at its strongest cell can stay over its capacitance limit with its slew below the limit.
+# In run release-6 an AOI21x1 drove 24.37 fF (limit 23.04 fF) into two buffers 46 um away, and no step
+# repaired it, since repair_design buffers a net by its placement length. Halfway along its path a
+# repeater takes half of the wire off the gate.
+proc capacitance_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex [regexp -all -inline {\S+} $line] 0]]
+        if {$pin ne ""} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set over_capacitance [expr {$eco_timing ? [capacitance_violators] : {}}]
+puts "eco: [llength $over_capacitance] driver pins over a capacitance limit: $over_capacitance"
+
 set slew_repeaters 0
 foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] || $net in $moved_nets} continue
@@ -648,7 +729,8 @@ foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
             }
         }
     }
-    if {$driver eq "" || $worst <= $transition_limit} continue
+    if {$driver eq ""} continue
+    if {$worst <= $transition_limit && [get_full_name [iterm_pin $driver]] ni $over_capacitance} continue
     lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
     lassign [box_centre [[$worst_iterm getInst] getBBox]] worst_x worst_y
     set path [route_path $driver_x $driver_y $worst_x $worst_y]
@@ -673,7 +755,7 @@ foreach net [expr {$eco_timing ? [$block getNets] : {}}] {
         [expr {$x / $dbu}] [expr {$y / $dbu}]]
     incr slew_repeaters
 }
-puts "eco: $slew_repeaters repeaters on nets over the slew limit"
+puts "eco: $slew_repeaters repeaters on nets over the slew or capacitance limit"
 
 # Repair slew, capacitance, setup and hold
 # A changed net is timed on its placement estimate until the extraction after the route. Slew is not
