@@ -8,15 +8,20 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 ![Routed Minke-VXU](runs/layout.png)
 
 The design is **not signed off**. Release 1.3 (sources at commit 4d17bdf) is
-the layout of run release-6, the first of the counter-access crossing that
-takes every core and APB reset into account (`runs/release.rst`). Its
-sign-off ended with SIGNOFF FAIL: setup and hold pass in both modes at every
-corner, and every check passed except electrical and clocks. Slew is left on
-5 pins, which the slew row of `signoff/pending` covers. One capacitance pin
-and the port-register skew at SS failed with no row, and each now stands in
-a row of its own. The project's own checks add two misses, idle power and the
-plan's clock insertion and spread targets. Figures through the SRAM macros
-are estimates, because the macro has a typical timing view and no power view.
+the layout of run release-6 (`runs/release.rst`), and the table below gives
+its figures. Its sign-off ended with SIGNOFF FAIL: setup and hold pass in both
+modes at every corner, and every check passed except electrical and clocks
+(5 slew pins, one capacitance pin and the port-register skew at SS, each in a
+row of `signoff/pending`). The project's own checks add two misses, idle power
+and the plan's clock insertion and spread targets. Figures through the SRAM
+macros are estimates, because the macro has a typical timing view and no power
+view.
+
+The current commit has a new counter-access crossing in `vxu_apb` (a Gray
+count of core resets in place of the reset notice, `doc/integration.rst`), and
+the flow's ECO now also repairs nets over their capacitance limit and delays
+early port registers. Neither has been laid out through sign-off yet, so the
+layout rows of the table are release 1.3's, on the previous crossing.
 
 Rows marked release-6 are sign-off's figures and the project's own checks in
 that run, and rows marked release-6 with a stage name come from the flow's own
@@ -45,14 +50,16 @@ sessions of the same run.
 | SLVT share | at most 25% of cells | 1.9% (1,388 of 73,022 cells) | `scripts/check_cells.tcl`, release-6 |
 | Idle power | at most 15% of full load at SS | 22.30% at SS (8.065 of 36.173 mW), 19.52% at TT (8.453 of 43.297 mW) | `scripts/check_power_ratio.sh`, release-6 |
 | Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-6 |
-| Four-state reset | no control output unknown after reset | pass | `scripts/check_fourstate.sh`, release-6 |
-| Coverage | 90% of lines and branches | 100% and 100% | release-6 |
-| Mutants | 85% of all and 70% of control | 96.7% and 95% | release-6 |
+| Four-state reset | no control output unknown after reset | pass, also through a counter read | `scripts/check_fourstate.sh`, current commit |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, current commit |
+| Mutants | 85% of all and 70% of control | 96.7% and 90% | sign-off `mutants`, current commit |
 
-`make signoff` on the current commit rebuilds release 1.3. Its ECO is that of
-run eco-24 (commit d9b5733), which adds a repeater halfway along the expected
-route of each net that stays over the slew limit, and release-6 is that ECO's
-first whole sign-off run.
+`make signoff` on the current commit builds the new crossing with the flow's
+ECO, which is that of run eco-24 (commit d9b5733) with two additions: a
+repeater halfway along each net whose driver is over its capacitance limit,
+and, in the first round, a repeater among the port registers of a clock net
+that reach their clock more than 40 ps ahead of the register mean. Run eco-24's
+script alone runs at commit 4d17bdf, which rebuilds release 1.3.
 
 ## Release 1.3
 
@@ -60,23 +67,20 @@ Release 1.3 is commit 4d17bdf, built by run release-6 (`runs/release.rst`).
 Its hand-off views are built by `make views` from `9_final`, and `make
 check-views` reads them back (`doc/integration.rst`, section Views). It is not
 signed off: its sign-off ended with SIGNOFF FAIL on the capacitance pin and
-the port skew above, which now stand in `signoff/pending` beside the slew row
-and the own checks' two misses. Release 1.2 (commit 75ff0ab, run release-5)
-had the crossing that missed short core resets and forgot a request cut by an
-APB reset, and left 32 slew pins. Release 1.1 (commit 0d57bf0, run release-3)
-also missed both clock limits and left 55 slew pins, and release 1.0 (commit
-01bb43b, run release-2) missed setup by 24.7 ps at SS. Release 1.3 replaces
-them.
+the port skew above, which stand in `signoff/pending` beside the slew row and
+the own checks' two misses. Release 1.2 (commit 75ff0ab, run release-5) left
+32 slew pins, release 1.1 (commit 0d57bf0, run release-3) also missed both
+clock limits and left 55 slew pins, and release 1.0 (commit 01bb43b, run
+release-2) missed setup by 24.7 ps at SS. Release 1.3 replaces them.
 
 ## RTL freeze
 
 The RTL was frozen at commit d3e0350, with `GATHER_SLOTS` = 4, at 55,294 logic
 cells at synthesis (59,118 with buffers, ties and the eight macros) on a die
-of 273.08 x 162.27 um. Commit 11de2e5 changed `vxu_apb` alone, for the failing
-reset sweeps of `+test=core_reset` and `+test=apb_reset`, and the design now
-has 55,443 logic cells at synthesis (59,302 in all). Every later RTL change
-needs a reason from a report, a review or a failing test, stated in its
-commit.
+of 273.08 x 162.27 um. Later changes touched `vxu_apb` alone, each with its
+reason in its commit, and the design now has 55,486 logic cells at synthesis
+(59,383 in all). Every RTL change needs a reason from a report, a review or a
+failing test, stated in its commit.
 
 ## Layout of the repository
 
@@ -146,8 +150,9 @@ row, and puts a repeater halfway along the expected route of each net still
 over the slew limit. That leaves 5 slew pins at SS, against 32 on release-5's
 layout. Repeaters on such nets made setup worse halfway along their straight
 line (run eco-6) and crowded the foot of the band at the top of the channels
-(run eco-13, 30,434 router violations). The capacitance pin and the port skew
-are new on this layout and have had no repair yet (`runs/release.rst`).
+(run eco-13, 30,434 router violations). Against the capacitance pin and the
+port skew of release-6, the ECO now has the two additions above, which no
+layout has run yet (`runs/release.rst`).
 
 On release 1.0's layout (run release-2) sign-off found setup, slew and the
 clock tree open, all on nets and tree branches between cells in different
