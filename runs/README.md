@@ -63,6 +63,7 @@ extracted parasitics.
 | eco-25 | 1ba7a0f: eco-24 with copies and repeaters from 20 ps under the slew limit, no swap to a weaker cell; second round on eco-23's first | partial sign-off (parasitics, slack, electrical) | -15.1 (extracted, SS) | -0.023 | +15.9 at SS, +13.4 at TT, +4.8 at FF | | 0 after the second ECO route | 21,253 | [eco.rst](eco.rst) |
 | release-5 | 75ff0ab (RTL d3e0350), `make signoff` from a clean checkout, eco-23's flow, release 1.2 | whole sign-off run and own checks | +10.9 (extracted, SS) | 0 | +16.2 at SS, +12.7 at TT, +6.2 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,229 | [release.rst](release.rst) |
 | release-6 | 11de2e5 (new counter-access crossing), signed off at 4d17bdf; `make grt`, `make finish`, `make views` and `make signoff` from an empty `build/`, eco-24's flow, release 1.3 | whole sign-off run and own checks | +1.2 (extracted, SS) | 0 | +27.8 at SS, +16.8 at TT, +7.9 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,128 cells and macros | [release.rst](release.rst) |
+| crossing-1 | e3754aa, counter-access crossing with a reset count | RTL: sign-off bench, coverage, mutants, four-state check, simulations of `vxu_apb` alone | | | | | | | [crossing.rst](crossing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
