@@ -81,7 +81,10 @@ Plusargs                           Contents
                                    reset and an APB reset that ends inside a core reset, each
                                    followed by reads that must be served from the first setup edge
                                    outside the window, in the fifth or sixth access cycle at
-                                   ``clk`` 1 ns, and again at 8, 10, 25 and 40 ns.
+                                   ``clk`` 1 ns, and again at 8, 10, 25 and 40 ns. Last, at ``clk``
+                                   25 and 40 ns, core resets of one or two cycles ending just after
+                                   the setup edge of a ``CONFLICTS`` write that waits behind a read,
+                                   which must end with an error and leave the counter at 0.
 ``+test=apb_reset``                APB resets alone, with core traffic running, during ID reads,
                                    counter reads and counter writes. An access in the first cycle
                                    after each. Then a one-cycle APB reset at every pclk edge of a
@@ -237,16 +240,19 @@ of the 30 and 19 of the 20. Both survivors are in ``vxu_apb`` and no test that
 keeps to the specification and to APB can see them:
 
 - ``~apb_pready`` stuck at 1 in the access decode. With ``apb_pready`` high
-  the state machine takes its first branch whatever the decode gives. The only
-  other reader, the load of the hold registers, needs a request to be raised,
-  and in that cycle the previous answer or a reset notice is still crossing,
-  or the address is not a counter. Only an address that changes while
-  ``apb_pready`` is high would show it, which APB does not allow.
-- ``done`` stuck at 0 in the flush answer. ``done`` clears at the first clk
-  edge at which the synchronized request is low, so the mutant ends the flush
-  after an APB reset at most one clk edge sooner, when the answer is already
-  falling. Only the length of the first counter access after an APB reset
-  changes, and the specification bounds that length without fixing it.
+  the state machine takes its first branch whatever the decode gives, and the
+  capture of the reset count waits for a new access. The only other reader,
+  the load of the hold registers, needs a request to be raised, and in that
+  cycle the previous answer is still crossing, or the access ended with an
+  error and raises nothing that the core reads, or the address is not a
+  counter. Only an address that changes while ``apb_pready`` is high would
+  show it, which APB does not allow.
+- ``done`` stuck at 0 in the flush echo. ``done`` clears at the first clk edge
+  at which the synchronized request is low, so the mutant lets the echo
+  follow the flush at most one clk edge sooner, when the answer is already
+  falling. The APB side raises no request while it still sees that answer, so
+  only the length of the first counter access after an APB reset can change,
+  and the specification bounds that length without fixing it.
 
 Running the bench locally
 -------------------------

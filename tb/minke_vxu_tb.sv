@@ -2610,6 +2610,111 @@ module minke_vxu_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Core reset while a counter write waits for the previous answer
+    //--------------------------------------------------------------------------
+
+    // Read CONFLICTS from setup edge A, write it from the next pclk edge S, and reset the core from the clk
+    // edge skip edges after the first one that follows S
+    // A trial of length 0 has no reset and gives the read's access cycles. The trials after it at the same
+    // clk phase use them to place R0, which can then fall before S, while the read is still in progress.
+    // Every reset ends after S, and the write must then fail. It cannot reach the core before the read's
+    // request and answer have both dropped across two-flop synchronizers, which keeps R0 + 1 ahead of it.
+    static task queued_write_trial(real phase, int skip, int length, inout int read_cycles, output string problem);
+      apb_result_t previous;
+      apb_result_t queued;
+      apb_result_t check;
+      logic [31:0] earlier;
+      logic [31:0] value;
+      logic [31:0] wanted;
+      realtime read_setup;
+      realtime setup;
+      realtime r0;
+      realtime r1;
+      string where;
+
+      earlier = 32'h0000_0F00 + 32'(sweep_trials);
+      value = 32'h0000_AC00 + 32'(sweep_trials);
+      write_counter(ADDR_CONFLICTS, earlier);
+
+      // Place clk against A and plan the reset
+      @(posedge apb_pclk);
+      read_setup = $realtime + PCLK_PERIOD_NS * $ceil((4.0 * period_ns + 40.0) / PCLK_PERIOD_NS);
+      setup = read_setup + (read_cycles + 1) * PCLK_PERIOD_NS;
+      r0 = read_setup + phase + period_ns * ($floor((setup - read_setup - phase) / period_ns) + 1 + skip);
+      r1 = r0 + length * period_ns;
+      align_clk(read_setup + phase);
+      if (length > 0) core_reset_at(r0, length);
+
+      // Read, then write from the first edge the protocol allows
+      drive_at(read_setup, 0, ADDR_CONFLICTS, '0, 0, previous);
+      apb_drive(1, ADDR_CONFLICTS, value, 0, queued);
+      if (length == 0) read_cycles = previous.cycles;
+      setup = previous.end_time + PCLK_PERIOD_NS;
+
+      where = $sformatf("clk %0.0f ns, clk edge at A+%0.2f ns, %0d-cycle core reset with R0 at S%s ns and R1 at S%s ns",
+                        period_ns, phase, length, signed_ns(r0 - setup), signed_ns(r1 - setup));
+      if (length == 0) where = $sformatf("clk %0.0f ns, clk edge at A+%0.2f ns, no core reset", period_ns, phase);
+      problem = "";
+      if (previous.abandoned || previous.error || previous.data !== earlier) begin
+        problem = $sformatf("CONFLICTS read before the write returned 0x%08h with pslverr %b, expected 0x%08h",
+                            previous.data, previous.error, earlier);
+      end else if (previous.cycles != read_cycles) begin
+        problem = $sformatf("CONFLICTS read ended in access cycle %0d, planned %0d", previous.cycles, read_cycles);
+      end else if (queued.abandoned || queued.setup_time < setup - 0.01 || queued.setup_time > setup + 0.01) begin
+        problem = $sformatf("CONFLICTS write set up at %0.3f ns, planned %0.3f ns", queued.setup_time, setup);
+      end else if (queued.error && length == 0) begin
+        problem = $sformatf("CONFLICTS write ended in access cycle %0d with pslverr", queued.cycles);
+      end else if (!queued.error && length > 0) begin
+        problem = $sformatf("CONFLICTS write ended in access cycle %0d without pslverr, expected pslverr", queued.cycles);
+      end
+      if (length > 0) wait_counter_window(r1);
+
+      // Read back after the window
+      wanted = (length == 0) ? value : 32'h0;
+      apb_read(ADDR_CONFLICTS, check);
+      if (problem == "" && (check.error || check.data !== wanted)) begin
+        problem = $sformatf("CONFLICTS read after the write (pslverr %b) returned 0x%08h with pslverr %b, expected 0x%08h",
+                            queued.error, check.data, check.error, wanted);
+      end
+      model.conflicts = wanted;
+      if (problem != "") problem = {where, ": ", problem};
+    endtask
+
+    // Sweep the clk phase, the reset placement and its length at clk periods where the write waits long
+    static task test_core_reset_queued_write();
+      real periods [2] = '{25.0, 40.0};
+      real phase;
+      int read_cycles;
+      string problem;
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 200000.0;
+      note("core resets while a CONFLICTS write waits behind the answer of a CONFLICTS read, at clk 25 and 40 ns");
+      start_tally();
+      foreach (periods[p]) begin
+        period_ns = periods[p];
+        cycles(4);
+        for (int step = 0; step < 4; step++) begin
+          phase = 0.13 + period_ns * step / 4.0;
+          read_cycles = 0;
+          queued_write_trial(phase, 0, 0, read_cycles, problem);
+          tally(problem);
+          for (int length = 1; length <= 2; length++) begin
+            for (int skip = -length; skip <= 1; skip++) begin
+              queued_write_trial(phase, skip, length, read_cycles, problem);
+              tally(problem);
+            end
+          end
+        end
+        note($sformatf("clk %0.0f ns done, %0d trials so far, %0d failed", period_ns, sweep_trials, sweep_failures));
+        check_counters($sformatf("after the queued writes at clk %0.0f ns", period_ns));
+      end
+      report_tally("core resets while a CONFLICTS write waits");
+      period_ns = 1.0;
+      cycles(4);
+    endtask
+
+    //--------------------------------------------------------------------------
     // Counter accesses soon after a core reset
     //--------------------------------------------------------------------------
 
@@ -3601,6 +3706,7 @@ module minke_vxu_tb;
         bench::test_core_reset_window();
         bench::test_core_reset_access();
         bench::test_core_reset_length();
+        bench::test_core_reset_queued_write();
       end
       "apb_reset": begin
         bench::test_apb_reset();

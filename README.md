@@ -52,7 +52,7 @@ sessions of the same run.
 | Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-6 |
 | Four-state reset | no control output unknown after reset | pass, also through a counter read | `scripts/check_fourstate.sh`, current commit |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, current commit |
-| Mutants | 85% of all and 70% of control | 96.7% and 90% | sign-off `mutants`, current commit |
+| Mutants | 85% of all and 70% of control | 96.7% and 95% | sign-off `mutants`, current commit |
 
 `make signoff` on the current commit builds the new crossing with the flow's
 ECO, which is that of run eco-24 (commit d9b5733) with two additions: a
