@@ -230,3 +230,39 @@ parasitics,corners,slack,electrical,clocks,routing`` (so no sign-off verdict)::
 Against signoff-3 on release-1 (after its ECO), the port-register skew rose
 from 77.7 to 93.1 ps at SS with 157 registers over instead of 7, and the
 clock pins over 60 ps of slew at TT from 81 to 187.
+
+Run route-4: first layout of the reset-count crossing
+----------------------------------------------------
+
+Run route-4 took a copy of the work tree with the RTL of commit e3754aa and
+the ECO of commit 9157599, with ``build/`` empty, through ``THREADS=12 make
+grt``. Synthesis gave 55,486 logic cells (59,383 in all, against 55,443 and
+59,302 for release 1.3), and the flow ran unchanged through the clock tree. On
+the synthesized netlist every bench run passed from an all-ones start and from
+three random starts (sign-off ``gatesim``, netlist item only, since no final
+database exists).
+
+The global route itself had no overflow, and the repair rounds on its
+parasitics went::
+
+    7_grt: func, global-route parasitics, propagated clocks
+    worst slack max -427.61
+    worst slack min -83.13
+    global route: repair round 1 ends at -222.4 ps
+    global route: repair round 2 ends at -166.6 ps
+    congestion: 7_repair overflow 5220 in 904 gcells
+    Error: global_route.tcl, 97 global route: overflow 5220 in 904 gcells
+
+The third round's route overflowed, so the stage kept its database as
+``7_repair_overflow`` and stopped before detailed routing, as it should. All
+904 overflowed gcells lie within 20 um of the west edge, between y = 80 and
+160 um, and every one is horizontal congestion among nets of the issue and
+write-back ports (for example 28 tracks used of 16 at (8.0, 107.7) um). The
+worst paths at ``7_grt`` end at the macros' write data pins (``wd_in[39]`` of
+banks 0, 1 and 4, -427.6 ps), with a 1,472 ps slew at one driver. Release-6
+started from the same floorplan and reached -17.5 ps at ``7_repair`` with no
+overflow, so the repair of this placement put its buffers for the port paths
+into the pin strip of the west edge. The next run needs the repair kept out of
+that strip, or fewer repair rounds, before detailed routing. Nothing after
+``7_repair`` ran, so this run measured neither the capacitance and
+port-register ECO additions nor any sign-off figure.

@@ -21,7 +21,10 @@ The current commit has a new counter-access crossing in `vxu_apb` (a Gray
 count of core resets in place of the reset notice, `doc/integration.rst`), and
 the flow's ECO now also repairs nets over their capacitance limit and delays
 early port registers. Neither has been laid out through sign-off yet, so the
-layout rows of the table are release 1.3's, on the previous crossing.
+layout rows of the table are release 1.3's, on the previous crossing. The
+first layout of the current sources, run route-4, stopped before detailed
+routing: the third repair round on global routes left 5,220 overflowed gcells
+along the west pins (`runs/routing.rst`).
 
 Rows marked release-6 are sign-off's figures and the project's own checks in
 that run, and rows marked release-6 with a stage name come from the flow's own
