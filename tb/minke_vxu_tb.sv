@@ -269,6 +269,8 @@ module minke_vxu_tb;
   logic [7:0] next_op_tag;
   logic [7:0] next_gather_tag;
   real       clk_shift_ns;
+  real       pclk_period_ns;
+  real       pclk_shift_ns;
   realtime   watchdog_ns;
 
   event drive_point;
@@ -2988,6 +2990,228 @@ module minke_vxu_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // APB resets just after and around a core reset, at clk 1 ns
+    //--------------------------------------------------------------------------
+
+    // Access CONFLICTS with its setup phase sampled at setup_edge, after a core reset that ended at r1, and
+    // read a write back once the window after R1 has passed
+    // From the first served edge the access must be served. Before it, pslverr is allowed, but an access
+    // that ends with it must leave the counter alone and one that ends without it must be performed.
+    static task counter_after_reset(bit write, logic [31:0] value, realtime setup_edge, realtime r1,
+                                    output apb_result_t result, output string problem);
+      apb_result_t check;
+      logic [31:0] wanted;
+      string kind;
+
+      kind = "read";
+      if (write) kind = "write";
+      drive_at(setup_edge, write, ADDR_CONFLICTS, value, 0, result);
+      problem = "";
+      if (result.abandoned) begin
+        problem = $sformatf("CONFLICTS %s %s abandoned", kind, after_r1(result.setup_time, r1));
+      end else if (result.setup_time > served_edge(r1) - 0.001) begin
+        if (unserved(result, model.conflicts) != "") problem = {after_r1(result.setup_time, r1), ", ", unserved(result, model.conflicts)};
+      end else if (!write && !result.error && result.data !== model.conflicts) begin
+        problem = $sformatf("CONFLICTS read %s returned 0x%08h without pslverr, expected 0x%08h", after_r1(result.setup_time, r1),
+                            result.data, model.conflicts);
+      end
+      wait_counter_window(r1);
+      if (!write) return;
+
+      // Read the write back
+      wanted = (result.error || result.abandoned) ? model.conflicts : value;
+      drive_at(pclk_edge_after($realtime, 2), 0, ADDR_CONFLICTS, '0, 0, check);
+      if (check.error || check.data !== wanted) begin
+        if (problem != "") problem = {problem, ", then "};
+        problem = {problem, $sformatf("CONFLICTS read after the write (%s, pslverr %b) returned 0x%08h with pslverr %b, expected 0x%08h",
+                                      after_r1(result.setup_time, r1), result.error, check.data, check.error, wanted)};
+      end
+      if (!check.error) model.conflicts = check.data;
+    endtask
+
+    // Eleven-cycle core reset with R1 1.2 ns after a pclk edge, APB reset sampled low at the second and third
+    // pclk edges after R1, then a CONFLICTS write set up at the fifth
+    static task test_core_reset_apb_after();
+      apb_result_t result;
+      realtime pclk_edge;
+      realtime r1;
+      string problem;
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 5000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_2C11);
+      note("11-cycle core reset, APB reset at the second and third pclk edges after R1, CONFLICTS write in the first cycle after it");
+      @(posedge apb_pclk);
+      pclk_edge = $realtime + 4.0 * PCLK_PERIOD_NS;
+      r1 = pclk_edge + 1.2;
+      align_clk(r1 - 11.0 * period_ns);
+      core_reset_at(r1 - 11.0 * period_ns, 11);
+
+      // Hold presetn low for two edges from the second pclk edge after R1
+      #(pclk_edge_after(r1, 1) + 2.0 - $realtime);
+      apb_presetn = 1'b0;
+      #(pclk_edge_after(r1, 3) + 2.0 - $realtime);
+      apb_presetn = 1'b1;
+
+      counter_after_reset(1, 32'h000C_0025, pclk_edge_after(r1, 5), r1, result, problem);
+      note($sformatf("CONFLICTS write %s ended in access cycle %0d with pslverr %b", after_r1(result.setup_time, r1), result.cycles,
+                     result.error));
+      if (problem != "") begin
+        fail({"CONFLICTS write in the first cycle after an APB reset at the second and third pclk edges after an 11-cycle core reset: ",
+              problem});
+      end
+      check_counters("after the APB reset just after a core reset");
+    endtask
+
+    // Hold presetn low from the pclk edge 3.3 ns before R0 to the after-th pclk edge after R1, with a core reset
+    // of length cycles, then access CONFLICTS in the first cycle after the APB reset
+    // An after of 0 ends the APB reset at the last pclk edge before R1.
+    static task apb_around_trial(int length, int after, bit write, output string problem);
+      apb_result_t result;
+      realtime first_low;
+      realtime last_low;
+      realtime r0;
+      realtime r1;
+      logic [31:0] value;
+
+      @(posedge apb_pclk);
+      first_low = $realtime + 3.0 * PCLK_PERIOD_NS;
+      r0 = first_low + 3.3;
+      r1 = r0 + length * period_ns;
+      last_low = pclk_edge_after(r1, after);
+      align_clk(r0);
+      core_reset_at(r0, length);
+      #(first_low - PCLK_PERIOD_NS + 2.0 - $realtime);
+      apb_presetn = 1'b0;
+      #(last_low + 2.0 - $realtime);
+      apb_presetn = 1'b1;
+
+      value = 32'h00C3_0000 | 32'(length << 8) | 32'(after);
+      counter_after_reset(write, value, last_low + 2.0 * PCLK_PERIOD_NS, r1, result, problem);
+      if (problem != "") begin
+        problem = $sformatf("%0d-cycle core reset, APB reset low from R0-3.3 ns to R1%s ns: %s", length,
+                            signed_ns(last_low - r1), problem);
+      end
+    endtask
+
+    static task test_core_reset_apb_around();
+      string problem;
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 200000.0;
+      note("APB resets from before core resets of 2 to 31 cycles to 0 to 8 pclk cycles after R1, CONFLICTS read and write in the first cycle after each");
+      start_tally();
+      for (int length = 2; length <= 31; length++) begin
+        for (int after = 0; after <= 8; after++) begin
+          for (int write = 0; write <= 1; write++) begin
+            apb_around_trial(length, after, write, problem);
+            tally(problem);
+          end
+        end
+        if (length % 10 == 1) note($sformatf("core resets up to %0d cycles done, %0d trials, %0d failed", length, sweep_trials, sweep_failures));
+      end
+      report_tally("first CONFLICTS access after an APB reset around a core reset");
+      check_counters("after the APB resets around core resets");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Counter write cut by an APB reset across a core reset, at clk 10 ns
+    //--------------------------------------------------------------------------
+
+    // Run apb_pclk at period with its rising edges on the grid through anchor
+    // The new period takes effect within one pclk cycle, and the shift then moves every later edge.
+    static task set_pclk(real period, realtime anchor);
+      real shift;
+      pclk_period_ns = period;
+      repeat (2) @(posedge apb_pclk);
+      shift = anchor - $realtime;
+      shift = shift - period * $floor(shift / period);
+      if (shift > 0.001 && shift < period - 0.001) pclk_shift_ns = shift;
+      repeat (3) @(posedge apb_pclk);
+    endtask
+
+    // Write A from setup edge S, cut by a one-edge APB reset at S + 4, with a one-cycle core reset from
+    // S + 16.3 ns, then write B in the first cycle after the APB reset and read CONFLICTS 15 pclk cycles later
+    // B starts inside the window after R1 at this clk period, so it may end with pslverr, but then it must
+    // leave the counter alone.
+    static task test_core_reset_cut_write();
+      apb_result_t first;
+      apb_result_t second;
+      apb_result_t check;
+      realtime setup;
+      realtime r1;
+      real pclk_period;
+      string what;
+      string outcome;
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 20000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_1C11);
+      note("CONFLICTS write cut by an APB reset across a core reset, then a write in the first cycle after it, clk 10 ns and pclk 9.968 ns");
+      period_ns = 10.0;
+      cycles(4);
+      pclk_period = 9.968;
+      set_pclk(pclk_period, $realtime);
+
+      // Place S six pclk edges ahead, with a clk edge 6.3 ns after it
+      @(posedge apb_pclk);
+      setup = $realtime + 6.0 * pclk_period;
+      r1 = setup + 26.3;
+      align_clk(setup + 6.3);
+      core_reset_at(setup + 16.3, 1);
+
+      // One-edge APB reset at S - 2 with the bus idle
+      #(setup - 3.0 * pclk_period + 2.0 - $realtime);
+      apb_presetn = 1'b0;
+      @(posedge apb_pclk);
+      #2.0;
+      apb_presetn = 1'b1;
+
+      // Write A from S, cut at S + 4, then write B from S + 6
+      @(posedge apb_pclk);
+      #2.0;
+      apb_drive(1, ADDR_CONFLICTS, 32'h000A_0025, 4, first);
+      @(posedge apb_pclk);
+      #2.0;
+      apb_drive(1, ADDR_CONFLICTS, 32'h000B_0025, 0, second);
+      outcome = "completed";
+      if (first.abandoned) outcome = "cut by the APB reset";
+      note($sformatf("write A %s, write B set up at R1+%0.1f ns ended in access cycle %0d with pslverr %b", outcome,
+                     second.setup_time - r1, second.cycles, second.error));
+
+      // Read CONFLICTS 15 pclk cycles after B completes
+      repeat (14) @(posedge apb_pclk);
+      #2.0;
+      apb_drive(0, ADDR_CONFLICTS, '0, 0, check);
+      note($sformatf("CONFLICTS read after write B returned 0x%08h with pslverr %b", check.data, check.error));
+
+      what = "CONFLICTS write B after write A cut by an APB reset across a core reset, clk 10 ns";
+      if (first.setup_time < setup - 0.01 || first.setup_time > setup + 0.01) begin
+        fail($sformatf("%s: write A set up at %0.3f ns, planned %0.3f ns", what, first.setup_time, setup));
+      end else if (!first.abandoned) begin
+        fail($sformatf("%s: write A ended in access cycle %0d, before the APB reset at S+4", what, first.cycles));
+      end else if (second.abandoned || check.abandoned || check.error) begin
+        fail($sformatf("%s: CONFLICTS read 15 pclk cycles after write B ended with pslverr %b", what, check.error));
+      end else if (second.error && check.data === 32'h000B_0025) begin
+        fail($sformatf("%s: write B ended in access cycle %0d with pslverr, yet the CONFLICTS read 15 pclk cycles later returned its value 0x%08h",
+                       what, second.cycles, check.data));
+      end else if (!second.error && check.data !== 32'h000B_0025) begin
+        fail($sformatf("%s: write B was served in access cycle %0d, yet the CONFLICTS read returned 0x%08h, expected 0x000b0025",
+                       what, second.cycles, check.data));
+      end
+
+      // Return to clk 1 ns and the usual pclk grid
+      period_ns = 1.0;
+      cycles(4);
+      set_pclk(PCLK_PERIOD_NS, PCLK_START_NS + PCLK_PERIOD_NS / 2.0);
+      write_counter(ADDR_CONFLICTS, 32'h0000_1C22);
+      check_counters("after the cut write at clk 10 ns");
+    endtask
+
+    //--------------------------------------------------------------------------
     // APB reset during a counter read, then an access at once
     //--------------------------------------------------------------------------
 
@@ -3303,6 +3527,108 @@ module minke_vxu_tb;
         report_tally($sformatf("first CONFLICTS read after a %0d-edge APB reset", lengths[n]));
       end
       check_counters("after the APB resets");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Two APB resets close together, at clk 1 ns
+    //--------------------------------------------------------------------------
+
+    // Hold presetn low for first_edges edges from E, with the bus idle (cut 0) or from access cycle cut of a
+    // MERGES read, and again for second_edges edges after gap edges that sample it high, then access
+    // CONFLICTS with its setup phase in the first cycle after the second reset
+    static task reset_pair_trial(int first_edges, int second_edges, int gap, int cut, bit write, real phase,
+                                 output string problem);
+      apb_result_t result;
+      apb_result_t follow;
+      apb_result_t check;
+      realtime first_low;
+      realtime second_low;
+      realtime last_low;
+      logic [31:0] value;
+      string first_place;
+      string kind;
+      string where;
+
+      @(posedge apb_pclk);
+      first_low = $realtime + (cut + 2) * PCLK_PERIOD_NS;
+      align_clk(first_low + phase);
+      first_place = "with the bus idle";
+      if (cut > 0) first_place = $sformatf("in access cycle %0d of a MERGES read", cut);
+      kind = "read";
+      if (write) kind = "write";
+      where = $sformatf("clk edge at E+%0.2f ns, %0d-edge APB reset from E %s, %0d-edge APB reset after %0d pclk cycles, CONFLICTS %s",
+                        phase, first_edges, first_place, second_edges, gap, kind);
+      problem = "";
+
+      // First reset, across a MERGES read or on its own
+      if (cut > 0) begin
+        drive_at(first_low - cut * PCLK_PERIOD_NS, 0, ADDR_MERGES, '0, cut, result, first_edges);
+        if (!result.abandoned) begin
+          problem = $sformatf("%s: MERGES read ended in access cycle %0d before the first reset", where, result.cycles);
+          return;
+        end
+      end else begin
+        #(first_low - PCLK_PERIOD_NS + 2.0 - $realtime);
+        apb_presetn = 1'b0;
+        repeat (first_edges) @(posedge apb_pclk);
+        #2.0;
+        apb_presetn = 1'b1;
+      end
+
+      // Second reset
+      second_low = first_low + (first_edges + gap) * PCLK_PERIOD_NS;
+      #(second_low - PCLK_PERIOD_NS + 2.0 - $realtime);
+      apb_presetn = 1'b0;
+      repeat (second_edges) @(posedge apb_pclk);
+      last_low = $realtime;
+      #2.0;
+      apb_presetn = 1'b1;
+
+      // Access in the first cycle after it, and read a write back
+      value = 32'h00D4_0000 | 32'(gap << 8) | 32'(sweep_trials % 256);
+      drive_at(last_low + 2.0 * PCLK_PERIOD_NS, write, ADDR_CONFLICTS, value, 0, follow);
+      if (unserved(follow, model.conflicts) != "") begin
+        problem = $sformatf("%s set up 20 ns after the last low edge: %s", where, unserved(follow, model.conflicts));
+      end
+      if (!write) return;
+      if (!follow.error && !follow.abandoned) model.conflicts = value;
+      apb_drive(0, ADDR_CONFLICTS, '0, 0, check);
+      if (problem == "" && (check.error || check.data !== model.conflicts)) begin
+        problem = $sformatf("%s: CONFLICTS read after the write returned 0x%08h with pslverr %b, expected 0x%08h", where, check.data,
+                            check.error, model.conflicts);
+      end
+      if (!check.error) model.conflicts = check.data;
+    endtask
+
+    static task test_apb_reset_pair();
+      int cuts [3] = '{0, 2, 4};
+      string problem;
+
+      start_up();
+      wait_counter_window($realtime);
+      watchdog_ns = $realtime + 300000.0;
+      write_counter(ADDR_CONFLICTS, 32'h0000_4C11);
+      write_counter(ADDR_MERGES, 32'h0000_4E22);
+      start_tally();
+      foreach (cuts[c]) begin
+        if (cuts[c] == 0) note("two APB resets of one or two edges, 1 to 13 pclk cycles apart, the first with the bus idle");
+        else note($sformatf("two APB resets of one or two edges, 1 to 13 pclk cycles apart, the first in access cycle %0d of a MERGES read",
+                            cuts[c]));
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int first_edges = 1; first_edges <= 2; first_edges++) begin
+            for (int second_edges = 1; second_edges <= 2; second_edges++) begin
+              for (int gap = 1; gap <= 13; gap++) begin
+                for (int write = 0; write <= 1; write++) begin
+                  reset_pair_trial(first_edges, second_edges, gap, cuts[c], write, 0.13 + 0.5 * phase, problem);
+                  tally(problem);
+                end
+              end
+            end
+          end
+        end
+      end
+      report_tally("first CONFLICTS access after two APB resets 1 to 13 pclk cycles apart");
+      check_counters("after the APB reset pairs");
     endtask
 
   endclass
@@ -3631,6 +3957,8 @@ module minke_vxu_tb;
     next_op_tag = '0;
     next_gather_tag = '0;
     clk_shift_ns = 0.0;
+    pclk_period_ns = PCLK_PERIOD_NS;
+    pclk_shift_ns = 0.0;
     watchdog_ns = 20000.0 * period_ns + 10000.0;
     count_iss = 0;
     count_gth = 0;
@@ -3668,7 +3996,8 @@ module minke_vxu_tb;
     $display("[%s] start, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
     // Clocks: apb_pclk starts late so that its edges never meet those of clk
-    // A test can delay the clk edges by clk_shift_ns once, to move clk against apb_pclk
+    // A test can delay the clk edges by clk_shift_ns once, to move clk against apb_pclk, and can change the
+    // apb_pclk period and phase the same way
     fork
       begin
         real shift;
@@ -3680,8 +4009,14 @@ module minke_vxu_tb;
         end
       end
       begin
+        real shift;
         #PCLK_START_NS;
-        forever #(PCLK_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+        forever begin
+          shift = pclk_shift_ns;
+          pclk_shift_ns = 0.0;
+          #(pclk_period_ns / 2.0 + shift);
+          apb_pclk = ~apb_pclk;
+        end
       end
       cycle_engine();
       apb_server();
@@ -3707,10 +4042,14 @@ module minke_vxu_tb;
         bench::test_core_reset_access();
         bench::test_core_reset_length();
         bench::test_core_reset_queued_write();
+        bench::test_core_reset_apb_after();
+        bench::test_core_reset_apb_around();
+        bench::test_core_reset_cut_write();
       end
       "apb_reset": begin
         bench::test_apb_reset();
         bench::test_apb_reset_first_access();
+        bench::test_apb_reset_pair();
         bench::test_apb_reset_cut();
       end
       "apb":          bench::test_apb();
