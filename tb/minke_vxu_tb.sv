@@ -3124,12 +3124,18 @@ module minke_vxu_tb;
     // The new period takes effect within one pclk cycle, and the shift then moves every later edge.
     static task set_pclk(real period, realtime anchor);
       real shift;
+      real offset;
       pclk_period_ns = period;
       repeat (2) @(posedge apb_pclk);
       shift = anchor - $realtime;
       shift = shift - period * $floor(shift / period);
       if (shift > 0.001 && shift < period - 0.001) pclk_shift_ns = shift;
       repeat (3) @(posedge apb_pclk);
+
+      // Confirm the edge grid
+      offset = $realtime - anchor;
+      offset = offset - period * $floor(offset / period + 0.5);
+      if (offset > 0.001 || offset < -0.001) fail($sformatf("apb_pclk edge at %0.3f ns is %0.3f ns off its planned grid", $realtime, offset));
     endtask
 
     // Write A from setup edge S, cut by a one-edge APB reset at S + 4, with a one-cycle core reset from
@@ -3154,7 +3160,7 @@ module minke_vxu_tb;
       period_ns = 10.0;
       cycles(4);
       pclk_period = 9.968;
-      set_pclk(pclk_period, $realtime);
+      set_pclk(pclk_period, PCLK_START_NS + PCLK_PERIOD_NS / 2.0);
 
       // Place S six pclk edges ahead, with a clk edge 6.3 ns after it
       @(posedge apb_pclk);
