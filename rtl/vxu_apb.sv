@@ -29,53 +29,60 @@ module vxu_apb #(
   localparam logic [11:0] MERGES_OFFSET = 12'h014;
   localparam logic [31:0] ID_VALUE = {16'h4d56, 8'h01, 8'(GATHER_SLOTS)};
   localparam int          EPOCH_BITS = 6;
+  localparam int          OVERLAP_CYCLES = 20;
 
-  logic                  access;
-  logic                  counter_access;
-  logic                  id_read;
-  logic                  first_cycle;
-  logic                  started;
-  logic [EPOCH_BITS-1:0] epoch_taken;
-  logic                  epoch_taken_valid;
-  logic                  epoch_valid;
-  logic                  stale;
-  logic                  raise;
-  logic                  request;
-  logic                  hold_merges;
-  logic                  hold_write;
-  logic [31:0]           hold_wdata;
-  logic [EPOCH_BITS-1:0] hold_epoch;
-  logic                  overlap;
-  logic                  overlap_request;
-  logic                  flush_owed;
-  logic                  flush_owed_next;
-  logic                  flush_low_seen;
-  logic                  flush_low_seen_next;
-  logic                  flush;
-  logic                  flush_clear;
-  logic                  done_sync;
-  logic                  core_reset_sync;
-  logic                  overlap_echo_sync;
-  logic                  flush_done_sync;
-  logic [EPOCH_BITS-1:0] epoch_view;
+  logic                      access;
+  logic                      counter_access;
+  logic                      id_read;
+  logic                      first_cycle;
+  logic                      started;
+  logic [EPOCH_BITS-1:0]     epoch_taken;
+  logic                      stale;
+  logic                      raise;
+  logic                      request;
+  logic                      answered;
+  logic                      cut;
+  logic                      awaiting;
+  logic                      awaiting_next;
+  logic                      flush;
+  logic                      flush_fresh;
+  logic                      flush_ready;
+  logic                      flush_raise;
+  logic                      flush_drop;
+  logic                      overlap;
+  logic [OVERLAP_CYCLES-1:0] overlap_age;
+  logic                      long_overlap;
+  logic                      hold_merges;
+  logic                      hold_write;
+  logic [31:0]               hold_wdata;
+  logic [EPOCH_BITS-1:0]     hold_epoch;
+  logic                      done_sync;
+  logic                      core_reset_sync;
+  logic                      flush_seen_sync;
+  logic                      flush_echo_sync;
+  logic [EPOCH_BITS-1:0]     epoch_view;
 
-  logic                  request_sync;
-  logic                  flush_sync;
-  logic                  overlap_sync;
-  logic                  overlap_echo;
-  logic                  core_reset;
-  logic [EPOCH_BITS-1:0] epoch;
-  logic                  respond;
-  logic                  blocked;
-  logic                  perform;
-  logic                  done;
-  logic                  answer_error;
-  logic                  flush_done;
-  logic [31:0]           core_rdata;
-  logic [31:0]           conflicts;
-  logic [31:0]           merges;
-  logic                  rdata_clk;
-  logic                  counter_clk;
+  logic                      request_sync;
+  logic                      flush_sync;
+  logic                      clear_sync;
+  logic                      core_reset;
+  logic                      idle;
+  logic                      flush_seen;
+  logic                      flush_echo;
+  logic                      step;
+  logic                      counted;
+  logic                      keep_epoch;
+  logic [EPOCH_BITS-1:0]     epoch;
+  logic                      respond;
+  logic                      blocked;
+  logic                      perform;
+  logic                      done;
+  logic                      answer_error;
+  logic [31:0]               core_rdata;
+  logic [31:0]               conflicts;
+  logic [31:0]               merges;
+  logic                      rdata_clk;
+  logic                      counter_clk;
 
   // Step a Gray count
   function automatic logic [EPOCH_BITS-1:0] gray_next(input logic [EPOCH_BITS-1:0] gray);
@@ -94,11 +101,10 @@ module vxu_apb #(
   assign id_read = (apb_paddr == ID_OFFSET) & ~apb_pwrite;
 
   // Bring the core's answers into the APB domain
-  // Only the answer synchronizer takes the APB reset. The core's reset count, its reset state and the
-  // flush echo keep crossing during an APB reset.
+  // None of these take the APB reset, so that they tell the truth about the core right after it.
   vxu_sync u_done_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_presetn),
+    .rst_n (1'b1),
     .d     (done),
     .q     (done_sync)
   );
@@ -117,35 +123,35 @@ module vxu_apb #(
     .q     (core_reset_sync)
   );
 
-  vxu_sync u_overlap_echo_sync (
+  vxu_sync u_flush_seen_sync (
     .clk   (apb_pclk),
     .rst_n (1'b1),
-    .d     (overlap_echo),
-    .q     (overlap_echo_sync)
+    .d     (flush_seen),
+    .q     (flush_seen_sync)
   );
 
-  vxu_sync u_flush_done_sync (
+  vxu_sync u_flush_echo_sync (
     .clk   (apb_pclk),
     .rst_n (1'b1),
-    .d     (flush_done),
-    .q     (flush_done_sync)
+    .d     (flush_echo),
+    .q     (flush_echo_sync)
   );
 
-  // Report both resets together to the core
-  // The core clears its reset count while it sees this request in its own reset, which gives the count a
-  // value at power-up. The request is a four-phase handshake, so that the APB side knows when the core
-  // can no longer clear the count, and until then no count that it takes is trusted.
+  // Time both resets together
+  // After 20 apb_pclk cycles of both resets, any request that the APB reset cut has long been answered
+  // and dropped (clk period at most 4 apb_pclk periods), so the handshake state is set to idle. This
+  // gives it known values at power-up, where the core also clears its reset count.
   assign overlap = ~apb_presetn & core_reset_sync;
 
   always_ff @(posedge apb_pclk) begin
-    overlap_request <= overlap | (overlap_request & ~overlap_echo_sync);
+    overlap_age <= {overlap_age[OVERLAP_CYCLES-2:0], 1'b1} & {OVERLAP_CYCLES{overlap}};
   end
 
-  assign epoch_valid = ~overlap_request & ~overlap_echo_sync;
+  assign long_overlap = overlap_age[OVERLAP_CYCLES-1];
 
   // Take the core's reset count in the first access cycle
-  // A counter access is performed only if no core reset has ended since this count. The count lags the
-  // core by the synchronizer, so an access that starts just after R1 can still end with an error.
+  // A counter access is performed only if no core reset has ended since this count. The APB side ends
+  // the access with an error itself when the count changes before its request is raised.
   assign first_cycle = access & counter_access & ~started;
 
   always_ff @(posedge apb_pclk) begin
@@ -161,16 +167,14 @@ module vxu_apb #(
   always_ff @(posedge apb_pclk) begin
     if (first_cycle) begin
       epoch_taken <= epoch_view;
-      epoch_taken_valid <= epoch_valid;
     end
   end
 
   // Run the APB side of the handshake
-  // The core alone decides the outcome of a raised request. The APB side ends an access with an error on
-  // its own, and raises no request for it, when the count that it took cannot be trusted, or when the
-  // core is seen in reset with a flush outstanding, since the flush then completes only after the reset.
-  assign stale = (started ? ~epoch_taken_valid : ~epoch_valid) | (~flush_clear & core_reset_sync);
-  assign raise = access & counter_access & ~request & ~done_sync & ~stale & flush_clear;
+  // The core alone decides the outcome of a raised request. No request is raised while a request cut
+  // by an APB reset may still be crossing.
+  assign stale = started & (epoch_view != epoch_taken);
+  assign raise = apb_presetn & access & counter_access & ~request & ~done_sync & ~stale & ~awaiting_next;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_presetn) begin
@@ -201,26 +205,48 @@ module vxu_apb #(
 
   // Hold the access while it crosses
   always_ff @(posedge apb_pclk) begin
-    if (apb_presetn & raise) begin
+    if (raise) begin
       hold_merges <= apb_paddr[2];
       hold_write <= apb_pwrite;
       hold_wdata <= apb_pwdata;
-      hold_epoch <= started ? epoch_taken : epoch_view;
+      hold_epoch <= epoch_view;
     end
   end
 
-  // Flush after an APB reset
-  // A request cut by the reset can still reach the core, so no new request is raised until the core
-  // echoes the flush with the cut request and its answer gone. The flush is raised only after the echo
-  // of the last one has been seen low, so that a stale echo is never taken.
-  assign flush_owed_next = ~apb_presetn | (flush_owed & ~(flush & flush_done_sync));
-  assign flush_low_seen_next = ~flush_done_sync | (flush_low_seen & flush_owed);
-  assign flush_clear = ~flush_owed | (flush & flush_done_sync);
+  // Note whether the core has answered the raised request
+  always_ff @(posedge apb_pclk) begin
+    if (long_overlap | raise) begin
+      answered <= 1'b0;
+    end else if (done_sync) begin
+      answered <= 1'b1;
+    end
+  end
+
+  // Wait out a request cut by an APB reset
+  // A request cut before its answer was seen can still reach the core. It is gone once its answer has
+  // been seen to rise and fall, or once the core echoes a flush raised after the cut. The answer comes
+  // back first at 1.0 GHz. The flush covers a request that the core never saw, or whose answer was too
+  // short to be seen.
+  assign cut = ~apb_presetn & request & ~answered;
+  assign awaiting_next = ~long_overlap & (cut | (awaiting & ~(answered & ~done_sync) & ~(flush & flush_fresh & flush_echo_sync)));
 
   always_ff @(posedge apb_pclk) begin
-    flush_owed <= flush_owed_next;
-    flush_low_seen <= flush_low_seen_next;
-    flush <= flush_owed_next & flush_low_seen_next;
+    awaiting <= awaiting_next;
+  end
+
+  // Flush through the core
+  // The core reports the flush level that it sees and, separately, that it was idle while it saw the
+  // flush high. A flush is dropped only after the core has reported it high, and raised again only once
+  // the core reports it low, so that every echo answers the flush that is up. A flush that was up
+  // before the last cut proves nothing about it. No flush is raised while both resets are seen, so
+  // that the core has seen any flush before a long overlap drops it.
+  assign flush_ready = ~flush & ~flush_seen_sync & ~flush_echo_sync;
+  assign flush_raise = awaiting_next & flush_ready & ~overlap;
+  assign flush_drop = flush_seen_sync & (~awaiting_next | flush_echo_sync);
+
+  always_ff @(posedge apb_pclk) begin
+    flush <= ~long_overlap & (flush_raise | (flush & ~flush_drop));
+    flush_fresh <= ~long_overlap & (flush_raise | (flush_fresh & ~cut));
   end
 
   // Bring the APB side into the core domain
@@ -239,26 +265,35 @@ module vxu_apb #(
     .q     (flush_sync)
   );
 
-  vxu_sync u_overlap_sync (
+  vxu_sync u_clear_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (overlap_request),
-    .q     (overlap_sync)
+    .d     (long_overlap),
+    .q     (clear_sync)
   );
 
   // Count core resets
-  // The count steps in the first cycle after each core reset, and it is cleared during a core reset
-  // that the APB side reports as overlapping its own.
+  // The count steps in the first cycle after each core reset. Only before its first step does a long
+  // overlap of both resets clear it, which gives it a value at power-up. A later clear could return the
+  // count to a value that an access had already taken. In a four-state simulation counted starts
+  // unknown, so the keep condition is unknown and the if statement clears the count. In silicon either
+  // power-up value of counted works, because the count only has to change between a request and a
+  // later reset.
+  assign step = rst_n_q & core_reset;
+  assign keep_epoch = counted | rst_n_q | ~clear_sync;
+
   always_ff @(posedge clk) begin
     core_reset <= ~rst_n_q;
-    overlap_echo <= overlap_sync;
   end
 
   always_ff @(posedge clk) begin
-    if (~rst_n_q & overlap_sync) begin
-      epoch <= '0;
-    end else if (rst_n_q & core_reset) begin
+    if (step) begin
       epoch <= gray_next(epoch);
+      counted <= 1'b1;
+    end else if (keep_epoch) begin
+      epoch <= epoch;
+    end else begin
+      epoch <= '0;
     end
   end
 
@@ -279,16 +314,12 @@ module vxu_apb #(
     end
   end
 
-  // Echo the flush once the cut request and its answer are gone
-  // flush_done follows the flush only while no request or answer is outstanding, so each change of it
-  // tells the APB side that the core has seen the flush at that level. It is held low during a core
-  // reset, which gives it a value at power-up.
+  // Echo the flush
+  assign idle = ~request_sync & ~done;
+
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      flush_done <= 1'b0;
-    end else if (~request_sync & ~done) begin
-      flush_done <= flush_sync;
-    end
+    flush_seen <= flush_sync;
+    flush_echo <= flush_sync & (flush_echo | idle);
   end
 
   // Capture read data for the APB side

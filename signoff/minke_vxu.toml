@@ -37,23 +37,23 @@ reason = "scan flops replace plain flops after synthesis and the chains are stit
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_reg", "u_apb.flush_reg", "u_apb.overlap_request_reg"]
-reason = "APB request, flush request and the report of both resets into the core through u_request_sync, u_flush_sync and u_overlap_sync"
+from = ["u_apb.request_reg", "u_apb.flush_reg", "u_apb.overlap_age_reg*"]
+reason = "APB request, flush request and the report of a long overlap of both resets into the core through u_request_sync, u_flush_sync and u_clear_sync; only the last bit of the overlap count crosses"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.done_reg", "u_apb.epoch_reg*", "u_apb.core_reset_reg", "u_apb.overlap_echo_reg", "u_apb.flush_done_reg"]
-reason = "core answer, Gray-coded core reset count, core reset state, echo of the both-resets report and flush echo into the APB domain through u_done_sync, u_epoch_sync, u_core_reset_sync, u_overlap_echo_sync and u_flush_done_sync; the count steps one bit at a time, at most once every two clk cycles"
+from = ["u_apb.done_reg", "u_apb.epoch_reg*", "u_apb.core_reset_reg", "u_apb.flush_seen_reg", "u_apb.flush_echo_reg", "u_apb.clear_seen_reg"]
+reason = "core answer, Gray-coded core reset count, core reset state, the flush level that the core sees, its flush echo and the end of its count clear into the APB domain through u_done_sync, u_epoch_sync, u_core_reset_sync, u_flush_seen_sync, u_flush_echo_sync and u_clear_seen_sync; the count steps one bit at a time, at most once every two clk cycles, and it is cleared only while both resets have been seen together for 20 apb_pclk cycles, when no request is raised until the end of the clear has crossed back"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hold_merges_reg", "u_apb.hold_write_reg", "u_apb.hold_wdata*", "u_apb.hold_epoch*"]
-reason = "loaded only in the cycle that raises the request and held while it is raised; the core reads them only when the synchronized request allows perform"
+reason = "loaded only in the cycle that raises the request and held while it is raised; the core reads them only when the synchronized request allows perform, and no request is raised while one cut by an APB reset may still reach the core"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.core_rdata*", "u_apb.answer_error_reg"]
-reason = "set when the core answers a request and held until the next request, which the APB side raises only after it has used them and seen the answer drop"
+reason = "set when the core answers a request and held until the next request, which the APB side raises only after it has used them and seen the answer drop, or after the answer of a cut request has risen and dropped or the core has echoed a flush raised after the cut"
 
 # Power of the full-load window of the workload run
 [power]

@@ -190,8 +190,8 @@ module fourstate_tb;
 
   initial begin
     foreach (reports[i]) reports[i] = 0;
-    $display("fourstate: both resets for 80 clk cycles with every input at 0");
-    repeat (80) @(posedge clk);
+    $display("fourstate: both resets for 320 clk cycles with every input at 0");
+    repeat (320) @(posedge clk);
 
     // Outputs the specification defines during reset, after the reset has acted
     #0.8;
