@@ -11,7 +11,9 @@ of the counter-access crossing with three handshakes, worked through a cycle
 model of the plan with synchronizers that resolve on their second or third
 edge, and their fixes and cases 23 and 24 from the reading of its
 replacement, with random simulations of ``vxu_apb`` in which a synchronizer
-resolves to either value when its input changes near an edge.
+resolves to either value when its input changes near an edge. Cases 25 and 26
+come from the reading of that replacement at other clock ratios and with both
+resets together, and case 27 from the same random simulations of its fix.
 
 Bench runs are named by their plusargs. In run signoff-2 every bench run
 passed on the RTL, and on the routed netlist of route-2 from an all-ones start
@@ -243,25 +245,34 @@ than the case needs, or failing.
        core reset keeps crossing during an APB reset, and at power-up they
        would stay unknown in a four-state simulation.
      - medium
-     - The core clears its reset count, and holds its flush echo low, while
-       both resets are seen together. The interface requires both resets low
-       together for at least 6 ``apb_pclk`` cycles plus 5 ``clk`` cycles.
-     - Four-state check, which holds both resets for 80 ``clk`` cycles and
+     - When both resets have been seen together for 20 ``apb_pclk`` cycles,
+       the APB side sets its handshake state idle, and before its first step
+       after power-up the core clears its reset count. The interface requires
+       both resets low together for at least 30 ``apb_pclk`` cycles plus 8
+       ``clk`` cycles at power-up, and a ``clk`` period of at most 4
+       ``apb_pclk`` periods, within which a cut request has been answered and
+       dropped before those 20 cycles end.
+     - Four-state check, which holds both resets for 320 ``clk`` cycles and
        then reads ``CONFLICTS``
      - Passes on the RTL. The check does not run the shortest allowed reset.
    * - 21
-     - The core's reset count is clearing while both resets are seen together,
-       and the core sees the end of that with a delay. A count that an access
-       takes in that time could match the count after a later reset.
+     - A core reset count that is cleared whenever both resets are seen
+       together for long can return to a value that an access has already
+       taken: the core leaves reset and steps its count, the access takes it,
+       and a second core reset that begins before the core sees the end of
+       the APB reset clears the count, which its end steps to the same value.
+       The access is then performed although it was in progress during the
+       second reset.
      - medium
-     - Clearing the count is reported back by a four-phase handshake, and no
-       count is trusted until it has returned. An access that starts within 7
-       ``apb_pclk`` cycles plus 8 ``clk`` cycles after an APB reset asserted
-       while the core was seen in reset can therefore end with an error, and
-       the interface says so.
-     - ``test=core_reset`` (both resets together), by the window it allows
-     - Weaker than the case needs. No bench run places an access in that
-       time and checks that it is not performed.
+     - The count is cleared only before its first step after power-up, so it
+       changes only by steps afterwards. In a four-state simulation the flag
+       that records the first step starts unknown and the clear still
+       happens. In silicon either power-up value is safe.
+     - Four-state check, and random simulations of ``vxu_apb`` alone with APB
+       resets of up to 60 cycles during core resets (run crossing-2)
+     - Passes there. The random simulations are kept outside the repository,
+       and no bench run places a second core reset at the end of a long
+       overlap.
    * - 22
      - At 1.0 GHz a counter access completes in the sixth access cycle when a
        synchronizer resolves on its third edge, not always in the fifth.
@@ -286,14 +297,57 @@ than the case needs, or failing.
        request while the cut one was still crossing, and the next access
        completed with the cut access's answer.
      - high
-     - The core's flush echo changes only while no request or answer is
-       outstanding, and the APB side raises a flush only after it has seen
-       the echo of the last one low.
+     - The core reports the flush level that it sees and, separately, that it
+       was idle while it saw the flush high, and neither report takes a reset.
+       The APB side drops a flush only after the core has reported it high,
+       raises one only after the core has reported it low, and takes as proof
+       only the echo of a flush raised after the last cut.
      - ``test=apb_reset`` (APB resets of 1 to 17 cycles, cut accesses at
-       ``clk`` 8 to 40 ns)
-     - Failing in a random simulation of ``vxu_apb`` alone, kept outside the
-       repository, with APB resets every 15 ``apb_pclk`` cycles at ``clk``
-       60 ns: one access of 8,236 was served without being performed. The
-       crossing of release 1.3 fails the same simulation at ``clk`` 31 and
-       60 ns. The bench does not reach it.
+       ``clk`` 8 to 40 ns), and random simulations of ``vxu_apb`` alone with
+       APB resets every 15 ``apb_pclk`` cycles at ``clk`` 1 to 40 ns (run
+       crossing-2)
+     - Passes. The random simulations are kept outside the repository.
+   * - 25
+     - At ``clk`` 10 ns the flush echo was forced low during a core reset and
+       rose again with a flush level that the APB side had already dropped,
+       while the next request was still in the request synchronizer. The APB
+       side took it as the echo of the flush after a second APB reset, the
+       next write completed with the cut write's error answer, and its own
+       request was then performed.
+     - high
+     - As in case 24, the echoes take no reset, and a cut request is waited
+       out before the next request is raised.
+     - ``test=core_reset`` (a write cut by an APB reset across a one-cycle
+       core reset, then a write in the first cycle after a second APB reset,
+       ``clk`` 10 ns, checked against a read 15 ``apb_pclk`` cycles later)
+     - Passes on the RTL of this change.
+   * - 26
+     - An APB reset that met a core reset or the cycles after it made the
+       first counter access after it end with an error, and a second APB reset
+       soon after the first made it complete in its seventh access cycle, at
+       1.0 GHz. The interface had excused both.
+     - high
+     - No reset count is distrusted after an APB reset, and the core clears
+       its count only at power-up (cases 20 and 21). A
+       request cut by an APB reset is gone once its answer has been seen to
+       rise and fall, which at 1.0 GHz happens within two ``apb_pclk``
+       cycles, so the flush is needed only at slower clocks. An APB reset that
+       cuts no request waits for nothing.
+     - ``test=core_reset`` (an APB reset at the second and third edges after
+       an 11-cycle core reset, and APB resets from before core resets of 2 to
+       31 cycles until 0 to 8 ``apb_pclk`` cycles after R1) and
+       ``test=apb_reset`` (two APB resets 1 to 13 ``apb_pclk`` cycles apart)
+     - Passes on the RTL of this change.
+   * - 27
+     - A flush that was dropped before the core had seen it could still be in
+       the core's synchronizer when the next flush was raised, so the core's
+       echo of the old flush was taken as that of the new one. At ``clk``
+       40 ns with APB resets every 15 ``apb_pclk`` cycles an access was
+       performed twice.
+     - high
+     - A flush is dropped only after the core has reported seeing it high
+       (case 24).
+     - Random simulations of ``vxu_apb`` alone (run crossing-2)
+     - Passes there. Kept outside the repository. The bench does not reach
+       it.
 

@@ -345,8 +345,8 @@ An access to ``CONFLICTS`` or ``MERGES`` crosses into the core domain through a
 four-phase request and acknowledge handshake, with the address and data held
 stable while they cross, and ``apb_pready`` stays low until it completes. With
 ``clk`` at 1.0 GHz it completes in the fifth cycle of its access phase, or in
-the sixth when a synchronizer resolves late. At any
-clock ratio, and with no reset, it completes within 7 ``apb_pclk`` cycles plus
+the sixth when a synchronizer resolves late. At any clock ratio allowed in
+`Resets`_, and with no reset, it completes within 7 ``apb_pclk`` cycles plus
 8 ``clk`` cycles from the start of its access phase. A write loads the counter with
 ``apb_pwdata``. A read returns the counter's value at the core edge at which the
 access is performed. When a write and a counter increment fall in the same core
@@ -376,8 +376,13 @@ Resets
 
 Each reset can be asserted alone, at any time, for any number of cycles. At
 power-up both resets must be low together, with both clocks running, for at
-least 6 ``apb_pclk`` cycles plus 5 ``clk`` cycles, so that the handshake
+least 30 ``apb_pclk`` cycles plus 8 ``clk`` cycles, so that the handshake
 between the two domains starts from known values.
+
+The counter accesses cross between the clocks correctly when the ``clk``
+period is at most 4 ``apb_pclk`` periods (``clk`` at 25 MHz or faster against
+``apb_pclk`` at 100 MHz). Every rule and time in this section and in `APB registers (north
+edge)`_ holds in that range.
 
 Core reset
 ~~~~~~~~~~
@@ -416,14 +421,9 @@ starts at the ``apb_pclk`` edge that samples its setup phase.
   period, as at 1.0 GHz against 100 MHz, an access that starts more than 3
   ``apb_pclk`` cycles after R1 is served normally, whatever access was in
   progress during the reset. At any other ratio the window is 3 ``apb_pclk``
-  cycles plus 3 ``clk`` cycles. The window counts from R1 of the last core
-  reset, also after several resets in a row, and also when an APB reset
-  overlaps the core reset.
-- An APB reset can be asserted while the APB side still sees the core in
-  reset, which is from about 2 ``apb_pclk`` cycles after R0 until 3
-  ``apb_pclk`` cycles after R1. An access that starts within 7 ``apb_pclk``
-  cycles plus 8 ``clk`` cycles after such an APB reset ends can then also end
-  with an error.
+  cycles plus 1 ``clk`` cycle. The window counts from R1 of the last core
+  reset alone, also after several resets in a row and whether or not an APB
+  reset meets the core reset or the cycles after it.
 - A counter access is told apart from the core resets that it meets by a
   6-bit count of them, so at most 63 core resets may end between the start
   of one counter access and its completion.
@@ -437,15 +437,15 @@ While ``apb_presetn`` is sampled low, ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are 0, and an access in progress is abandoned. ``apb_psel`` must
 be low while ``apb_presetn`` is low. The core keeps running, and the counters
 keep their values and keep counting. A write to a counter that the APB reset
-interrupts may or may not take effect. An access whose setup phase is in the
-first cycle after the reset ends is served normally. A counter access then
+interrupts may or may not take effect, and it takes effect at most once and
+before the next counter access is performed. An access whose setup phase is in
+the first cycle after the reset ends is served normally. A counter access then
 waits until the core has finished its part of the interrupted access. With
 ``clk`` at 1.0 GHz it still completes in the fifth or sixth cycle of its
-access phase, and at any ratio within 7 ``apb_pclk`` cycles plus 13 ``clk``
-cycles from the start of its access phase. An APB reset that begins within 12
-``apb_pclk`` cycles plus 10 ``clk`` cycles after the end of the previous one
-can add up to 4 ``apb_pclk`` cycles plus 5 ``clk`` cycles to that. The window
-after a core reset (see `Core reset`_) applies as well.
+access phase, also after APB resets close together and also when the APB
+reset meets a core reset. At any ratio it completes within 13 ``apb_pclk``
+cycles plus 16 ``clk`` cycles from the edge that samples its setup phase. The
+window after a core reset (see `Core reset`_) applies as well.
 
 Scan
 ----
