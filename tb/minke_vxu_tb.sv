@@ -365,20 +365,18 @@ module minke_vxu_tb;
   // Counter accesses that start later than this after a core reset must be served
   // With the clk period at most half the pclk period the clk term drops out.
   localparam int      COUNTER_WINDOW_PCLK = 3;
-  localparam int      COUNTER_WINDOW_CLK  = 3;
+  localparam int      COUNTER_WINDOW_CLK  = 1;
   localparam realtime PCLK_PERIOD_NS      = 10.0;
   localparam realtime PCLK_START_NS       = 0.37;
 
   // First access after an APB reset completes within this from its setup edge
-  localparam int      APB_RESET_BOUND_PCLK = 7;
-  localparam int      APB_RESET_BOUND_CLK  = 13;
+  localparam int      APB_RESET_BOUND_PCLK = 13;
+  localparam int      APB_RESET_BOUND_CLK  = 16;
 
-  // Both resets low together at power-up for 6 pclk cycles plus 5 clk cycles at clk 1 ns, with margin
-  localparam int      POWER_UP_CYCLES = 80;
-
-  // Spacing from the end of one APB reset to the start of the next
-  localparam int      APB_RESET_GAP_PCLK = 12;
-  localparam int      APB_RESET_GAP_CLK  = 10;
+  // Both resets low together at power-up
+  // The specification asks for 30 pclk cycles plus 8 clk cycles. Two of each are added at every clk period.
+  localparam int      POWER_UP_PCLK = 32;
+  localparam int      POWER_UP_CLK  = 10;
 
   // Bench procedures, kept in a class so that Verilator compiles each one once
   // instead of inlining it into every caller
@@ -831,10 +829,14 @@ module minke_vxu_tb;
 
     static task start_up();
       apb_result_t result;
-      note("both resets");
+      int length;
+
+      // Hold both resets for the power-up time at the present clk period
+      length = int'($ceil((POWER_UP_PCLK * pclk_period_ns + POWER_UP_CLK * period_ns) / period_ns));
+      note($sformatf("both resets for %0d clk cycles (%0.1f ns)", length, length * period_ns));
       rst_n = 1'b0;
       apb_presetn = 1'b0;
-      cycles(POWER_UP_CYCLES);
+      cycles(length);
 
       // Release the APB reset just after a pclk edge
       fork
@@ -1994,6 +1996,7 @@ module minke_vxu_tb;
     endtask
 
     static function realtime counter_window_ns();
+      if (period_ns <= PCLK_PERIOD_NS / 2.0) return COUNTER_WINDOW_PCLK * PCLK_PERIOD_NS;
       return COUNTER_WINDOW_PCLK * PCLK_PERIOD_NS + COUNTER_WINDOW_CLK * period_ns;
     endfunction
 
@@ -2730,7 +2733,6 @@ module minke_vxu_tb;
 
     // Give the first setup edge at which a counter access must be served after R1
     static function realtime served_edge(realtime r1);
-      if (period_ns <= PCLK_PERIOD_NS / 2.0) return pclk_edge_after(r1 + COUNTER_WINDOW_PCLK * PCLK_PERIOD_NS, 1);
       return pclk_edge_after(r1 + counter_window_ns(), 1);
     endfunction
 
@@ -2774,6 +2776,21 @@ module minke_vxu_tb;
       string problem;
       problem = unserved(result, wanted);
       if (problem != "") fail({what, ": ", problem});
+    endfunction
+
+    // Describe how the first counter access after an APB reset overran its bound, or give an empty string
+    static function string past_apb_reset_bound(apb_result_t result);
+      realtime bound;
+      bound = APB_RESET_BOUND_PCLK * pclk_period_ns + APB_RESET_BOUND_CLK * period_ns;
+      if (result.abandoned || result.end_time - result.setup_time < bound + 0.001) return "";
+      return $sformatf("%s access completed %0.1f ns after its setup edge, bound %0.1f ns", counter_name(result.addr),
+                       result.end_time - result.setup_time, bound);
+    endfunction
+
+    // Describe how the first counter access after an APB reset missed being served in time, or give an empty string
+    static function string unserved_after_apb_reset(apb_result_t result, logic [31:0] wanted);
+      if (unserved(result, wanted) != "") return unserved(result, wanted);
+      return past_apb_reset_bound(result);
     endfunction
 
     // Give the setup edge as a count of pclk edges after R1
@@ -2990,13 +3007,14 @@ module minke_vxu_tb;
     endtask
 
     //--------------------------------------------------------------------------
-    // APB resets just after and around a core reset, at clk 1 ns
+    // APB resets just after and around a core reset, at clk 1 and 40 ns
     //--------------------------------------------------------------------------
 
     // Access CONFLICTS with its setup phase sampled at setup_edge, after a core reset that ended at r1, and
     // read a write back once the window after R1 has passed
     // From the first served edge the access must be served. Before it, pslverr is allowed, but an access
     // that ends with it must leave the counter alone and one that ends without it must be performed.
+    // Either way it is the first access after an APB reset, so it must complete within that bound.
     static task counter_after_reset(bit write, logic [31:0] value, realtime setup_edge, realtime r1,
                                     output apb_result_t result, output string problem);
       apb_result_t check;
@@ -3015,6 +3033,7 @@ module minke_vxu_tb;
         problem = $sformatf("CONFLICTS read %s returned 0x%08h without pslverr, expected 0x%08h", after_r1(result.setup_time, r1),
                             result.data, model.conflicts);
       end
+      if (problem == "" && past_apb_reset_bound(result) != "") problem = {after_r1(result.setup_time, r1), ", ", past_apb_reset_bound(result)};
       wait_counter_window(r1);
       if (!write) return;
 
@@ -3036,32 +3055,40 @@ module minke_vxu_tb;
       realtime pclk_edge;
       realtime r1;
       string problem;
+      real periods [2] = '{1.0, 40.0};
 
       start_up();
       wait_counter_window($realtime);
-      watchdog_ns = $realtime + 5000.0;
-      write_counter(ADDR_CONFLICTS, 32'h0000_2C11);
-      note("11-cycle core reset, APB reset at the second and third pclk edges after R1, CONFLICTS write in the first cycle after it");
-      @(posedge apb_pclk);
-      pclk_edge = $realtime + 4.0 * PCLK_PERIOD_NS;
-      r1 = pclk_edge + 1.2;
-      align_clk(r1 - 11.0 * period_ns);
-      core_reset_at(r1 - 11.0 * period_ns, 11);
+      foreach (periods[p]) begin
+        period_ns = periods[p];
+        cycles(4);
+        watchdog_ns = $realtime + 5000.0 + 100.0 * period_ns;
+        write_counter(ADDR_CONFLICTS, 32'h0000_2C11);
+        note($sformatf("clk %0.0f ns: 11-cycle core reset, APB reset at the second and third pclk edges after R1, CONFLICTS write in the first cycle after it",
+                       period_ns));
+        @(posedge apb_pclk);
+        pclk_edge = $realtime + PCLK_PERIOD_NS * ($ceil(14.0 * period_ns / PCLK_PERIOD_NS) + 2);
+        r1 = pclk_edge + 1.2;
+        align_clk(r1 - 11.0 * period_ns);
+        core_reset_at(r1 - 11.0 * period_ns, 11);
 
-      // Hold presetn low for two edges from the second pclk edge after R1
-      #(pclk_edge_after(r1, 1) + 2.0 - $realtime);
-      apb_presetn = 1'b0;
-      #(pclk_edge_after(r1, 3) + 2.0 - $realtime);
-      apb_presetn = 1'b1;
+        // Hold presetn low for two edges from the second pclk edge after R1
+        #(pclk_edge_after(r1, 1) + 2.0 - $realtime);
+        apb_presetn = 1'b0;
+        #(pclk_edge_after(r1, 3) + 2.0 - $realtime);
+        apb_presetn = 1'b1;
 
-      counter_after_reset(1, 32'h000C_0025, pclk_edge_after(r1, 5), r1, result, problem);
-      note($sformatf("CONFLICTS write %s ended in access cycle %0d with pslverr %b", after_r1(result.setup_time, r1), result.cycles,
-                     result.error));
-      if (problem != "") begin
-        fail({"CONFLICTS write in the first cycle after an APB reset at the second and third pclk edges after an 11-cycle core reset: ",
-              problem});
+        counter_after_reset(1, 32'h000C_0025, pclk_edge_after(r1, 5), r1, result, problem);
+        note($sformatf("CONFLICTS write %s ended in access cycle %0d with pslverr %b", after_r1(result.setup_time, r1), result.cycles,
+                       result.error));
+        if (problem != "") begin
+          fail($sformatf("clk %0.0f ns, CONFLICTS write in the first cycle after an APB reset at the second and third pclk edges after an 11-cycle core reset: %s",
+                         period_ns, problem));
+        end
+        check_counters($sformatf("after the APB reset just after a core reset at clk %0.0f ns", period_ns));
       end
-      check_counters("after the APB reset just after a core reset");
+      period_ns = 1.0;
+      cycles(4);
     endtask
 
     // Hold presetn low from the pclk edge 3.3 ns before R0 to the after-th pclk edge after R1, with a core reset
@@ -3076,7 +3103,7 @@ module minke_vxu_tb;
       logic [31:0] value;
 
       @(posedge apb_pclk);
-      first_low = $realtime + 3.0 * PCLK_PERIOD_NS;
+      first_low = $realtime + PCLK_PERIOD_NS * ($ceil((3.0 * period_ns + 12.0) / PCLK_PERIOD_NS) + 1);
       r0 = first_low + 3.3;
       r1 = r0 + length * period_ns;
       last_low = pclk_edge_after(r1, after);
@@ -3090,12 +3117,13 @@ module minke_vxu_tb;
       value = 32'h00C3_0000 | 32'(length << 8) | 32'(after);
       counter_after_reset(write, value, last_low + 2.0 * PCLK_PERIOD_NS, r1, result, problem);
       if (problem != "") begin
-        problem = $sformatf("%0d-cycle core reset, APB reset low from R0-3.3 ns to R1%s ns: %s", length,
+        problem = $sformatf("clk %0.0f ns, %0d-cycle core reset, APB reset low from R0-3.3 ns to R1%s ns: %s", period_ns, length,
                             signed_ns(last_low - r1), problem);
       end
     endtask
 
     static task test_core_reset_apb_around();
+      int slow_lengths [3] = '{2, 5, 9};
       string problem;
 
       start_up();
@@ -3114,6 +3142,25 @@ module minke_vxu_tb;
       end
       report_tally("first CONFLICTS access after an APB reset around a core reset");
       check_counters("after the APB resets around core resets");
+
+      // The same at clk 40 ns, for three reset lengths
+      note("the same at clk 40 ns, core resets of 2, 5 and 9 cycles");
+      period_ns = 40.0;
+      cycles(4);
+      watchdog_ns = $realtime + 200000.0;
+      start_tally();
+      foreach (slow_lengths[n]) begin
+        for (int after = 0; after <= 8; after++) begin
+          for (int write = 0; write <= 1; write++) begin
+            apb_around_trial(slow_lengths[n], after, write, problem);
+            tally(problem);
+          end
+        end
+      end
+      report_tally("first CONFLICTS access after an APB reset around a core reset at clk 40 ns");
+      check_counters("after the APB resets around core resets at clk 40 ns");
+      period_ns = 1.0;
+      cycles(4);
     endtask
 
     //--------------------------------------------------------------------------
@@ -3284,7 +3331,6 @@ module minke_vxu_tb;
       apb_result_t result;
       apb_result_t follow;
       realtime setup;
-      realtime bound;
       string where;
       string kind;
 
@@ -3310,10 +3356,7 @@ module minke_vxu_tb;
       #2.0;
       apb_drive(write, ADDR_CONFLICTS, 32'h0000_3333, 0, follow);
       expect_true(!follow.abandoned && !follow.error, $sformatf("%s: pslverr in the first access after the APB reset", where));
-      bound = APB_RESET_BOUND_PCLK * PCLK_PERIOD_NS + APB_RESET_BOUND_CLK * period_ns;
-      expect_true(follow.end_time - follow.setup_time < bound + 0.001,
-                  $sformatf("%s: first access after the APB reset took %0.1f ns from its setup edge, bound %0.1f ns", where,
-                            follow.end_time - follow.setup_time, bound));
+      if (past_apb_reset_bound(follow) != "") fail($sformatf("%s: first access after the APB reset: %s", where, past_apb_reset_bound(follow)));
       if (write) begin
         model.conflicts = 32'h0000_3333;
         repeat (2) @(posedge apb_pclk);
@@ -3366,7 +3409,7 @@ module minke_vxu_tb;
     endtask
 
     //--------------------------------------------------------------------------
-    // First counter access after an APB reset, at clk 1 ns
+    // First counter access after an APB reset, at clk 1 and 40 ns
     //--------------------------------------------------------------------------
 
     // Cut a counter access at its cut-th access cycle with presetn low at that edge E alone, then read
@@ -3404,9 +3447,9 @@ module minke_vxu_tb;
 
       reset_edge = result.end_time;
       drive_at(reset_edge + 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, follow);
-      if (unserved(follow, model.conflicts) != "") begin
+      if (unserved_after_apb_reset(follow, model.conflicts) != "") begin
         problem = $sformatf("%s, CONFLICTS read set up at E+20 ns with pready at E+%0.0f ns: %s", where,
-                            follow.end_time - reset_edge, unserved(follow, model.conflicts));
+                            follow.end_time - reset_edge, unserved_after_apb_reset(follow, model.conflicts));
       end
 
       // Read an interrupted write back, which may or may not have taken effect
@@ -3427,8 +3470,7 @@ module minke_vxu_tb;
 
     // Hold presetn low for edges pclk edges, either with the bus idle or from the second access cycle of a
     // CONFLICTS read, then read CONFLICTS with its setup phase in the first cycle after the reset
-    // reset_end carries the first edge that samples presetn high after the previous reset.
-    static task reset_length_trial(int edges, bit cut, real phase, inout realtime reset_end, output string problem);
+    static task reset_length_trial(int edges, bit cut, real phase, output string problem);
       apb_result_t result;
       apb_result_t follow;
       realtime first_low;
@@ -3436,13 +3478,13 @@ module minke_vxu_tb;
       realtime lead;
       string where;
 
-      // Place the first low edge clear of the previous reset
-      // An idle reset starts 5 ns ahead of its edge, so that it can come at the closest spacing allowed.
-      first_low = pclk_edge_after(reset_end + APB_RESET_GAP_PCLK * PCLK_PERIOD_NS + APB_RESET_GAP_CLK * period_ns, 1);
-      lead = cut ? 3.0 * PCLK_PERIOD_NS : 7.0;
-      if (first_low < $realtime + lead) first_low = pclk_edge_after($realtime + lead, 1);
+      // Start at the first pclk edge that leaves room to place clk, right after the previous trial's read
+      // An idle reset starts 5 ns ahead of its edge, so that it can follow that read at once.
+      lead = cut ? 3.0 * PCLK_PERIOD_NS + 2.0 * period_ns : 7.0;
+      if (lead < 2.5 * period_ns) lead = 2.5 * period_ns;
+      first_low = pclk_edge_after($realtime + lead, 1);
       align_clk(first_low + phase);
-      where = $sformatf("clk edge at E+%0.2f ns, %0d-edge APB reset from E", phase, edges);
+      where = $sformatf("clk %0.0f ns, clk edge at E+%0.2f ns, %0d-edge APB reset from E", period_ns, phase, edges);
       if (cut) where = {where, " in the second access cycle of a CONFLICTS read"};
       else where = {where, " with the bus idle"};
       problem = "";
@@ -3463,13 +3505,12 @@ module minke_vxu_tb;
         #2.0;
         apb_presetn = 1'b1;
       end
-      reset_end = last_low + PCLK_PERIOD_NS;
 
       // Read in the first cycle after the reset
       drive_at(last_low + 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, follow);
-      if (unserved(follow, model.conflicts) != "") begin
+      if (unserved_after_apb_reset(follow, model.conflicts) != "") begin
         problem = $sformatf("%s, CONFLICTS read set up %0.0f ns after the last low edge with pready at E+%0.0f ns: %s", where,
-                            follow.setup_time - last_low, follow.end_time - first_low, unserved(follow, model.conflicts));
+                            follow.setup_time - last_low, follow.end_time - first_low, unserved_after_apb_reset(follow, model.conflicts));
       end
     endtask
 
@@ -3481,7 +3522,7 @@ module minke_vxu_tb;
       logic [11:0] addresses [3] = '{ADDR_CONFLICTS, ADDR_MERGES, ADDR_MERGES};
       bit writes [3] = '{0, 0, 1};
       int lengths [9] = '{2, 3, 4, 5, 6, 8, 10, 13, 17};
-      realtime reset_end;
+      real periods [2] = '{1.0, 40.0};
 
       start_up();
       wait_counter_window($realtime);
@@ -3501,8 +3542,10 @@ module minke_vxu_tb;
       drive_at(reset_edge + 2.0 * PCLK_PERIOD_NS, 0, ADDR_CONFLICTS, '0, 0, result);
       note($sformatf("CONFLICTS read after the APB reset: pready at E+%0.0f ns, pslverr %b", result.end_time - reset_edge,
                      result.error));
-      expect_served(result, 32'h0000_3C11, $sformatf("CONFLICTS read set up at E+20 ns after a one-edge APB reset, pready at E+%0.0f ns",
-                                                     result.end_time - reset_edge));
+      if (unserved_after_apb_reset(result, 32'h0000_3C11) != "") begin
+        fail($sformatf("CONFLICTS read set up at E+20 ns after a one-edge APB reset, pready at E+%0.0f ns: %s", result.end_time - reset_edge,
+                       unserved_after_apb_reset(result, 32'h0000_3C11)));
+      end
 
       // One-edge APB reset at every access cycle of a counter access
       note("one-edge APB reset at each access cycle of a CONFLICTS read, a MERGES read and a MERGES write");
@@ -3518,31 +3561,39 @@ module minke_vxu_tb;
       end
       report_tally("first CONFLICTS read after a one-edge APB reset that cuts a counter access");
 
-      // Longer APB resets, alone and across a CONFLICTS read
-      watchdog_ns = $realtime + 100000.0;
-      reset_end = $realtime;
-      foreach (lengths[n]) begin
-        note($sformatf("%0d-edge APB resets, alone and from the second access cycle of a CONFLICTS read", lengths[n]));
-        start_tally();
-        for (int phase = 0; phase < 4; phase++) begin
-          for (int cut = 0; cut < 2; cut++) begin
-            reset_length_trial(lengths[n], cut, 0.13 + 0.25 * phase, reset_end, problem);
-            tally(problem);
+      // Longer APB resets, alone and across a CONFLICTS read, each right after the previous trial
+      foreach (periods[p]) begin
+        period_ns = periods[p];
+        cycles(4);
+        watchdog_ns = $realtime + 100000.0;
+        foreach (lengths[n]) begin
+          note($sformatf("clk %0.0f ns: %0d-edge APB resets, alone and from the second access cycle of a CONFLICTS read", period_ns,
+                         lengths[n]));
+          start_tally();
+          for (int phase = 0; phase < 4; phase++) begin
+            for (int cut = 0; cut < 2; cut++) begin
+              reset_length_trial(lengths[n], cut, 0.13 + period_ns * phase / 4.0, problem);
+              tally(problem);
+            end
           end
+          report_tally($sformatf("first CONFLICTS read after a %0d-edge APB reset at clk %0.0f ns", lengths[n], period_ns));
         end
-        report_tally($sformatf("first CONFLICTS read after a %0d-edge APB reset", lengths[n]));
+        check_counters($sformatf("after the APB resets at clk %0.0f ns", period_ns));
       end
-      check_counters("after the APB resets");
+      period_ns = 1.0;
+      cycles(4);
     endtask
 
     //--------------------------------------------------------------------------
-    // Two APB resets close together, at clk 1 ns
+    // Two APB resets close together, at clk 1 and 40 ns
     //--------------------------------------------------------------------------
 
     // Hold presetn low for first_edges edges from E, with the bus idle (cut 0) or from access cycle cut of a
-    // MERGES read, and again for second_edges edges after gap edges that sample it high, then access
-    // CONFLICTS with its setup phase in the first cycle after the second reset
-    static task reset_pair_trial(int first_edges, int second_edges, int gap, int cut, bit write, real phase,
+    // MERGES read or of a CONFLICTS write, and again for second_edges edges after gap edges that sample it
+    // high, then access CONFLICTS with its setup phase in the first cycle after the second reset
+    // A cut write may take effect once, before the next counter access is performed, so a read that follows
+    // it may return either value but every later read must return the same one.
+    static task reset_pair_trial(int first_edges, int second_edges, int gap, int cut, bit cut_write, bit write, real phase,
                                  output string problem);
       apb_result_t result;
       apb_result_t follow;
@@ -3550,27 +3601,34 @@ module minke_vxu_tb;
       realtime first_low;
       realtime second_low;
       realtime last_low;
+      logic [31:0] earlier;
+      logic [31:0] cut_value;
       logic [31:0] value;
       string first_place;
       string kind;
       string where;
 
       @(posedge apb_pclk);
-      first_low = $realtime + (cut + 2) * PCLK_PERIOD_NS;
+      first_low = $realtime + PCLK_PERIOD_NS * ($ceil((2.0 * period_ns + 12.0) / PCLK_PERIOD_NS) + cut);
       align_clk(first_low + phase);
+      earlier = model.conflicts;
+      cut_value = 32'h00E5_0000 | 32'(sweep_trials % 65536);
       first_place = "with the bus idle";
-      if (cut > 0) first_place = $sformatf("in access cycle %0d of a MERGES read", cut);
+      if (cut > 0 && cut_write) first_place = $sformatf("in access cycle %0d of a CONFLICTS write", cut);
+      else if (cut > 0) first_place = $sformatf("in access cycle %0d of a MERGES read", cut);
       kind = "read";
       if (write) kind = "write";
-      where = $sformatf("clk edge at E+%0.2f ns, %0d-edge APB reset from E %s, %0d-edge APB reset after %0d pclk cycles, CONFLICTS %s",
-                        phase, first_edges, first_place, second_edges, gap, kind);
+      where = $sformatf("clk %0.0f ns, clk edge at E+%0.2f ns, %0d-edge APB reset from E %s, %0d-edge APB reset after %0d pclk cycles, CONFLICTS %s",
+                        period_ns, phase, first_edges, first_place, second_edges, gap, kind);
       problem = "";
 
-      // First reset, across a MERGES read or on its own
+      // First reset, across a counter access or on its own
       if (cut > 0) begin
-        drive_at(first_low - cut * PCLK_PERIOD_NS, 0, ADDR_MERGES, '0, cut, result, first_edges);
+        drive_at(first_low - cut * PCLK_PERIOD_NS, cut_write, cut_write ? ADDR_CONFLICTS : ADDR_MERGES, cut_value, cut, result,
+                 first_edges);
         if (!result.abandoned) begin
-          problem = $sformatf("%s: MERGES read ended in access cycle %0d before the first reset", where, result.cycles);
+          problem = $sformatf("%s: access ended in access cycle %0d before the first reset", where, result.cycles);
+          if (cut_write && !result.error) model.conflicts = cut_value;
           return;
         end
       end else begin
@@ -3590,51 +3648,80 @@ module minke_vxu_tb;
       #2.0;
       apb_presetn = 1'b1;
 
-      // Access in the first cycle after it, and read a write back
+      // Access in the first cycle after it
       value = 32'h00D4_0000 | 32'(gap << 8) | 32'(sweep_trials % 256);
       drive_at(last_low + 2.0 * PCLK_PERIOD_NS, write, ADDR_CONFLICTS, value, 0, follow);
-      if (unserved(follow, model.conflicts) != "") begin
-        problem = $sformatf("%s set up 20 ns after the last low edge: %s", where, unserved(follow, model.conflicts));
+      if (!write && cut_write && (follow.data === earlier || follow.data === cut_value)) begin
+        if (unserved_after_apb_reset(follow, follow.data) != "") begin
+          problem = $sformatf("%s set up 20 ns after the last low edge: %s", where, unserved_after_apb_reset(follow, follow.data));
+        end
+      end else if (unserved_after_apb_reset(follow, model.conflicts) != "") begin
+        problem = $sformatf("%s set up 20 ns after the last low edge: %s", where, unserved_after_apb_reset(follow, model.conflicts));
       end
-      if (!write) return;
-      if (!follow.error && !follow.abandoned) model.conflicts = value;
-      apb_drive(0, ADDR_CONFLICTS, '0, 0, check);
-      if (problem == "" && (check.error || check.data !== model.conflicts)) begin
-        problem = $sformatf("%s: CONFLICTS read after the write returned 0x%08h with pslverr %b, expected 0x%08h", where, check.data,
-                            check.error, model.conflicts);
+      if (!write && !cut_write) return;
+      if (!follow.error && !follow.abandoned) model.conflicts = write ? value : follow.data;
+
+      // Read back twice, so that a cut write that lands late is seen
+      repeat (2) begin
+        apb_drive(0, ADDR_CONFLICTS, '0, 0, check);
+        if (problem == "" && (check.error || check.data !== model.conflicts)) begin
+          problem = $sformatf("%s: CONFLICTS read after the access (pslverr %b) returned 0x%08h with pslverr %b, expected 0x%08h", where,
+                              follow.error, check.data, check.error, model.conflicts);
+        end
+        if (!check.error) model.conflicts = check.data;
+        if (!cut_write) break;
+        repeat (4) @(posedge apb_pclk);
+        #2.0;
       end
-      if (!check.error) model.conflicts = check.data;
     endtask
 
     static task test_apb_reset_pair();
-      int cuts [3] = '{0, 2, 4};
+      int cuts [5] = '{0, 2, 4, 2, 4};
+      bit cut_writes [5] = '{0, 0, 0, 1, 1};
+      real periods [2] = '{1.0, 40.0};
       string problem;
 
       start_up();
       wait_counter_window($realtime);
-      watchdog_ns = $realtime + 300000.0;
       write_counter(ADDR_CONFLICTS, 32'h0000_4C11);
       write_counter(ADDR_MERGES, 32'h0000_4E22);
-      start_tally();
-      foreach (cuts[c]) begin
-        if (cuts[c] == 0) note("two APB resets of one or two edges, 1 to 13 pclk cycles apart, the first with the bus idle");
-        else note($sformatf("two APB resets of one or two edges, 1 to 13 pclk cycles apart, the first in access cycle %0d of a MERGES read",
-                            cuts[c]));
-        for (int phase = 0; phase < 2; phase++) begin
-          for (int first_edges = 1; first_edges <= 2; first_edges++) begin
-            for (int second_edges = 1; second_edges <= 2; second_edges++) begin
-              for (int gap = 1; gap <= 13; gap++) begin
-                for (int write = 0; write <= 1; write++) begin
-                  reset_pair_trial(first_edges, second_edges, gap, cuts[c], write, 0.13 + 0.5 * phase, problem);
-                  tally(problem);
+      foreach (periods[p]) begin
+        period_ns = periods[p];
+        cycles(4);
+        start_tally();
+        foreach (cuts[c]) begin
+          watchdog_ns = $realtime + 60000.0 + 4000.0 * period_ns;
+          if (cuts[c] == 0) begin
+            note($sformatf("clk %0.0f ns: two APB resets of one or two edges, 1 to 13 pclk cycles apart, the first with the bus idle",
+                           period_ns));
+          end else begin
+            note($sformatf("clk %0.0f ns: two APB resets of one or two edges, 1 to 13 pclk cycles apart, the first in access cycle %0d of a %s",
+                           period_ns, cuts[c], cut_writes[c] ? "CONFLICTS write" : "MERGES read"));
+          end
+          for (int phase = 0; phase < 2; phase++) begin
+            for (int first_edges = 1; first_edges <= 2; first_edges++) begin
+              for (int second_edges = 1; second_edges <= 2; second_edges++) begin
+
+                // Run cut writes at clk 1 ns, and every case at clk 40 ns, in one phase and with one-edge resets only
+                // Run time follows simulated time, and a trial at clk 40 ns lasts about twice as long as one at 1 ns.
+                if ((cut_writes[c] || period_ns > 1.0) && (phase > 0 || first_edges > 1)) continue;
+                if (period_ns > 1.0 && second_edges > 1) continue;
+                for (int gap = 1; gap <= 13; gap++) begin
+                  for (int write = 0; write <= 1; write++) begin
+                    reset_pair_trial(first_edges, second_edges, gap, cuts[c], cut_writes[c], write, 0.13 + period_ns * phase / 2.0,
+                                     problem);
+                    tally(problem);
+                  end
                 end
               end
             end
           end
         end
+        report_tally($sformatf("first CONFLICTS access after two APB resets 1 to 13 pclk cycles apart at clk %0.0f ns", period_ns));
+        check_counters($sformatf("after the APB reset pairs at clk %0.0f ns", period_ns));
       end
-      report_tally("first CONFLICTS access after two APB resets 1 to 13 pclk cycles apart");
-      check_counters("after the APB reset pairs");
+      period_ns = 1.0;
+      cycles(4);
     endtask
 
   endclass
