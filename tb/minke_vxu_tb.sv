@@ -373,8 +373,7 @@ module minke_vxu_tb;
   localparam int      APB_RESET_BOUND_PCLK = 13;
   localparam int      APB_RESET_BOUND_CLK  = 16;
 
-  // Both resets low together at power-up
-  // The specification asks for 30 pclk cycles plus 8 clk cycles. Two of each are added at every clk period.
+  // Both resets low together at power-up for 30 pclk cycles plus 8 clk cycles, with two of each to spare
   localparam int      POWER_UP_PCLK = 32;
   localparam int      POWER_UP_CLK  = 10;
 
@@ -3702,8 +3701,9 @@ module minke_vxu_tb;
             for (int first_edges = 1; first_edges <= 2; first_edges++) begin
               for (int second_edges = 1; second_edges <= 2; second_edges++) begin
 
-                // Run cut writes at clk 1 ns, and every case at clk 40 ns, in one phase and with one-edge resets only
-                // Run time follows simulated time, and a trial at clk 40 ns lasts about twice as long as one at 1 ns.
+                // Run cut writes, and every case at clk 40 ns, in one phase and with a one-edge first reset
+                // At clk 40 ns the second reset is one edge too, because run time follows simulated time and a trial
+                // there lasts about twice as long as one at 1 ns.
                 if ((cut_writes[c] || period_ns > 1.0) && (phase > 0 || first_edges > 1)) continue;
                 if (period_ns > 1.0 && second_edges > 1) continue;
                 for (int gap = 1; gap <= 13; gap++) begin
