@@ -84,7 +84,17 @@ Plusargs                           Contents
                                    ``clk`` 1 ns, and again at 8, 10, 25 and 40 ns. Last, at ``clk``
                                    25 and 40 ns, core resets of one or two cycles ending just after
                                    the setup edge of a ``CONFLICTS`` write that waits behind a read,
-                                   which must end with an error and leave the counter at 0.
+                                   which must end with an error and leave the counter at 0. Then
+                                   APB resets that meet a core reset: a write cut by an APB reset
+                                   across a one-cycle core reset and a write in the first cycle
+                                   after a second APB reset, at ``clk`` 10 ns against ``apb_pclk``
+                                   9.968 ns, where the counter must hold the second write exactly
+                                   when it ended without an error. An APB reset at the second and
+                                   third ``apb_pclk`` edges after an 11-cycle core reset, and APB
+                                   resets from before core resets of 2 to 31 cycles until 0 to 8
+                                   ``apb_pclk`` cycles after R1 (2, 5 and 9 cycles at 40 ns), each
+                                   followed by an access in the first cycle after the APB reset
+                                   that must be served when it starts outside the window.
 ``+test=apb_reset``                APB resets alone, with core traffic running, during ID reads,
                                    counter reads and counter writes. An access in the first cycle
                                    after each. Then a one-cycle APB reset at every pclk edge of a
@@ -93,9 +103,15 @@ Plusargs                           Contents
                                    in 3 to 12 phases against pclk, each within the stated bound.
                                    At ``clk`` 1 ns, a one-edge APB reset with no access and one at
                                    each cycle of a cut counter read or write, and APB resets of 2
-                                   to 17 edges with the bus idle or cutting a read, each followed
-                                   by a ``CONFLICTS`` read set up in the first cycle after it, which
-                                   must complete in its fifth or sixth access cycle.
+                                   to 17 edges, one right after another, with the bus idle or
+                                   cutting a read, each followed by a ``CONFLICTS`` read set up in
+                                   the first cycle after it, which must complete in its fifth or
+                                   sixth access cycle. Then pairs of APB resets of one or two
+                                   edges, 1 to 13 ``apb_pclk`` cycles apart, the first with the
+                                   bus idle or cutting a ``MERGES`` read or a ``CONFLICTS``
+                                   write, with the same check on the first access after the
+                                   second, and a cut write that must land at most once and before
+                                   that access. The length and pair trials run again at 40 ns.
 ``+test=apb``                      ID timing, errors for writes to ``ID`` and for unmapped offsets,
                                    counter writes and reads, back-to-back accesses, wrap at 2^32,
                                    and chained counter accesses with the core clock at 25 ns,
@@ -178,7 +194,8 @@ Four-state check
 
 ``scripts/check_fourstate.sh`` simulates the RTL with Icarus Verilog, where every
 register starts at x. Both resets are
-held for 80 clk cycles with every input at 0. The script then checks the
+held for 320 clk cycles, the power-up length of 30 ``apb_pclk`` cycles plus 8
+``clk`` cycles with some margin, with every input at 0. The script then checks the
 readies, valids, ``lsu_ld_rvalid``, ``lsu_ev_rvalid``, ``apb_pready``,
 ``apb_pslverr`` and ``scan_out``, both during reset and for 40 clk cycles after
 release, and then during a ``CONFLICTS`` read, whose answer crosses both clock
@@ -235,24 +252,23 @@ Mutants
 -------
 
 ``signoff run signoff/minke_vxu.toml --only mutants`` draws 30 mutants over all
-modules and 20 more in control logic. On the current RTL the bench catches 29
-of the 30 and 19 of the 20. Both survivors are in ``vxu_apb`` and no test that
-keeps to the specification and to APB can see them:
+modules and 20 more in control logic. On the current RTL the bench catches all
+30 and 19 of the 20. The survivor is in ``vxu_apb``, and no test that keeps to
+the specification and to APB can see it: ``~apb_pready`` stuck at 1 in the
+access decode. With ``apb_pready`` high the state machine takes its first
+branch whatever the decode gives, and the capture of the reset count waits for
+a new access. The only other reader, the load of the hold registers, needs a
+request to be raised, which happens only when no request or cut request is
+outstanding, so it reloads the completing access's own address and data, which
+the core does not read before the next raise. Only an address that changes
+while ``apb_pready`` is high would show it, which APB does not allow.
 
-- ``~apb_pready`` stuck at 1 in the access decode. With ``apb_pready`` high
-  the state machine takes its first branch whatever the decode gives, and the
-  capture of the reset count waits for a new access. The only other reader,
-  the load of the hold registers, needs a request to be raised, and in that
-  cycle the previous answer is still crossing, or the access ended with an
-  error and raises nothing that the core reads, or the address is not a
-  counter. Only an address that changes while ``apb_pready`` is high would
-  show it, which APB does not allow.
-- ``done`` stuck at 0 in the flush echo. ``done`` clears at the first clk edge
-  at which the synchronized request is low, so the mutant lets the echo
-  follow the flush at most one clk edge sooner, when the answer is already
-  falling. The APB side raises no request while it still sees that answer, so
-  only the length of the first counter access after an APB reset can change,
-  and the specification bounds that length without fixing it.
+In a four-state simulation the core's flag that records the first step of its
+reset count starts unknown, and the if statement that keeps the count then
+takes the else branch and clears it. The four-state check therefore shows known
+outputs after power-up, and in silicon either power-up value of the flag is
+safe, because the count only has to change between a request and a later
+reset.
 
 Running the bench locally
 -------------------------

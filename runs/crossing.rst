@@ -52,3 +52,61 @@ count). The four-state check passed with a ``CONFLICTS`` read after power-up,
 and power-up with both resets held for 5 ``apb_pclk`` cycles plus 5 ``clk``
 cycles gave known outputs from four-state and random starts at every ``clk``
 period tried. No layout of this RTL has been run.
+
+Run crossing-2
+--------------
+
+Run crossing-2 checked the crossing of commit 40e2f10 against that of
+e3754aa, with the bench tests of commits 52590bb and d19f7ba, the sign-off
+bench, coverage and mutants, the four-state check, and the same kind of
+simulations of ``vxu_apb`` alone, now with APB resets of up to 60 cycles
+during core resets, APB resets every 6 to 40 ``apb_pclk`` cycles, and rules
+that no longer leave out accesses near a second reset of either kind.
+
+At ``clk`` 10 ns, e3754aa held its flush echo low during a core reset and then
+let it rise again with a flush level that the APB side had already dropped, so
+a write after a second APB reset completed with the error answer of the cut
+write before it, and its own request was then performed. At 1.0 GHz every APB
+reset that met a core reset started a round trip before any reset count was
+trusted, and a second APB reset waited for the first flush to return to zero.
+40e2f10 waits out a cut request by its answer rising and falling, which at
+1.0 GHz takes two ``apb_pclk`` cycles, with a flush as the fallback, drops a
+flush only after the core has reported seeing it, and clears the core's count
+only before its first step after power-up.
+
+Two faults of intermediate versions were found on the way. A flush dropped as
+soon as the answer had come back could still be in the core's synchronizer
+when the next flush was raised, and at ``clk`` 40 ns with APB resets every 15
+cycles an access was performed twice (design review case 27). A version that
+cleared the count in every long overlap of both resets could return it to a
+value that an access had taken, when a second core reset began just as the
+APB reset ended (case 21). The first was seen in these simulations and the
+second found by reading the logic.
+
+=========================================================  ============  ============
+Measure                                                    e3754aa       40e2f10
+=========================================================  ============  ============
+Bench tests of 52590bb, cases failing                      4 of 4        0 of 4
+Latest setup edge after R1 that errored, clk 1 ns, random  2nd           2nd (11.1 ns)
+First access after an APB reset, clk 1 ns                  5th to 7th    5th or 6th
+Random runs failing, clk 1 to 40 ns                        not rerun     0 of 54
+Mutants caught, all and control                            29/30, 19/20  30/30, 19/20
+=========================================================  ============  ============
+
+The 54 random runs of the final RTL covered about 1.3 million counter accesses,
+with ``clk`` at 1.0 ns (rated rules checked) and at 1.05 to 40 ns. The longest
+time from the setup edge to the completion of a first access after an APB
+reset was 50 ns at 1 ns and 360 ns at 40 ns, inside the interface's bound of 13
+``apb_pclk`` cycles plus 16 ``clk`` cycles (146 ns and 770 ns). The latest
+errored start after R1 at 40 ns was 50.4 ns, inside 3 ``apb_pclk`` cycles plus
+1 ``clk`` cycle (70 ns). A first batch at clk 27 ns ran into its own power-up,
+which was shorter than the new requirement, and ended with every access in
+error because the handshake state had stayed unknown. The simulations are kept
+outside the repository, so they cannot be repeated from a checkout, and no
+bench run places the second core reset of case 21.
+
+On the RTL the sign-off bench passed 16 of 16 items, coverage reached 551 of
+551 lines and 214 of 214 branches, and the four-state check passed with both
+resets held for 320 ``clk`` cycles. The only surviving mutant is
+``~apb_pready`` stuck at 1 in the access decode (verification notes,
+section Mutants).

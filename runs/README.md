@@ -65,6 +65,7 @@ extracted parasitics.
 | release-6 | 11de2e5 (new counter-access crossing), signed off at 4d17bdf; `make grt`, `make finish`, `make views` and `make signoff` from an empty `build/`, eco-24's flow, release 1.3 | whole sign-off run and own checks | +1.2 (extracted, SS) | 0 | +27.8 at SS, +16.8 at TT, +7.9 at FF | 0 in every round | 0 after the route and after both ECO routes | 21,128 cells and macros | [release.rst](release.rst) |
 | crossing-1 | e3754aa, counter-access crossing with a reset count | RTL: sign-off bench, coverage, mutants, four-state check, simulations of `vxu_apb` alone | | | | | | | [crossing.rst](crossing.rst) |
 | route-4 | e3754aa, ECO 9157599, reset-count crossing | global-route repair, stopped on overflow after round 3 | -166.6 (global-route parasitics, round 2) | -5.59 | -99.6 | 5,220 in 904 gcells at the west edge | not routed | not read | [routing.rst](routing.rst) |
+| crossing-2 | 40e2f10, crossing that waits out a cut request by its answer, count cleared only before its first step | RTL: sign-off bench, coverage, mutants, four-state check, simulations of `vxu_apb` alone | | | | | | | [crossing.rst](crossing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
