@@ -3,8 +3,6 @@
 source [file join [file dirname [info script]] lib.tcl]
 set grt_input [expr {[info exists ::env(GRT_INPUT)] ? $::env(GRT_INPUT) : "6_cts"}]
 open_stage $grt_input {slow fast}
-set ::clock_tree_built 1
-read_constraints func
 set_parasitics
 set_routing
 set_cell_usage
@@ -56,9 +54,19 @@ if {$grt_input eq "6_cts"} {
     route_globally 7_grt
     check_placement -verbose
     save_stage 7_grt
-    report_routed_timing 7_grt
 } else {
     route_globally 7_repair_again
+}
+
+# Constrain on the routed clock
+# The port budgets count from the register nearest the mean clock arrival when the constraints are read,
+# and that reference can't be moved later in the session. Read before any wire was estimated, it was a
+# register 19 ps ahead of the routed mean at FF, and hold repair gave every west input that much more delay.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints func
+if {$grt_input eq "6_cts"} {
+    report_routed_timing 7_grt
 }
 
 # Repair on the global routes, then route globally afresh, until setup is within the uncertainty
