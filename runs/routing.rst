@@ -266,3 +266,57 @@ into the pin strip of the west edge. The next run needs the repair kept out of
 that strip, or fewer repair rounds, before detailed routing. Nothing after
 ``7_repair`` ran, so this run measured neither the capacitance and
 port-register ECO additions nor any sign-off figure.
+
+Runs route-5 and route-6: constraints read on the first route
+-------------------------------------------------------------
+
+Runs route-5 and route-6 started from route-4's ``6_cts`` (RTL of e3754aa) to
+find why its repair rounds overflowed at the west pins. The port budgets count
+from the register nearest the mean clock arrival at the moment the constraints
+are read, and ``global_route.tcl`` read them before any wire was estimated,
+which picked ``conflict_add[0]_reg``. On route-4's routes that register reached
+its clock 19 to 20 ps ahead of the routed mean at FF, so every round's hold
+repair gave each input port that much more delay. On the west edge those
+buffers went beside the pins, into a strip that the tree's hold repair had
+already filled (3,046 hold buffers within 20 um of the edge at ``6_cts``), and
+route-4's rounds added 849 more there, 478 of them on port nets. The stage now
+reads the constraints after the first global route's parasitics are
+estimated, which picks a register within 0.3 ps of the routed mean, and the
+west inputs' worst hold slack on route-4's first route rises from +5.7 to
++24.2 ps (commit 8ec6686).
+
+Without constraints the first route no longer orders nets by placement slack,
+so it differs from route-4's. The worst paths of every first route end at the
+macros' write data pins, on nets that run from one channel to another: one
+BUFx3 placed in channel 2 drives five gates in channels 0 to 2 over 105 um of
+placement wire, and the router takes it up into the band to 690 um of guides
+(98.9 fF against 92.2 fF). The 1,488 nets with pins in two or more channels
+route at 2.15 times their placement length.
+
+=====================  =========  ========  =========  =================
+Stage                  WNS (ps)   TNS (ns)  Hold (ps)  Overflow
+=====================  =========  ========  =========  =================
+route-4, ``7_grt``     -427.6     -43.94    -83.1      0
+route-4, round 1       -222.4     -7.24     -96.2      0
+route-4, round 2       -166.6     -5.59     -99.6      0
+route-4, round 3                                       5,220 in 904
+route-5, ``7_grt``     -292.6     -38.16    -80.0      0
+route-5, round 1       -232.7     -11.19    -44.8      0
+route-5, round 2       -269.5     -4.50     -120.3     0
+route-6, final step    -31.2      -0.098    -44.8      0
+=====================  =========  ========  =========  =================
+
+Route-5 was stopped in round 3 because round 2 ended worse than round 1.
+Route-6 ran one round (``GRT_ROUNDS=1``) and then the stage's final repair on
+the routes themselves, which ended 1.2 ps short of the 30 ps gate with 59 new
+hold buffers in the west strip and none on a port net::
+
+    global route: repair round 1 ends at -232.7 ps
+    final |  2 | 786 | 12 | 0 | 11 | +0.0% | -31.180 | -1758.2 | -97.4 | 5 | g_bank\[1\].u_bank.u_sram.u_macro/wd_in[83]
+    worst slack max -31.18
+    congestion: 7_repair overflow 0 in 0 gcells
+
+Neither run went on to detailed routing. The tree stage reads its constraints
+in the same order, 15 ps early at SS against the placement mean, which may
+explain part of the hold buffers already in the strip at ``6_cts``. That was
+not changed.

@@ -66,6 +66,8 @@ extracted parasitics.
 | crossing-1 | e3754aa, counter-access crossing with a reset count | RTL: sign-off bench, coverage, mutants, four-state check, simulations of `vxu_apb` alone | | | | | | | [crossing.rst](crossing.rst) |
 | route-4 | e3754aa, ECO 9157599, reset-count crossing | global-route repair, stopped on overflow after round 3 | -166.6 (global-route parasitics, round 2) | -5.59 | -99.6 | 5,220 in 904 gcells at the west edge | not routed | not read | [routing.rst](routing.rst) |
 | crossing-2 | 40e2f10, crossing that waits out a cut request by its answer, count cleared only before its first step | RTL: sign-off bench, coverage, mutants, four-state check, simulations of `vxu_apb` alone | | | | | | | [crossing.rst](crossing.rst) |
+| route-5 | e3754aa, route-4's `6_cts`, constraints read on the first route | global-route repair, stopped in round 3 | -269.5 (global-route parasitics, round 2) | -4.50 | -120.3 | 0 | not routed | not read | [routing.rst](routing.rst) |
+| route-6 | route-5 with one repair round and the final repair on the routes | `7_repair` | -31.2 (global-route parasitics) | -0.098 | -44.8 | 0 | not routed | not read | [routing.rst](routing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
