@@ -77,7 +77,11 @@ if {$grt_input eq "6_cts"} {
 # therefore leaves some error, which the next round's routes show.
 # Scan enable is free for the design repair and for hold, as in placement and after the tree.
 set limit -30.0
-set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 3}]
+# The rounds are off by default, and hold is then left to the ECO. In runs route-5 and route-7 a
+# fresh route ended worse than the round before it (-269.5 against -232.7 ps, and -320.2 against
+# -196.6 ps), while the final repair below alone took route-7's first route to -51.7 ps (run route-8).
+# GRT_ROUNDS=3 brings the rounds back.
+set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 0}]
 for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports scan_en]
