@@ -320,3 +320,35 @@ Neither run went on to detailed routing. The tree stage reads its constraints
 in the same order, 15 ps early at SS against the placement mean, which may
 explain part of the hold buffers already in the strip at ``6_cts``. That was
 not changed.
+
+Runs route-7 and route-8: first layout of the mended crossing
+-------------------------------------------------------------
+
+Run route-7 built the RTL of commit 40e2f10 from an empty ``build/`` through
+``make grt`` on 8 threads, with the constraint order of commit 8ec6686.
+Synthesis gave 55,548 logic cells (59,413 in all). The first global route
+had no overflow and started at -196.6 ps (hold -78.6 ps), but the repair
+rounds went the wrong way::
+
+    7_grt: worst slack max -196.60, worst slack min -78.62
+    [INFO RSZ-0032] Inserted 1325 hold buffers.
+    global route: repair round 1 ends at -320.2 ps      (hold -157.0 ps)
+    worst slack max -254.59                              (round 2, hold -184.4 ps)
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Every worst endpoint is a write data pin of a macro (``wd_in``), and the worst
+hold endpoints are macro address pins (``addr_in[6]`` of bank 4 at -104 ps
+when the hold repair gave up). The run was stopped in round 3. Run route-8
+took route-7's ``6_cts`` and ran the stage with no rounds, only the final
+repair on the routes themselves, which ended at -51.7 ps with hold at
+-78.6 ps, no overflow, a peak gcell use of 1.57 on the congestion map, one
+slew pin (826.7 ps at a scan input) and one capacitance pin (49.1 fF against
+23.04 fF) left for the ECO::
+
+    final | 0 | 567 | 2 | 0 | 9 | +0.0% | -51.735 | -1037.0 | -78.2 | 4 | g_bank\[2\].u_bank.u_sram.u_macro/wd_in[75]
+    worst slack max -51.74
+
+The flow now runs no rounds by default (commit 40adee0). Route-8 went on to
+detailed routing and the ECO. The hold misses at the macro address pins, and
+why each fresh route undoes the round before it on these write data nets,
+are not yet understood.
