@@ -238,8 +238,7 @@ than the case needs, or failing.
        inside an APB reset, and an APB reset that ends inside a core reset,
        each followed by reads that must be served from the first setup edge
        outside the window
-     - Passes on the RTL of this change. The layout of this RTL has not been
-       run.
+     - Passes on the RTL. No layout of this RTL has been signed off.
    * - 20
      - The crossing's handshake flops take no reset, so that the news of a
        core reset keeps crossing during an APB reset, and at power-up they
