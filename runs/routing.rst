@@ -348,7 +348,14 @@ slew pin (826.7 ps at a scan input) and one capacitance pin (49.1 fF against
     final | 0 | 567 | 2 | 0 | 9 | +0.0% | -51.735 | -1037.0 | -78.2 | 4 | g_bank\[2\].u_bank.u_sram.u_macro/wd_in[75]
     worst slack max -51.74
 
-The flow now runs no rounds by default (commit 40adee0). Route-8 went on to
-detailed routing and the ECO. The hold misses at the macro address pins, and
-why each fresh route undoes the round before it on these write data nets,
-are not yet understood.
+The flow now runs no rounds by default (commit 40adee0). Detailed routing of
+route-8 did not start, because its stage gate holds setup to the 30 ps
+uncertainty on global-route parasitics::
+
+    Error: detail_route.tcl, 14 detailed route: setup -51.7 ps after global-route repair, beyond the uncertainty
+
+On placement parasitics the same database has a worst hold slack of -2.7 ps
+at FF (a fill data register into bank 0's macro), against -78.6 ps on the
+global routes. The hold misses at the macro pins on the routes, and why each
+fresh route undoes the round before it on these write data nets, are not yet
+understood.

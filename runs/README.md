@@ -69,7 +69,7 @@ extracted parasitics.
 | route-5 | e3754aa, route-4's `6_cts`, constraints read on the first route | global-route repair, stopped in round 3 | -269.5 (global-route parasitics, round 2) | -4.50 | -120.3 | 0 | not routed | not read | [routing.rst](routing.rst) |
 | route-6 | route-5 with one repair round and the final repair on the routes | `7_repair` | -31.2 (global-route parasitics) | -0.098 | -44.8 | 0 | not routed | not read | [routing.rst](routing.rst) |
 | route-7 | 40e2f10, flow of 8ec6686, from an empty `build/` | global-route repair, stopped in round 3 | -254.6 (global-route parasitics, round 2) | not read | -184.4 | 0 | not routed | not read | [routing.rst](routing.rst) |
-| route-8 | route-7's `6_cts` with no repair rounds, final repair on the routes | `7_repair`, then detailed route and ECO | -51.7 (global-route parasitics) | -1.04 | -78.6 | 0 | see record | not read | [routing.rst](routing.rst) |
+| route-8 | route-7's `6_cts` with no repair rounds, final repair on the routes | `7_repair`; detailed route refused by its 30 ps gate | -51.7 (global-route parasitics) | -1.04 | -78.6 | 0 | not routed | not read | [routing.rst](routing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
