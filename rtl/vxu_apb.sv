@@ -289,11 +289,21 @@ module vxu_apb #(
   always_ff @(posedge clk) begin
     if (step) begin
       epoch <= gray_next(epoch);
-      counted <= 1'b1;
     end else if (keep_epoch) begin
       epoch <= epoch;
     end else begin
       epoch <= '0;
+    end
+  end
+
+  // Note the first step
+  // counted drops again only where a clear would leave the count as it is, so that synthesis keeps the
+  // flag and the clear.
+  always_ff @(posedge clk) begin
+    if (step) begin
+      counted <= 1'b1;
+    end else if (~rst_n_q & clear_sync & (epoch == '0)) begin
+      counted <= 1'b0;
     end
   end
 

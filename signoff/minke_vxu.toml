@@ -37,13 +37,13 @@ reason = "scan flops replace plain flops after synthesis and the chains are stit
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_reg", "u_apb.flush_reg", "u_apb.overlap_age_reg*"]
-reason = "APB request, flush request and the report of a long overlap of both resets into the core through u_request_sync, u_flush_sync and u_clear_sync; only the last bit of the overlap count crosses"
+from = ["u_apb.request_reg", "u_apb.flush_reg", "u_apb.long_overlap_reg"]
+reason = "APB request, flush request and the report of a long overlap of both resets into the core through u_request_sync, u_flush_sync and u_clear_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.done_reg", "u_apb.epoch_reg*", "u_apb.core_reset_reg", "u_apb.flush_seen_reg", "u_apb.flush_echo_reg", "u_apb.clear_seen_reg"]
-reason = "core answer, Gray-coded core reset count, core reset state, the flush level that the core sees, its flush echo and the end of its count clear into the APB domain through u_done_sync, u_epoch_sync, u_core_reset_sync, u_flush_seen_sync, u_flush_echo_sync and u_clear_seen_sync; the count steps one bit at a time, at most once every two clk cycles, and it is cleared only while both resets have been seen together for 20 apb_pclk cycles, when no request is raised until the end of the clear has crossed back"
+from = ["u_apb.done_reg", "u_apb.epoch*", "u_apb.core_reset_reg", "u_apb.flush_seen_reg", "u_apb.flush_echo_reg"]
+reason = "core answer, Gray-coded core reset count, core reset state, the flush level that the core sees and its flush echo into the APB domain through u_done_sync, u_epoch_sync, u_core_reset_sync, u_flush_seen_sync and u_flush_echo_sync; the count steps one bit at a time, at most once every two clk cycles, and it is cleared only before its first step after power-up, while the APB side is held in reset"
 
 [[crossing]]
 scheme = "qualified"
