@@ -110,3 +110,14 @@ On the RTL the sign-off bench passed 16 of 16 items, coverage reached 551 of
 resets held for 320 ``clk`` cycles. The only surviving mutant is
 ``~apb_pready`` stuck at 1 in the access decode (verification notes,
 section Mutants).
+
+The sign-off crossings check, run on a floorplan of the netlist, then found
+that synthesis had removed the count's clear: the first-step flag could only
+be set, so Yosys took it as set from power-up. Commit ab21f22 lets the flag
+drop again during a clear window while the count is 0, where a clear changes
+nothing, and names the crossing entries as the netlist names them. On a
+floorplan of that netlist (55,637 logic cells) the crossings check passed 6 of
+6 items, and the bench, the four-state check and 48 random runs passed again.
+The layout rows of the routing record (runs route-7 and route-8) are of
+40e2f10's netlist.
+

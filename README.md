@@ -83,8 +83,8 @@ release-2) missed setup by 24.7 ps at SS. Release 1.3 replaces them.
 The RTL was frozen at commit d3e0350, with `GATHER_SLOTS` = 4, at 55,294 logic
 cells at synthesis (59,118 with buffers, ties and the eight macros) on a die
 of 273.08 x 162.27 um. Later changes touched `vxu_apb` alone, each with its
-reason in its commit, and the design now has 55,548 logic cells at synthesis
-(59,413 in all). Every RTL change needs a reason from a report, a review or a
+reason in its commit, and the design now has 55,637 logic cells at synthesis
+(59,484 in all). Every RTL change needs a reason from a report, a review or a
 failing test, stated in its commit.
 
 ## Layout of the repository
