@@ -359,3 +359,24 @@ at FF (a fill data register into bank 0's macro), against -78.6 ps on the
 global routes. The hold misses at the macro pins on the routes, and why each
 fresh route undoes the round before it on these write data nets, are not yet
 understood.
+
+Run route-9: the netlist of ab21f22
+-----------------------------------
+
+Run route-9 built commit ab21f22 (55,637 logic cells, 89 more than 40e2f10,
+all in ``vxu_apb``) from an empty ``build/`` through ``make grt`` on 8
+threads, with no repair rounds. The first route again had no overflow, but its
+worst write data path was far longer than route-7's, and the final repair
+left it well outside the gate::
+
+    7_grt: worst slack max -532.04, worst slack min -77.31
+    final | 0 | 652 | 1 | 0 | 13 | +0.0% | -259.344 | -1770.4 | -3465.0 | 36 | g_bank\[1\].u_bank.u_sram.u_macro/wd_in[21]
+    worst slack max -259.34
+    congestion: 69 x 41 tiles of 4 um, peak use 1.61 horizontal, 1.23 vertical
+
+One driver pin reached 1,081 ps of slew and one 60.6 fF against its 23.04 fF
+limit. The same floorplan and flow gave -17.5 ps (release-6), -31.2 ps
+(route-6), -51.7 ps (route-8) and -259.3 ps here, on netlists that differ
+only inside ``vxu_apb``, so the result of the first route on the write data
+nets that cross between channels decides the closure, and the flow does not
+yet control it. No detailed route of the current RTL has run.

@@ -25,8 +25,10 @@ also when the two resets meet, at the rated clocks. The flow's ECO now also
 repairs nets over their capacitance limit and delays early port registers, and
 the global route stage reads its constraints on the first route's parasitics.
 None of this has been laid out through sign-off yet, so the layout rows of the
-table are release 1.3's, on an earlier crossing. The first layouts of the
-current sources, runs route-7 and route-8, are recorded in `runs/routing.rst`.
+table are release 1.3's, on an earlier crossing. The layouts of the current
+sources, runs route-7 to route-9, stopped before detailed routing with setup
+at -51.7 to -259.3 ps on global-route parasitics, against the 30 ps gate
+(`runs/routing.rst`).
 
 Rows marked release-6 are sign-off's figures and the project's own checks in
 that run, and rows marked release-6 with a stage name come from the flow's own

@@ -70,6 +70,7 @@ extracted parasitics.
 | route-6 | route-5 with one repair round and the final repair on the routes | `7_repair` | -31.2 (global-route parasitics) | -0.098 | -44.8 | 0 | not routed | not read | [routing.rst](routing.rst) |
 | route-7 | 40e2f10, flow of 8ec6686, from an empty `build/` | global-route repair, stopped in round 3 | -254.6 (global-route parasitics, round 2) | not read | -184.4 | 0 | not routed | not read | [routing.rst](routing.rst) |
 | route-8 | route-7's `6_cts` with no repair rounds, final repair on the routes | `7_repair`; detailed route refused by its 30 ps gate | -51.7 (global-route parasitics) | -1.04 | -78.6 | 0 | not routed | not read | [routing.rst](routing.rst) |
+| route-9 | ab21f22, from an empty `build/`, no repair rounds | `7_repair`; outside the detailed-route gate | -259.3 (global-route parasitics) | -1.77 | -77.3 | 0 | not routed | 20,814 | [routing.rst](routing.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
