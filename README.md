@@ -25,8 +25,8 @@ also when the two resets meet, at the rated clocks. The flow's ECO now also
 repairs nets over their capacitance limit and delays early port registers, and
 the global route stage reads its constraints on the first route's parasitics.
 None of this has been laid out through sign-off yet, so the layout rows of the
-table are release 1.3's, on an earlier crossing. The layouts of the current
-sources, runs route-7 to route-9, stopped before detailed routing with setup
+table are release 1.3's, on an earlier crossing. The layouts of the mended
+crossing, runs route-7 to route-9, stopped before detailed routing with setup
 at -51.7 to -259.3 ps on global-route parasitics, against the 30 ps gate
 (`runs/routing.rst`).
 
