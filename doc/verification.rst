@@ -112,6 +112,12 @@ Plusargs                           Contents
                                    write, with the same check on the first access after the
                                    second, and a cut write that must land at most once and before
                                    that access. The length and pair trials run again at 40 ns.
+                                   Last, each after its own power-up and before any counter
+                                   access has been answered, one APB reset of 1 to 14 edges in
+                                   four ``clk`` phases, or two of one or two edges 1 to 7
+                                   ``apb_pclk`` cycles apart, followed in the first cycle after
+                                   it by a ``CONFLICTS`` read or a ``MERGES`` write and read-back,
+                                   with the same check at ``clk`` 1 ns.
 ``+test=apb``                      ID timing, errors for writes to ``ID`` and for unmapped offsets,
                                    counter writes and reads, back-to-back accesses, wrap at 2^32,
                                    and chained counter accesses with the core clock at 25 ns,

@@ -3724,6 +3724,104 @@ module minke_vxu_tb;
       cycles(4);
     endtask
 
+    //--------------------------------------------------------------------------
+    // First counter access after an APB reset that follows power-up, at clk 1 ns
+    //--------------------------------------------------------------------------
+
+    // Power up, hold presetn low for edges pclk edges from E with the bus idle, and with gap above 0 again
+    // after gap edges that sample it high, then access a counter with its setup phase in the first cycle
+    // after the last reset
+    // No counter access has been answered since power-up, so the handshake has nothing to wait for.
+    static task power_up_trial(int edges, int gap, bit write, real phase, output string problem);
+      gather_request_t request;
+      apb_result_t follow;
+      apb_result_t check;
+      realtime first_low;
+      realtime last_low;
+      logic [11:0] addr;
+      logic [31:0] value;
+      string kind;
+      string where;
+
+      // Power up from a drive point, where the model samples rst_n
+      cycle();
+      start_up();
+
+      // Count 28 conflicts with a gather of eight sets on bank 0
+      request = empty_gather();
+      for (int e = 0; e < 8; e++) request = add_element(request, e, 0, e, 0);
+      send_gather(request);
+      quiesce();
+
+      // Place E two pclk edges ahead, with a clk edge at E + phase
+      // The core reset of start_up ended well over 3 pclk cycles before E, so its window is closed.
+      @(posedge apb_pclk);
+      first_low = $realtime + 2.0 * PCLK_PERIOD_NS;
+      align_clk(first_low + phase);
+      addr = write ? ADDR_MERGES : ADDR_CONFLICTS;
+      value = 32'h00F7_0000 | 32'(sweep_trials % 65536);
+      kind = "read";
+      if (write) kind = "write";
+      where = $sformatf("clk edge at E+%0.2f ns, %0d-edge APB reset from E after power-up", phase, edges);
+      if (gap > 0) where = {where, $sformatf(" and again after %0d pclk cycles", gap)};
+      where = {where, $sformatf(", %s %s", counter_name(addr), kind)};
+      problem = "";
+
+      // Reset once, or twice with gap between
+      for (int round = 0; round < ((gap > 0) ? 2 : 1); round++) begin
+        #(first_low + round * (edges + gap) * PCLK_PERIOD_NS - PCLK_PERIOD_NS + 2.0 - $realtime);
+        apb_presetn = 1'b0;
+        repeat (edges) @(posedge apb_pclk);
+        last_low = $realtime;
+        #2.0;
+        apb_presetn = 1'b1;
+      end
+
+      // Access in the first cycle after the reset
+      drive_at(last_low + 2.0 * PCLK_PERIOD_NS, write, addr, value, 0, follow);
+      if (unserved_after_apb_reset(follow, model.conflicts) != "") begin
+        problem = $sformatf("%s set up 20 ns after the last low edge: %s", where, unserved_after_apb_reset(follow, model.conflicts));
+        return;
+      end
+      if (!write) return;
+
+      // Read the written value back
+      model.merges = value;
+      apb_drive(0, addr, '0, 0, check);
+      if (unserved(check, value) != "") problem = {where, ", read back: ", unserved(check, value)};
+    endtask
+
+    static task test_apb_reset_power_up();
+      int lengths [7] = '{1, 2, 3, 4, 6, 9, 14};
+      int gaps [4] = '{1, 2, 4, 7};
+      string problem;
+
+      watchdog_ns = $realtime + 100000.0;
+      note("APB reset of 1 to 14 edges after power-up, then a CONFLICTS read or a MERGES write in the first cycle after it");
+      start_tally();
+      foreach (lengths[n]) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          for (int write = 0; write <= 1; write++) begin
+            power_up_trial(lengths[n], 0, write, 0.13 + 0.25 * phase, problem);
+            tally(problem);
+          end
+        end
+      end
+      report_tally("first counter access after an APB reset that follows power-up");
+
+      note("two APB resets of one or two edges after power-up, 1 to 7 pclk cycles apart, then a counter access");
+      start_tally();
+      foreach (gaps[g]) begin
+        for (int edges = 1; edges <= 2; edges++) begin
+          for (int write = 0; write <= 1; write++) begin
+            power_up_trial(edges, gaps[g], write, 0.13 + 0.25 * ((g + edges) % 4), problem);
+            tally(problem);
+          end
+        end
+      end
+      report_tally("first counter access after two APB resets that follow power-up");
+    endtask
+
   endclass
 
   // Port sampling, checks and the APB requester stay outside the class: Verilator does not
@@ -4144,6 +4242,7 @@ module minke_vxu_tb;
         bench::test_apb_reset_first_access();
         bench::test_apb_reset_pair();
         bench::test_apb_reset_cut();
+        bench::test_apb_reset_power_up();
       end
       "apb":          bench::test_apb();
       "random":       bench::test_random();
