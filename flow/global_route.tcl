@@ -10,10 +10,10 @@ file mkdir $report_dir
 
 # Route globally and count overflow
 # The router writes its congestion report only when some gcell overflows.
-proc route_globally {stage} {
+proc route_globally {stage args} {
     global report_dir
     file delete $report_dir/$stage.congestion.rpt
-    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt
+    global_route {*}$args -congestion_report_file $report_dir/$stage.congestion.rpt
     set overflow 0
     set gcells 0
     if {[file exists $report_dir/$stage.congestion.rpt]} {
@@ -49,13 +49,13 @@ proc report_routed_timing {stage} {
 }
 
 # Route globally and keep the first result
-# GRT_INPUT=7_repair continues from the last saved database instead, and GRT_ROUNDS sets the rounds.
+# GRT_INPUT=7_repair continues from the last saved database instead.
 if {$grt_input eq "6_cts"} {
-    route_globally 7_grt
+    route_globally 7_grt -congestion_iterations 50 -allow_congestion
     check_placement -verbose
     save_stage 7_grt
 } else {
-    route_globally 7_repair_again
+    route_globally 7_repair_again -congestion_iterations 50 -allow_congestion
 }
 
 # Constrain on the routed clock
@@ -69,54 +69,29 @@ if {$grt_input eq "6_cts"} {
     report_routed_timing 7_grt
 }
 
-# Repair on the global routes, then route globally afresh, until setup is within the uncertainty
-# Nets that the router takes around the macros are longer than placement estimates them. Inside
-# global-route parasitics every timing move reroutes the design once, which took over ten minutes
-# for the first of 504 endpoints, so setup and hold are repaired over a SPEF of the routes, one file
-# per corner, where a net that a move changes falls back to its placement estimate. Each round
-# therefore leaves some error, which the next round's routes show.
-# Scan enable is free for the design repair and for hold, as in placement and after the tree.
-set limit -30.0
-# The rounds are off by default, and hold is then left to the ECO. In runs route-5 and route-7 a
-# fresh route ended worse than the round before it (-269.5 against -232.7 ps, and -320.2 against
-# -196.6 ps), while the final repair below alone took route-7's first route to -51.7 ps (run route-8).
-# GRT_ROUNDS=3 brings the rounds back.
-set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 0}]
-for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -global_routing
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-
-    estimate_parasitics -global_routing -spef_file $build_dir/7_grt.repair.spef
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/7_grt.repair_$corner.spef
-    }
-    repair_timing -setup -repair_tns 100
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10
-    set_case_analysis 0 [get_ports scan_en]
-    detailed_placement
-    check_placement -verbose
-    global_connect
-
-    route_globally 7_repair
-    report_routed_timing 7_repair
-    set worst [sta::worst_slack -max]
-    puts [format "global route: repair round %d ends at %.1f ps" $round $worst]
-    if {$worst >= $limit} break
-}
-
-# Repair the worst paths on the routes themselves
-# The rounds above leave about 40 to 140 ps, which changes from one fresh route to the next. Here each
-# move reroutes only its own nets, and the worst path alone is repaired, which takes a few minutes.
-# Legalization then moves few cells, and incremental routing follows only their nets.
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0
+# Repair on the global routes
+# The first route overflows over the macros, where M6 alone runs east to west and keeps 1 to 6 tracks
+# a gcell beside its straps, and its extra iterations send many array nets up into the band and back
+# (run route-10). The repairs below run on those routes. Each move reroutes only its own nets, and
+# legalization then moves few cells, so that incremental routing follows only their nets. A fresh
+# route after a repair undid it in runs route-5 and route-7.
+# Scan enable is free for the design repair, as in placement and after the tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+route_globally 7_design_repair -end_incremental
+estimate_parasitics -global_routing
+puts [format "global route: design repair ends at %.1f ps" [sta::worst_slack -max]]
+
+# Repair setup at every violating endpoint
+# Hold is left to the ECO, on extracted parasitics, since the macro address pins read up to 75 ps
+# worse on global routes than on placement.
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+route_globally 7_repair -end_incremental
 check_placement -verbose
 global_connect
 report_routed_timing 7_repair
