@@ -55,6 +55,11 @@ scheme = "qualified"
 from = ["u_apb.core_rdata*", "u_apb.answer_error_reg"]
 reason = "set when the core answers a request and held until the next request, which the APB side raises only after it has used them and seen the answer drop, or after the answer of a cut request has risen and dropped or the core has echoed a flush raised after the cut"
 
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/cases/apb_cut_widened.patch"
+fails = "bench"
+
 # Power of the full-load window of the workload run
 [power]
 workload = "test=workload"
