@@ -276,6 +276,21 @@ outputs after power-up, and in silicon either power-up value of the flag is
 safe, because the count only has to change between a request and a later
 reset.
 
+Planted faults
+--------------
+
+Faults that the drawn mutants do not reach are kept as patches in
+``tests/cases/``. The sign-off ``faults`` check applies each to a copy of the
+project, where the named check must fail, and CI runs it beside the bench.
+
+===========================  =============================================  ===========================
+Patch                        Fault                                          Caught by
+===========================  =============================================  ===========================
+``apb_cut_widened.patch``    ``vxu_apb`` takes every APB reset cycle and    ``+test=apb_reset``, first
+                             every unanswered request as a cut request      access after an APB reset
+                                                                            that follows power-up
+===========================  =============================================  ===========================
+
 Running the bench locally
 -------------------------
 
