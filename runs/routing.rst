@@ -380,3 +380,61 @@ limit. The same floorplan and flow gave -17.5 ps (release-6), -31.2 ps
 only inside ``vxu_apb``, so the result of the first route on the write data
 nets that cross between channels decides the closure, and the flow does not
 yet control it. No detailed route of the current RTL has run.
+
+Run route-10: repair on the first global routes
+-----------------------------------------------
+
+Run route-10 is the global route stage of run release-7, which built the RTL
+of ab21f22 from an empty ``build/`` on 8 threads. Synthesis, placement and
+the tree gave exactly route-9's ``6_cts`` (setup +3.4 ps and hold +10.0 ps on
+placement parasitics), and the first global route gave exactly route-9's
+``7_grt``, at -532.0 ps.
+
+The worst path runs from the fill buffer's ``head_slot_reg`` through the
+slot select at the east end to a BUFx3 that drives five write data gates in
+channels 0 to 2, all at y = 47 um. Its route climbs out of channel 0 into
+the band to y = 133 um, runs east and drops back, which gives the net
+85.2 fF and 1,042 ps of slew::
+
+    place15719/Y (BUFx3_ASAP7_75t_L)     5   85.2  237.1   99.6 1227.5 v
+    _077256_/A (NAND2x1_ASAP7_75t_L)              1041.8  346.6 1574.2 v
+    g_bank[2].u_bank.u_sram.u_macro/wd_in[21]                    1847.2   -532.0 slack
+
+A route of the same ``6_cts`` with no extra iterations shows why. Every
+overflowed gcell lies over a macro, with horizontal capacities of 1 to 6
+tracks, because only M6 runs east to west there and its straps and the 0.25
+adjustment take a third of it::
+
+    violation type: Horizontal congestion
+        comment: capacity:1 usage:3 overflow:2
+        bbox = (181.2600, 62.1300) - (181.8300, 62.7000) on Layer -
+
+The router's 14 extra iterations then clear the overflow by sending nets
+with pins in two channels up into the band. In route-9 the stage repaired
+only the worst endpoint on these routes, which left -259.3 ps. The stage now
+runs ``repair_design`` on the global routes, then ``repair_timing`` at every
+violating endpoint, each followed by incremental routing of the changed nets
+only, as in run route-8's final step, and it counts overflow after each
+incremental route (commit e6ab0d7)::
+
+    congestion: 7_design_repair overflow 0 in 0 gcells
+    global route: design repair ends at -249.6 ps
+    final |  4 | 279 | 162 | 0 | 4 | +0.1% | 0.530 | -936.4 | 0.0 | 0 | u_scan.s2_data\[60\]_reg/D
+    congestion: 7_repair overflow 0 in 0 gcells
+    worst slack max -2.59
+    detailed route: starting from -2.6 ps of setup slack
+
+=========================  =========  ==========  =========  ==========
+Stage                      WNS (ps)   TNS (ns)    Hold (ps)  Overflow
+=========================  =========  ==========  =========  ==========
+route-9, ``7_grt``         -532.0     -53.19      -77.3      0
+route-9, ``7_repair``      -259.3     -1.77       -77.3      0
+route-10, design repair    -249.6                            0
+route-10, ``7_repair``     -2.6       -0.004      -77.3      0
+=========================  =========  ==========  =========  ==========
+
+The two steps took about 10 minutes together. The same steps on 4 threads,
+in a session of its own on route-9's ``7_grt``, ended at -2.9 ps. Hold is
+left to the ECO as before. The detours themselves remain, since the capacity
+over the macros was not changed, and the rounds that routed the whole design
+afresh after each repair are gone from the stage.
