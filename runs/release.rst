@@ -16,6 +16,72 @@ Run release-4 is ``make signoff`` of commit c1ce8b3, whose ECO first round
 is eco-22's, on release-3's ``8_final`` (see below). It missed setup, so its
 ECO was taken back and its layout is not released.
 
+Run release-7
+-------------
+
+Run release-7 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an
+empty ``build/``, with the RTL of ab21f22 and the flow of commit e6ab0d7,
+whose global route stage repairs on its first routes (run route-10 in
+``routing.rst``). It is the first layout of the mended counter-access
+crossing to pass the detailed-route gate. It is not a release.
+
+=====================  ========  =========  ======================================
+Stage                  Ended     Setup      Notes
+=====================  ========  =========  ======================================
+``6_cts``              03:03     +3.4 ps    hold +10.0 ps, placement parasitics
+``7_repair``           03:49     -2.6 ps    global-route parasitics, no overflow
+``7_route``            04:33                0 router violations, 0 antenna faults
+``8_final``            04:33     -62.1 ps   hold -29.7 ps, extracted, flow session
+``9_split``            05:09     -74.4 ps   25 clock nets split, 17 port-register
+                                            repeaters, clean in attempt 2
+``9_eco`` (placed)     05:25     +0.5 ps    on the first round's extraction,
+                                            26 repeaters, 1,193 hold buffers
+=====================  ========  =========  ======================================
+
+The second ECO round placed its repairs and asked for 2,714 nets to be routed
+again. Its first route attempt stopped on a pin without an access point
+(DRT-1231), as the ECO expects, and the second attempt went from 19,147
+violations to 773 in 17 passes and rose to 3,276 in the next::
+
+    eco route: attempt 1 stopped at u_lsu_ports.u_fill.g_slot\[0\].data\[10\]_reg/SE, so net21145 is routed again
+    [INFO DRT-0199]   Number of violations = 816.
+    [INFO DRT-0199]   Number of violations = 773.
+    [INFO DRT-0199]   Number of violations = 3276.
+
+The run was stopped there, at 07:28, 2 hours into the second round, so it has no
+``9_final``, no views, and neither the sign-off command nor the own checks
+ran inside make. Release-6's second ECO round routed clean with a similar
+number of nets, and why this one converges so slowly was not examined.
+
+Run signoff-4: sign-off of release-7's ``8_final``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the ECO routed, ``signoff run signoff/minke_vxu.toml -D stage=8_final``
+judged the routed layout before its ECO, in 23 minutes on 6 cores. It ended
+with SIGNOFF FAIL. Every check of function, structure, crossings,
+equivalence, layout, DRC, LVS, power and IR drop passed, including the
+planted fault, and these failed::
+
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.062055 ns (at least 0), u_scan.s4_level_data[4]_reg/QN to wb_data[155]_reg/D; 62 of 21493 endpoints miss
+            fail hold/func/FF: -0.064085 ns (at least 0), bank_rdata[593]_reg/QN to bank_rdata[588]_reg/SI; 156 of 21480 endpoints miss
+    FAIL  clocks       14 of 17 items passed
+            fail slew/func/TT: 325.38 ps (at most 60), bank_rdata[584]_reg/CLK; 92 of 10166 pins over
+            fail pending/port_skew/func/SS/clk: nothing fails under the pending row minke_vxu:clocks:port_skew/func/SS/clk: remove the row
+    OPEN  electrical   1 of 13 items passed
+            fail slew/func/SS: 745 pins over; worst place15215/A 0.471 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst _074418_/Y 25.19 fF (at most 23.04)
+    FAIL  record       15 of 24 items passed
+
+The ECO exists to repair exactly these, and it did so on release-6's layout.
+The port-register skew row was removed from ``signoff/pending``, since
+nothing fails under it, and rows for setup and hold and for clock slew were
+added with these figures. The record check failed on the bench figures,
+which moved when the bench lengthened its power-up, and on the layout figures
+of release-6. ``signoff run --only bench --record`` then wrote the bench
+figures to ``runs/signoff.csv``. The layout figures there are still
+release-6's.
+
 Run release-6
 -------------
 

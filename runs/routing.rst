@@ -433,7 +433,9 @@ route-10, design repair    -249.6                            0
 route-10, ``7_repair``     -2.6       -0.004      -77.3      0
 =========================  =========  ==========  =========  ==========
 
-The two steps took about 10 minutes together. The same steps on 4 threads,
+The two steps took about 10 minutes together. The congestion map of
+``7_repair`` (``route-10_congestion.png``) peaks at 1.60 of the raw tracks
+at the foot of the band over channel 2. The same steps on 4 threads,
 in a session of its own on route-9's ``7_grt``, ended at -2.9 ps. Hold is
 left to the ECO as before. The detours themselves remain, since the capacity
 over the macros was not changed, and the rounds that routed the whole design
