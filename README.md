@@ -11,8 +11,7 @@ The design is **not signed off**. Release 1.3 (sources at commit 4d17bdf) is
 the layout of run release-6 (`runs/release.rst`), and the table below gives
 its figures. Its sign-off ended with SIGNOFF FAIL: setup and hold pass in both
 modes at every corner, and every check passed except electrical and clocks
-(5 slew pins, one capacitance pin and the port-register skew at SS, each in a
-row of `signoff/pending`). The project's own checks add two misses, idle power
+(5 slew pins, one capacitance pin and the port-register skew at SS). The project's own checks add two misses, idle power
 and the plan's clock insertion and spread targets. Figures through the SRAM
 macros are estimates, because the macro has a typical timing view and no power
 view.
@@ -21,14 +20,19 @@ The current commit has a mended counter-access crossing in `vxu_apb` (commit
 40e2f10, `doc/integration.rst`, and run crossing-2 in `runs/crossing.rst`),
 which serves the first counter access after an APB reset in its fifth or sixth
 cycle and serves accesses more than 3 `apb_pclk` cycles after a core reset,
-also when the two resets meet, at the rated clocks. The flow's ECO now also
-repairs nets over their capacitance limit and delays early port registers, and
-the global route stage reads its constraints on the first route's parasitics.
-None of this has been laid out through sign-off yet, so the layout rows of the
-table are release 1.3's, on an earlier crossing. The layouts of the mended
-crossing, runs route-7 to route-9, stopped before detailed routing with setup
-at -51.7 to -259.3 ps on global-route parasitics, against the 30 ps gate
-(`runs/routing.rst`).
+also when the two resets meet, at the rated clocks. Its layout is run
+release-7, a `make signoff` from an empty `build/`. The global route stage
+now repairs design rules and setup on its first routes, with incremental
+routing after each repair, which took the first route from -532.0 ps to
+-2.6 ps (run route-10 in `runs/routing.rst`), and the design then routed with
+no violation. Before its ECO the routed layout misses setup by 62.1 ps at SS
+and hold by 64.1 ps at FF, with 745 slew pins, one capacitance pin and 92
+clock slew pins over (run signoff-4, a whole sign-off run of `8_final`, each
+miss in a row of `signoff/pending`). The second ECO round, which repairs
+these, was stopped in its route at 3,276 router violations after 18 passes, so the
+current commit has no `9_final`, no hand-off views and no sign-off of its
+final layout, and the layout rows of the table are still release 1.3's
+(`runs/release.rst`).
 
 Rows marked release-6 are sign-off's figures and the project's own checks in
 that run, and rows marked release-6 with a stage name come from the flow's own
@@ -60,6 +64,7 @@ sessions of the same run.
 | Four-state reset | no control output unknown after reset | pass, also through a counter read | `scripts/check_fourstate.sh`, current commit |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, current commit |
 | Mutants | 85% of all and 70% of control | 100% and 95% | sign-off `mutants`, current commit |
+| Planted faults | each fails a check | 1 of 1 caught by the bench | sign-off `faults`, current commit |
 
 `make signoff` on the current commit builds the mended crossing with the
 flow's ECO, which is that of run eco-24 (commit d9b5733) with two additions: a
@@ -131,8 +136,8 @@ broken input. Build results go to `build/`, which is not committed.
 
 The current flow keeps cells out of the end strips beside the macro row, sizes
 every clock gate to ICGx4 before the tree, stitches scan chains by clock
-branch, repairs on global-route parasitics until setup is within the 30 ps
-uncertainty, routes, and then runs two ECO rounds on the routed database with
+branch, repairs design rules and setup on its first global routes, routes only when
+setup is then within the 30 ps uncertainty, and then runs two ECO rounds on the routed database with
 its extracted parasitics. The first moves the far sinks of slow clock nets to
 repeaters or to copies of their driving buffer, and the second sizes up the
 drivers of nets over the slew limit and repairs slew, setup and hold on the

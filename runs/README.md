@@ -71,13 +71,18 @@ extracted parasitics.
 | route-7 | 40e2f10, flow of 8ec6686, from an empty `build/` | global-route repair, stopped in round 3 | -254.6 (global-route parasitics, round 2) | not read | -184.4 | 0 | not routed | not read | [routing.rst](routing.rst) |
 | route-8 | route-7's `6_cts` with no repair rounds, final repair on the routes | `7_repair`; detailed route refused by its 30 ps gate | -51.7 (global-route parasitics) | -1.04 | -78.6 | 0 | not routed | not read | [routing.rst](routing.rst) |
 | route-9 | ab21f22, from an empty `build/`, no repair rounds | `7_repair`; outside the detailed-route gate | -259.3 (global-route parasitics) | -1.77 | -77.3 | 0 | not routed | 20,814 | [routing.rst](routing.rst) |
+| route-10 | ab21f22, flow of e6ab0d7: repair of design rules and setup on the first global routes with incremental routing | `7_repair`, inside the detailed-route gate | -2.6 (global-route parasitics) | -0.004 | -77.3 | 0 | not routed at this stage | not read | [routing.rst](routing.rst) |
+| release-7 | ab21f22, flow of e6ab0d7, `make signoff` from an empty `build/` | stopped in the second ECO round's route (773 violations after 17 passes, 3,276 after 18) | -62.1 (`8_final`, flow session, extracted) | -1.21 | -29.7 | 0 | 0 after detailed route and after the first ECO route | 21,010 | [release.rst](release.rst) |
+| signoff-4 | release-7's `8_final`, before the ECO | whole sign-off run: FAIL on slack, clocks and record, electrical open | -62.1 (extracted, SS) | -1.21 | -64.1 (FF) | 0 | 0 | 9,645 (cells) | [release.rst](release.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
 [route-1_congestion.png](route-1_congestion.png), and [layout.png](layout.png) is
 release-5's routed layout.
 The congestion map of route-2, from its repaired global route, is
-[congestion.png](congestion.png).
+[congestion.png](congestion.png), and that of route-10's `7_repair`, drawn by
+`flow/congestion_map.tcl` and `scripts/draw_congestion.py`, is
+[route-10_congestion.png](route-10_congestion.png).
 
 [signoff.csv](signoff.csv) is written by `signoff run --record` and holds the
 figures of release-6's sign-off, which later runs are compared with. It
