@@ -163,8 +163,11 @@ over the slew limit. That leaves 5 slew pins at SS, against 32 on release-5's
 layout. Repeaters on such nets made setup worse halfway along their straight
 line (run eco-6) and crowded the foot of the band at the top of the channels
 (run eco-13, 30,434 router violations). Against the capacitance pin and the
-port skew of release-6, the ECO now has the two additions above, which no
-layout has run yet (`runs/release.rst`).
+port skew of release-6, the ECO now has the two additions above. In run
+release-7 the first round put 17 repeaters among early port registers and
+routed clean, and the second found no driver over its capacitance limit on
+the first round's extraction, but its route was stopped, so neither was
+judged by sign-off (`runs/release.rst`).
 
 On release 1.0's layout (run release-2) sign-off found setup, slew and the
 clock tree open, all on nets and tree branches between cells in different
