@@ -79,8 +79,7 @@ Release 1.3 is commit 4d17bdf, built by run release-6 (`runs/release.rst`).
 Its hand-off views are built by `make views` from `9_final`, and `make
 check-views` reads them back (`doc/integration.rst`, section Views). It is not
 signed off: its sign-off ended with SIGNOFF FAIL on the capacitance pin and
-the port skew above, which stand in `signoff/pending` beside the slew row and
-the own checks' two misses. Release 1.2 (commit 75ff0ab, run release-5) left
+the port skew above. Release 1.2 (commit 75ff0ab, run release-5) left
 32 slew pins, release 1.1 (commit 0d57bf0, run release-3) also missed both
 clock limits and left 55 slew pins, and release 1.0 (commit 01bb43b, run
 release-2) missed setup by 24.7 ps at SS. Release 1.3 replaces them.
