@@ -783,8 +783,13 @@ if {$eco_timing} {
         puts [format "eco: setup pass %d leaves %.1f ps on the extraction" $pass $worst]
         if {$worst >= 0} break
     }
+
+    # Repair hold to 4 ps above its target
+    # Sign-off reads about 2 ps less hold at FF than this estimate. A larger margin puts a hold buffer
+    # ahead of most issue registers beside the west pins, where the rows are 70 to 80% full and the
+    # route does not converge.
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 4
     set_case_analysis 0 [get_ports scan_en]
     read_extraction
 }

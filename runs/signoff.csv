@@ -8,16 +8,4 @@ minke_vxu,bench_idle_end_ns,864.5
 minke_vxu,bench_idle_start_ns,816.5
 minke_vxu,bench_ops_per_cycle,1
 minke_vxu,bench_scan_latency_cycles,6
-minke_vxu,cell_area_um2,9892.7
-minke_vxu,core_area_um2,42450.3
-minke_vxu,die_area_um2,44312.4
-minke_vxu,excepted_endpoints,540
-minke_vxu,exceptions,6
-minke_vxu,hold_slack_ns,0.007869
-minke_vxu,max_delays_ns,1
-minke_vxu,period_ns,1
-minke_vxu,power_mw,90.5754
-minke_vxu,setup_slack_ns,0.001163
-minke_vxu,synth_cells,59302
-minke_vxu,timed_endpoints,45414
-minke_vxu,wire_length_um,1.02628e+06
+minke_vxu,synth_cells,59476
