@@ -16,6 +16,105 @@ Run release-4 is ``make signoff`` of commit c1ce8b3, whose ECO first round
 is eco-22's, on release-3's ``8_final`` (see below). It missed setup, so its
 ECO was taken back and its layout is not released.
 
+Run release-8
+-------------
+
+Run release-8 is ``THREADS=8 make signoff SIGNOFF_ARGS="--record -j 6"`` at
+commit cbf0245, whose second ECO round repairs hold to 4 ps above its target
+instead of 10. Its RTL and flow up to ``8_final`` have the same content as
+run release-7's, and the change lies in the timing branch that the first ECO
+round skips, so release-7's stages up to ``9_split`` were kept and make built
+the second round, the views, the sign-off and the own checks. It is the first
+``make signoff`` of the mended counter-access crossing to finish.
+
+Release-7's second round was first routed again from its placed database,
+with a router report every two passes (run eco-26). It repeated release-7's
+counts pass for pass (19,147, 3,814, 3,090, 2,011 and on to 1,302 after ten
+passes, when it was stopped), and most violations lay in one corner::
+
+    pass 8: 1,453 violations, 941 in x 0 to 10 um, y 90 to 100 um, 445 in y 100 to 110 um
+
+Routing every signal net again from its guides on the same placement (run
+eco-27) went from 40,578 violations to 840 in 13 passes, 693 of them in the
+same square, and was stopped too. The square is the corner of the west strip
+above the macro row, beside the west pins. It holds 709 cells in 12 by 9 um
+(109 scan flops, 461 buffers and 125 inverters, 80% of the rows), and the
+round had added 31 hold buffers there, each ahead of the issue register of an
+``iss_src_b`` bit::
+
+    hold27553 <- port iss_src_b[173] -> hold24934/A
+
+On the first round's extraction 1,011 endpoints lay under the 10 ps hold
+margin, 337 of them issue, result or gather write-back registers, and 331
+under 4 ps. Release-6's round had kept 7.9 of its 10 ps at FF in sign-off, so
+the margin became 4 ps.
+
+=====================  ========  =========  ======================================
+Stage                  Ended     Setup      Notes
+=====================  ========  =========  ======================================
+``9_eco`` (placed)     09:56     +0.5 ps    on the first round's extraction, 435
+                                            hold buffers on 337 endpoints, 1,265
+                                            nets to route again, none in the
+                                            corner square
+``9_eco``              10:17     +3.0 ps    clean in attempt 1, 7,872 violations
+                                            to 0 in 8 passes (17 minutes);
+                                            hold +2.9 ps, extracted
+``9_final``            10:19     +2.8 ps    hold +13.1 ps, flow session
+Views                  10:26
+Sign-off command       11:01                27 minutes on 6 jobs
+Own checks             11:10                ``make signoff`` exited with 2
+=====================  ========  =========  ======================================
+
+Sign-off ended::
+
+    FAIL  electrical   7 of 16 items passed
+            fail slew/func/SS: 18 pins over; worst _079389_/A2 0.5306 ns (at most 0.32)
+            fail slew/func/TT: 8 pins over; worst _079389_/A2 0.5266 ns (at most 0.32)
+            fail slew/func/FF: 8 pins over; worst _079389_/A2 0.5277 ns (at most 0.32)
+            fail pending/capacitance/*/SS: nothing fails under the pending row minke_vxu:electrical:capacitance/*/SS: remove the row
+    FAIL  slack        36 of 40 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row minke_vxu:slack:setup/func/SS: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/slew/*/TT: nothing fails under the pending row minke_vxu:clocks:slew/*/TT: remove the row
+    SIGNOFF FAIL minke_vxu (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup and hold pass in both modes at every corner: setup +2.8, +124.5 and
++177.6 ps in ``func`` at SS, TT and FF (+494.3 ps in ``shift`` at SS), and
+hold +13.1, +10.0 and +2.9 ps. Capacitance, clock slew (53.4 ps at TT) and
+port skew (34.8 ps) pass too, and so do DRC, LVS, IR drop (1.14%), the bench,
+gate-level simulation, mutants and the planted fault. The slack, clock slew
+and capacitance rows were removed from ``signoff/pending``, and the slew rows
+carry this run's figures. ``runs/signoff.csv`` holds the figures that
+``--record`` wrote.
+
+The six worst slew pins are the loads of ``net17231``, a BUFx12f at (63.3,
+73.2) um in the first channel whose six gates lie at x = 158 to 167 um in the
+third, about 100 um away over the macro row. The ECO had sized it up from
+BUFx3, and on its estimate it then read under the limit, so it got no
+repeater. Ten of the 18 pins at SS are within 1.4 ps of the limit. No change
+was made for them.
+
+Of the own checks, scan shift (17 chains), cells and the four-state check
+passed, and these failed, as their rows in ``signoff/pending`` record::
+
+    power ratio: SS idle/full 0.2203, limit 0.15 (limit applies)
+    FAIL slow clk insertion: 10048 pins, 360.3 / 415.2 / 479.8 ps (min / mean / max), skew 119.6 ps, latest bank_rdata[375]_reg (limit 400.0 ps)
+    FAIL slow clk register spread: 10040 pins, 360.3 / 415.2 / 479.8 ps (min / mean / max), skew 119.6 ps (limit 100.0 ps)
+
+==========================  ========================  ========================
+Figure (sign-off)           release-7, ``8_final``    release-8, ``9_final``
+==========================  ========================  ========================
+Setup, ``func``, SS         -62.1 ps                  +2.8 ps
+Hold, FF                    -64.1 ps                  +2.9 ps
+Slew pins, SS / TT / FF     745 / 112 / 136           18 / 8 / 8
+Worst slew, SS              471.0 ps                  530.6 ps
+Capacitance pins            1                         0
+Clock slew, TT              325.4 ps                  53.4 ps
+Port skew, SS               46.2 ps                   34.8 ps
+Cell area                   9,645 um2                 9,733 um2
+Idle power, SS              not run                   22.03%
+==========================  ========================  ========================
+
 Run release-7
 -------------
 
@@ -51,7 +150,7 @@ violations to 773 in 17 passes and rose to 3,276 in the next::
 The run was stopped there, at 07:28, 2 hours into the second round, so it has no
 ``9_final``, no views, and neither the sign-off command nor the own checks
 ran inside make. Release-6's second ECO round routed clean with a similar
-number of nets, and why this one converges so slowly was not examined.
+number of nets. Run release-8 above gives the cause and the fix.
 
 Run signoff-4: sign-off of release-7's ``8_final``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,70 +7,65 @@ flat ASAP7 hard macro, `minke_vxu`, for a 1.0 GHz core clock at the slow corner.
 
 ![Routed Minke-VXU](runs/layout.png)
 
-The design is **not signed off**. Release 1.3 (sources at commit 4d17bdf) is
-the layout of run release-6 (`runs/release.rst`), and the table below gives
-its figures. Its sign-off ended with SIGNOFF FAIL: setup and hold pass in both
-modes at every corner, and every check passed except electrical and clocks
-(5 slew pins, one capacitance pin and the port-register skew at SS). The project's own checks add two misses, idle power
-and the plan's clock insertion and spread targets. Figures through the SRAM
-macros are estimates, because the macro has a typical timing view and no power
-view.
+The design is **not signed off**. The table below gives the figures of run
+release-8 (`runs/release.rst`), the `make signoff` of the current commit. Its
+layout passes setup and hold in both modes at every corner, capacitance, clock
+slew, port skew, DRC, LVS and IR drop, and sign-off misses only the slew limit
+(18 pins at SS, 8 at TT and FF). The project's own checks add two misses, idle
+power and the plan's clock insertion and spread targets. Each miss stands in
+`signoff/pending` with its figure. Figures through the SRAM macros are
+estimates, because the macro has a typical timing view and no power view.
 
 The current commit has a mended counter-access crossing in `vxu_apb` (commit
 40e2f10, `doc/integration.rst`, and run crossing-2 in `runs/crossing.rst`),
 which serves the first counter access after an APB reset in its fifth or sixth
 cycle and serves accesses more than 3 `apb_pclk` cycles after a core reset,
-also when the two resets meet, at the rated clocks. Its layout is run
-release-7, a `make signoff` from an empty `build/`. The global route stage
-now repairs design rules and setup on its first routes, with incremental
-routing after each repair, which took the first route from -532.0 ps to
--2.6 ps (run route-10 in `runs/routing.rst`), and the design then routed with
-no violation. Before its ECO the routed layout misses setup by 62.1 ps at SS
-and hold by 64.1 ps at FF, with 745 slew pins, one capacitance pin and 92
-clock slew pins over (run signoff-4, a whole sign-off run of `8_final`, each
-miss in a row of `signoff/pending`). The second ECO round, which repairs
-these, was stopped in its route at 3,276 router violations after 18 passes, so the
-current commit has no `9_final`, no hand-off views and no sign-off of its
-final layout, and the layout rows of the table are still release 1.3's
-(`runs/release.rst`).
+also when the two resets meet, at the rated clocks. The global route stage
+repairs design rules and setup on its first routes, with incremental routing
+after each repair (run route-10 in `runs/routing.rst`), and the second ECO
+round repairs hold to 4 ps above its target, which keeps its buffers out of
+the full corner of the west strip where its route had stopped converging
+(runs release-7 and release-8).
 
-Rows marked release-6 are sign-off's figures and the project's own checks in
-that run, and rows marked release-6 with a stage name come from the flow's own
-sessions of the same run.
+Rows marked release-8 are sign-off's figures and the project's own checks in
+that run. Release-8 kept the stages of run release-7 up to the first ECO
+round, whose inputs are the same, and rows marked release-7 with a stage name
+come from the flow's own sessions of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-6 |
-| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-6 |
-| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-6 |
-| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-6 |
-| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -17.5 ps (hold -49.6 ps), no overflow | release-6, `7_repair` |
-| Setup, `func`, SS, before the ECO | slack at least 0 | -43.3 ps (flow session, extracted) | release-6, `8_final` |
-| Setup, `func`, SS | slack at least 0 | +1.2 ps (estimate, into a macro) | release-6 |
-| Setup, `func`, TT and FF; `shift` | slack at least 0 | +108.5 ps and +163.0 ps; +509.3 ps at SS | release-6 |
-| Hold, SS, TT and FF | slack at least 0 | +27.8, +16.8 and +7.9 ps | release-6 |
-| Slew | at most 320 ps | 5 pins over at SS, worst 334.3 ps (5 at TT, 17 at FF) | release-6 |
-| Capacitance | within each pin's limit | 1 pin over at every corner, 24.37 fF against 23.04 fF at SS | release-6 |
-| Router violations | none | 0 after detailed route and after both ECO rounds | release-6 |
-| Port-register skew | at most 50 ps from the mean of every register | 57.0 ps at SS (ahead of the mean, 119 of 2,884 port registers over) | release-6 |
-| Clock slew | at most 60 ps at TT | 0 clock pins over, worst 54.0 ps | release-6 |
-| Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 471.2 ps; registers 344.4 to 471.2 ps, spread 126.7 ps | `scripts/check_clock_tree.tcl`, release-6 |
-| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-6 |
-| Starting utilization | 46% | 46.0% (50.1% final) | `scripts/check_cells.tcl`, release-6 |
-| Static IR drop | at most 3% per rail | 1.05% (estimate, fed over the M9 pins) | release-6 |
-| SLVT share | at most 25% of cells | 1.9% (1,388 of 73,022 cells) | `scripts/check_cells.tcl`, release-6 |
-| Idle power | at most 15% of full load at SS | 22.30% at SS (8.065 of 36.173 mW), 19.52% at TT (8.453 of 43.297 mW) | `scripts/check_power_ratio.sh`, release-6 |
-| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-6 |
+| Throughput, operations | 1 per cycle | 1.0 | bench `+test=workload`, release-8 |
+| Throughput, eight-element gathers | at least 0.5 per cycle at `GATHER_SLOTS` = 4 | 0.5 | bench `+test=workload`, release-8 |
+| Scan result latency | at most 7 cycles | 6 | bench `+test=workload`, release-8 |
+| Gather data latency | at most 6 cycles | 6 | bench `+test=workload`, release-8 |
+| Setup, `func`, SS, global-route parasitics | within 30 ps before detailed routing | -2.6 ps (hold -77.3 ps), no overflow | release-7, `7_repair` |
+| Setup, `func`, SS, before the ECO | slack at least 0 | -62.1 ps (flow session, extracted) | release-7, `8_final` |
+| Setup, `func`, SS | slack at least 0 | +2.8 ps (`wb_ready` to the result queue's output clock gate) | release-8 |
+| Setup, `func`, TT and FF; `shift` | slack at least 0 | +124.5 ps and +177.6 ps; +494.3 ps at SS | release-8 |
+| Hold, SS, TT and FF | slack at least 0 | +13.1, +10.0 and +2.9 ps | release-8 |
+| Slew | at most 320 ps | 18 pins over at SS, worst 530.6 ps (8 at TT, 8 at FF) | release-8 |
+| Capacitance | within each pin's limit | 0 pins over | release-8 |
+| Router violations | none | 0 after detailed route and after both ECO rounds | release-8 |
+| Port-register skew | at most 50 ps from the mean of every register | 34.8 ps at SS | release-8 |
+| Clock slew | at most 60 ps at TT | 0 clock pins over, worst 53.4 ps | release-8 |
+| Clock insertion and register spread, `clk`, SS | at most 400 ps and 100 ps (plan) | latest pin 479.8 ps; registers 360.3 to 479.8 ps, spread 119.6 ps | `scripts/check_clock_tree.tcl`, release-8 |
+| Outline | at most 44,400 um2, aspect 1.5 to 2 | 44,312 um2 die, 1.70 (268.76 x 157.95 um core) | release-8 |
+| Starting utilization | 46% | 46.2% (49.7% final) | `scripts/check_cells.tcl`, release-8 |
+| Static IR drop | at most 3% per rail | 1.14% (estimate, fed over the M9 pins) | release-8 |
+| SLVT share | at most 25% of cells | 0.8% (538 of 70,176 cells) | `scripts/check_cells.tcl`, release-8 |
+| Idle power | at most 15% of full load at SS | 22.03% at SS (7.930 of 35.999 mW), 19.43% at TT (8.394 of 43.208 mW) | `scripts/check_power_ratio.sh`, release-8 |
+| Scan shift | every chain flushes | 17 chains pass | `scripts/check_scan_shift.sh`, release-8 |
 | Four-state reset | no control output unknown after reset | pass, also through a counter read | `scripts/check_fourstate.sh`, current commit |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, current commit |
 | Mutants | 85% of all and 70% of control | 100% and 95% | sign-off `mutants`, current commit |
 | Planted faults | each fails a check | 1 of 1 caught by the bench | sign-off `faults`, current commit |
 
 `make signoff` on the current commit builds the mended crossing with the
-flow's ECO, which is that of run eco-24 (commit d9b5733) with two additions: a
-repeater halfway along each net whose driver is over its capacitance limit,
-and, in the first round, a repeater among the port registers of a clock net
-that reach their clock more than 40 ps ahead of the register mean. Run eco-24's
+flow's ECO, which is that of run eco-24 (commit d9b5733) with two additions and
+one change: a repeater halfway along each net whose driver is over its
+capacitance limit, in the first round a repeater among the port registers of
+a clock net that reach their clock more than 40 ps ahead of the register mean,
+and a hold margin of 4 ps in place of 10 in the second round. Run eco-24's
 script alone runs at commit 4d17bdf, which rebuilds release 1.3.
 
 ## Release 1.3
@@ -162,11 +157,13 @@ over the slew limit. That leaves 5 slew pins at SS, against 32 on release-5's
 layout. Repeaters on such nets made setup worse halfway along their straight
 line (run eco-6) and crowded the foot of the band at the top of the channels
 (run eco-13, 30,434 router violations). Against the capacitance pin and the
-port skew of release-6, the ECO now has the two additions above. In run
-release-7 the first round put 17 repeaters among early port registers and
-routed clean, and the second found no driver over its capacitance limit on
-the first round's extraction, but its route was stopped, so neither was
-judged by sign-off (`runs/release.rst`).
+port skew of release-6, the ECO now has the two additions above, and run
+release-8 has no capacitance pin over and 34.8 ps of port skew. With a hold
+margin of 10 ps the second round put 1,193 hold buffers in, 31 of them in the
+full corner of the west strip beside the issue pins, and its route stopped
+converging there (run release-7). With 4 ps it put 435 in, none in that
+corner, and routed clean in its first attempt, and sign-off read +2.9 ps of
+hold at FF (`runs/release.rst`).
 
 On release 1.0's layout (run release-2) sign-off found setup, slew and the
 clock tree open, all on nets and tree branches between cells in different

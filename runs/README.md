@@ -74,16 +74,19 @@ extracted parasitics.
 | route-10 | ab21f22, flow of e6ab0d7: repair of design rules and setup on the first global routes with incremental routing | `7_repair`, inside the detailed-route gate | -2.6 (global-route parasitics) | -0.004 | -77.3 | 0 | not routed at this stage | not read | [routing.rst](routing.rst) |
 | release-7 | ab21f22, flow of e6ab0d7, `make signoff` from an empty `build/` | stopped in the second ECO round's route (773 violations after 17 passes, 3,276 after 18) | -62.1 (`8_final`, flow session, extracted) | -1.21 | -29.7 | 0 | 0 after detailed route and after the first ECO route | 21,010 | [release.rst](release.rst) |
 | signoff-4 | release-7's `8_final`, before the ECO | whole sign-off run: FAIL on slack, clocks and record, electrical open | -62.1 (extracted, SS) | -1.21 | -64.1 (FF) | 0 | 0 | 9,645 (cells) | [release.rst](release.rst) |
+| eco-26 | release-7's second ECO round, routed again from its placed database with a router report every two passes | stopped after 10 passes (1,302 violations), counts equal to release-7's | | | | | 941 of 1,453 after 8 passes in one 10 um square at the west pins | | [release.rst](release.rst) |
+| eco-27 | release-7's second ECO round, every signal net routed again from its guides | stopped after 13 passes (840 violations, 693 of them in the same square) | | | | | 840 | | [release.rst](release.rst) |
+| release-8 | ab21f22, flow of cbf0245 (hold margin of 4 ps in the second ECO round), `make signoff` on release-7's stages to `9_split` | whole `make signoff`: sign-off FAIL on stale pending rows and 18 slew pins, own checks fail on idle power and clock tree | +2.8 (extracted, SS) | 0 | +2.9 (FF) | 0 | 0 | 9,733 (cells) | [release.rst](release.rst) |
 
 Trial synthesis at each slot setting is recorded in
 [synthesis_slots.rst](synthesis_slots.rst). The congestion map of route-1 is
 [route-1_congestion.png](route-1_congestion.png), and [layout.png](layout.png) is
-release-5's routed layout.
+release-8's routed layout.
 The congestion map of route-2, from its repaired global route, is
 [congestion.png](congestion.png), and that of route-10's `7_repair`, drawn by
 `flow/congestion_map.tcl` and `scripts/draw_congestion.py`, is
 [route-10_congestion.png](route-10_congestion.png).
 
 [signoff.csv](signoff.csv) is written by `signoff run --record` and holds the
-figures of release-6's sign-off, which later runs are compared with. It
-records figures, not a pass: release-6 is not signed off.
+figures of release-8's sign-off, which later runs are compared with. It
+records figures, not a pass: release-8 is not signed off.
