@@ -85,7 +85,9 @@ port skew (34.8 ps) pass too, and so do DRC, LVS, IR drop (1.14%), the bench,
 gate-level simulation, mutants and the planted fault. The slack, clock slew
 and capacitance rows were removed from ``signoff/pending``, and the slew rows
 carry this run's figures. ``runs/signoff.csv`` holds the figures that
-``--record`` wrote.
+``--record`` wrote. With the rewritten rows, ``signoff run --only
+slack,clocks,electrical`` on the same ``9_final`` ended SIGNOFF PARTIAL, with
+slack and clocks passing and electrical open under the slew rows.
 
 The six worst slew pins are the loads of ``net17231``, a BUFx12f at (63.3,
 73.2) um in the first channel whose six gates lie at x = 158 to 167 um in the
